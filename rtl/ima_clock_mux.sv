@@ -1,0 +1,17 @@
+module ima_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  // plain cell, because the select only moves while the domain is in reset
+  (* keep *)
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule

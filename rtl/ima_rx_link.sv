@@ -42,34 +42,82 @@ module ima_rx_link
   output logic [NUM_LINKS-1:0]       ev_stuff_rx
 );
 
-  assign db_wr_valid = '0;
-  assign db_wr_link = '0;
-  assign db_wr_addr = '0;
-  assign db_wr_data = '0;
-  assign lk_slot = '0;
-  assign lk_words = '0;
-  assign lk_pos_valid = '0;
-  assign lk_pos = '0;
-  assign lk_hold = '0;
-  assign lk_abort = '0;
-  assign icp_valid = '0;
-  assign icp_link = '0;
-  assign icp_ifsn = '0;
-  assign icp_offset = '0;
-  assign icp_ima_id = '0;
-  assign icp_group_state = '0;
-  assign icp_scci = '0;
-  assign icp_lsi = '0;
-  assign icp_link_info = '0;
-  assign lk_delin = '0;
-  assign lk_ima_sync = '0;
-  assign lk_alarm = '0;
-  assign ev_rx_cell = '0;
-  assign ev_hec_err = '0;
-  assign ev_ocd = '0;
-  assign ev_icp_rx = '0;
-  assign ev_icp_crc_err = '0;
-  assign ev_lif = '0;
-  assign ev_stuff_rx = '0;
+  logic        byte_write;
+  logic        byte_abort;
+  logic [2:0]  byte_link;
+  logic [5:0]  byte_index;
+  logic [63:0] byte_word;
+  logic [1:0]  byte_class;
+  logic        byte_crc_good;
+  logic        byte_hec_error;
+  logic        byte_ocd;
+  logic        byte_cell;
+
+  ima_rx_delineation u_delineation (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .rx_strobe      (rx_strobe),
+    .rx_valid       (rx_valid),
+    .rx_data        (rx_data),
+    .rx_link        (rx_link),
+    .rx_alarm       (rx_alarm),
+    .cfg_link_en    (cfg_link_en),
+    .byte_write     (byte_write),
+    .byte_abort     (byte_abort),
+    .byte_link      (byte_link),
+    .byte_index     (byte_index),
+    .byte_word      (byte_word),
+    .byte_class     (byte_class),
+    .byte_crc_good  (byte_crc_good),
+    .byte_hec_error (byte_hec_error),
+    .byte_ocd       (byte_ocd),
+    .byte_cell      (byte_cell),
+    .lk_delin       (lk_delin),
+    .lk_alarm       (lk_alarm)
+  );
+
+  ima_rx_assembly u_assembly (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .byte_write      (byte_write),
+    .byte_abort      (byte_abort),
+    .byte_link       (byte_link),
+    .byte_index      (byte_index),
+    .byte_word       (byte_word),
+    .byte_class      (byte_class),
+    .byte_crc_good   (byte_crc_good),
+    .byte_hec_error  (byte_hec_error),
+    .byte_ocd        (byte_ocd),
+    .byte_cell       (byte_cell),
+    .db_wr_valid     (db_wr_valid),
+    .db_wr_link      (db_wr_link),
+    .db_wr_addr      (db_wr_addr),
+    .db_wr_data      (db_wr_data),
+    .lk_slot         (lk_slot),
+    .lk_words        (lk_words),
+    .lk_pos_valid    (lk_pos_valid),
+    .lk_pos          (lk_pos),
+    .lk_hold         (lk_hold),
+    .lk_abort        (lk_abort),
+    .icp_valid       (icp_valid),
+    .icp_link        (icp_link),
+    .icp_ifsn        (icp_ifsn),
+    .icp_offset      (icp_offset),
+    .icp_ima_id      (icp_ima_id),
+    .icp_group_state (icp_group_state),
+    .icp_scci        (icp_scci),
+    .icp_lsi         (icp_lsi),
+    .icp_link_info   (icp_link_info),
+    .lk_ima_sync     (lk_ima_sync),
+    .ev_rx_cell      (ev_rx_cell),
+    .ev_hec_err      (ev_hec_err),
+    .ev_ocd          (ev_ocd),
+    .ev_icp_rx       (ev_icp_rx),
+    .ev_icp_crc_err  (ev_icp_crc_err),
+    .ev_lif          (ev_lif),
+    .ev_stuff_rx     (ev_stuff_rx)
+  );
 
 endmodule

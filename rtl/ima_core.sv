@@ -383,6 +383,11 @@ module ima_core
     .rcb_done        (rcb_done)
   );
 
+  logic                         tcb_start;
+  logic [MAX_GROUPS-1:0]        tcb_space_second;
+  logic                         tq_clear;
+  logic [NUM_LINKS-1:0]         nc_rsp_active;
+
   ima_utopia_tx #(
     .NUM_GROUPS      (NUM_GROUPS)
   ) u_utopia_tx (
@@ -400,9 +405,11 @@ module ima_core
     .tcb_group       (tcb_group),
     .tcb_word        (tcb_word),
     .tcb_data        (tcb_data),
+    .tcb_start       (tcb_start),
     .tcb_commit      (tcb_commit),
     .tcb_abort       (tcb_abort),
-    .tcb_space       (tcb_space)
+    .tcb_space       (tcb_space),
+    .tcb_space_second(tcb_space_second)
   );
 
   ima_tx_queue #(
@@ -416,12 +423,15 @@ module ima_core
     .tcb_group       (tcb_group),
     .tcb_word        (tcb_word),
     .tcb_data        (tcb_data),
+    .tcb_start       (tcb_start),
     .tcb_commit      (tcb_commit),
     .tcb_abort       (tcb_abort),
     .tcb_space       (tcb_space),
+    .tcb_space_second(tcb_space_second),
     .cfg_link_en     (cfg_link_en),
     .cfg_link_group  (cfg_link_group),
     .lk_tx_active    (lk_tx_active),
+    .tq_clear        (tq_clear),
     .tq_avail        (tq_avail),
     .tq_pop          (tq_pop),
     .tq_pop_group    (tq_pop_group),
@@ -449,6 +459,7 @@ module ima_core
     .cfg_group_en    (cfg_group_en),
     .lk_tx_active    (lk_tx_active),
     .grp_operational (grp_operational),
+    .tq_clear        (tq_clear),
     .tq_avail        (tq_avail),
     .tq_pop          (tq_pop),
     .tq_pop_group    (tq_pop_group),
@@ -461,6 +472,7 @@ module ima_core
     .nc_rsp_slot     (nc_rsp_slot),
     .nc_rsp_pos      (nc_rsp_pos),
     .nc_rsp_lsi      (nc_rsp_lsi),
+    .nc_rsp_active   (nc_rsp_active),
     .ev_tx_user      (ev_tx_user),
     .ev_tx_filler    (ev_tx_filler)
   );
@@ -489,6 +501,7 @@ module ima_core
     .nc_rsp_slot     (nc_rsp_slot),
     .nc_rsp_pos      (nc_rsp_pos),
     .nc_rsp_lsi      (nc_rsp_lsi),
+    .nc_rsp_active   (nc_rsp_active),
     .tq_rd_req       (tq_rd_req),
     .tq_rd_addr      (tq_rd_addr),
     .tq_rd_valid     (tq_rd_valid),

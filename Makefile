@@ -1,0 +1,105 @@
+NUM_GROUPS ?= 2
+FLOW_THREADS ?= 8
+BUILD := build/flow
+
+include tools/tools.mk
+
+export FLOW_THREADS
+export TMPDIR := /tmp
+
+RTL := rtl/ima_pkg.sv $(filter-out rtl/ima_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+MODES := func bist shift bscan
+NETLIST := $(BUILD)/synth/ima_chip.v
+SDC_FILE := constraints/func.sdc
+export SDC_FILE
+
+.PHONY: all synth floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk \
+  place timing picture ci ci-checks equivalence early check-floorplan FORCE
+all: place timing
+
+# content stamps: a target is redone only when the checksums of its inputs change
+define stamp
+$(1): FORCE | $(4)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call stamp,$(BUILD)/synth/inputs.sum,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,NUM_GROUPS=$(NUM_GROUPS)))
+$(NETLIST): $(BUILD)/synth/inputs.sum
+	rm -rf $(@D)/stages
+	$(SYNTHESIZE) $(@D) $(NUM_GROUPS) $(SDC_FILE) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^synthesis:" $(@D)/synth.log
+synth: $(NETLIST)
+
+# layout stages, each on the database of the one before
+STAGES := floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk place
+floorplan_in := $(NETLIST)
+pads_in := $(BUILD)/floorplan/floorplan.odb
+macros_in := $(BUILD)/pads/pads.odb
+scan_swap_in := $(BUILD)/macros/macros.odb
+power_grid_in := $(BUILD)/scan_swap/scan_swap.odb
+global_place_in := $(BUILD)/power_grid/power_grid.odb
+scan_stitch_in := $(BUILD)/global_place/global_place.odb
+clock_trunk_in := $(BUILD)/scan_stitch/scan_stitch.odb
+place_in := $(BUILD)/clock_trunk/clock_trunk.odb
+
+define layout_stage
+$(eval $(call stamp,$(BUILD)/$(1)/inputs.sum,flow/$(1).tcl flow/setup.tcl $(CONSTRAINTS) $($(1)_in),,$($(1)_in)))
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sum
+	@echo "layout: $(1)"
+	@NETLIST=$(NETLIST) STAGE_IN=$($(1)_in) STAGE_OUT=$$@ \
+	  $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+$(1): $(BUILD)/$(1)/$(1).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# worst setup slack at placement in func and bist
+$(eval $(call stamp,$(BUILD)/timing/inputs.sum,flow/report_timing.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/place/place.odb,,$(BUILD)/place/place.odb))
+$(BUILD)/timing/summary.txt: $(BUILD)/timing/inputs.sum
+	@for mode in func bist; do \
+	  STAGE_IN=$(BUILD)/place/place.odb SDC_FILE=constraints/$$mode.sdc \
+	    $(LAYOUT) flow/report_timing.tcl > $(@D)/$$mode.log 2>&1 || { tail -20 $(@D)/$$mode.log; exit 1; }; \
+	  echo "$$mode $$(grep '^worst slack' $(@D)/$$mode.log) $$(grep '^tns' $(@D)/$$mode.log)"; \
+	done > $@
+timing: $(BUILD)/timing/summary.txt
+	@cat $<
+
+# picture of the placed layout
+runs/ima_chip_placed.png: $(BUILD)/place/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE=$@ \
+	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+picture: runs/ima_chip_placed.png
+
+# ci: synthesis through the stitched global placement, then the checks on it
+CI_DB := $(BUILD)/scan_stitch/scan_stitch.odb
+ci-checks: $(CI_DB)
+	@mkdir -p $(BUILD)/ci
+	@for mode in $(MODES); do \
+	  STAGE_IN=$(CI_DB) SDC_FILE=constraints/$$mode.sdc \
+	    $(LAYOUT) flow/ci_checks.tcl > $(BUILD)/ci/$$mode.log 2>&1; status=$$?; \
+	  grep -h "^ci check" $(BUILD)/ci/$$mode.log; \
+	  if grep -E '$(UNMATCHED)' $(BUILD)/ci/$$mode.log; then echo "ci checks: a constraint of $$mode matches nothing"; exit 1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+equivalence: $(CI_DB)
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/scan_stitch/scan_stitch.v $(BUILD)/synth/stages $(NUM_GROUPS) $(RTL)
+
+SIGNOFF_CONFIG ?= signoff/ima_chip.toml
+early: $(CI_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/scan_stitch.def
+
+check-floorplan: $(CI_DB)
+	python3 scripts/check_floorplan.py $(BUILD)/scan_stitch/scan_stitch.def flow
+
+ci: ci-checks check-floorplan equivalence early
+
+# own checks
+.PHONY: latency fourstate
+latency:
+	tests/latency/run.sh
+fourstate:
+	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh

@@ -1,5 +1,5 @@
 module ima_chip #(
-  parameter int NUM_GROUPS = 4
+  parameter int NUM_GROUPS = 2
 ) (
   input  wire [7:0] fr_rx_data,
   input  wire [2:0] fr_rx_link,
@@ -65,6 +65,22 @@ module ima_chip #(
   logic        rst_n_in;
   logic        test_mode_in;
   logic        scan_en_in;
+  logic [7:0]  fr_rx_data_sys;
+  logic [2:0]  fr_rx_link_sys;
+  logic        fr_rx_valid_sys;
+  logic        fr_rx_alarm_sys;
+  logic        fr_tx_req_sys;
+  logic [2:0]  fr_tx_link_sys;
+  logic        spi_sck_sys;
+  logic        spi_cs_n_sys;
+  logic        spi_mosi_sys;
+  logic [4:0]  utp_tx_addr_sys;
+  logic        utp_tx_enb_n_sys;
+  logic        utp_tx_soc_sys;
+  logic [7:0]  utp_tx_data_sys;
+  logic [4:0]  utp_rx_addr_sys;
+  logic        utp_rx_enb_n_sys;
+  logic        rst_n_sys;
 
   // core side of the outputs
   logic [7:0]  fr_tx_data_core;
@@ -242,7 +258,7 @@ module ima_chip #(
   ima_clock_reset u_clock_reset (
     .clk             (clk_in),
     .utp_clk_pad     (utp_clk_in),
-    .rst_n           (rst_n_in),
+    .rst_n           (rst_n_sys),
     .test_mode       (test_mode_in),
     .bist_hold       (bist_hold),
     .bist_clk_sel    (bist_clk_sel),
@@ -270,12 +286,12 @@ module ima_chip #(
     .scan_en         (scan_en_in),
     .fr_clk_sel_core (fr_clk_sel_core),
     .utp_if_reset    (utp_if_reset),
-    .fr_rx_data      (fr_rx_data_in),
-    .fr_rx_link      (fr_rx_link_in),
-    .fr_rx_valid     (fr_rx_valid_in),
-    .fr_rx_alarm     (fr_rx_alarm_in),
-    .fr_tx_req       (fr_tx_req_in),
-    .fr_tx_link      (fr_tx_link_in),
+    .fr_rx_data      (fr_rx_data_sys),
+    .fr_rx_link      (fr_rx_link_sys),
+    .fr_rx_valid     (fr_rx_valid_sys),
+    .fr_rx_alarm     (fr_rx_alarm_sys),
+    .fr_tx_req       (fr_tx_req_sys),
+    .fr_tx_link      (fr_tx_link_sys),
     .fr_tx_data      (fr_tx_data_core),
     .fr_clk_out      (fr_clk_core),
     .utp_rx_data     (utp_rx_data_func),
@@ -283,17 +299,17 @@ module ima_chip #(
     .utp_rx_data_oe  (utp_rx_data_oe_func),
     .utp_rx_clav     (utp_rx_clav_core),
     .utp_rx_clav_oe  (utp_rx_clav_oe_core),
-    .utp_rx_enb_n    (utp_rx_enb_n_in),
-    .utp_rx_addr     (utp_rx_addr_in),
-    .utp_tx_data     (utp_tx_data_in),
-    .utp_tx_soc      (utp_tx_soc_in),
-    .utp_tx_enb_n    (utp_tx_enb_n_in),
-    .utp_tx_addr     (utp_tx_addr_in),
+    .utp_rx_enb_n    (utp_rx_enb_n_sys),
+    .utp_rx_addr     (utp_rx_addr_sys),
+    .utp_tx_data     (utp_tx_data_sys),
+    .utp_tx_soc      (utp_tx_soc_sys),
+    .utp_tx_enb_n    (utp_tx_enb_n_sys),
+    .utp_tx_addr     (utp_tx_addr_sys),
     .utp_tx_clav     (utp_tx_clav_core),
     .utp_tx_clav_oe  (utp_tx_clav_oe_core),
-    .spi_sck         (spi_sck_in),
-    .spi_cs_n        (spi_cs_n_in),
-    .spi_mosi        (spi_mosi_in),
+    .spi_sck         (spi_sck_sys),
+    .spi_cs_n        (spi_cs_n_sys),
+    .spi_mosi        (spi_mosi_sys),
     .spi_miso        (spi_miso_core),
     .mbist_run_tck   (mbist_run_tck),
     .mbist_done      (mbist_done),
@@ -367,7 +383,23 @@ module ima_chip #(
     .utp_tx_clav_oe_core (utp_tx_clav_oe_core),
     .utp_tx_clav_oe_pad  (utp_tx_clav_oe_pad),
     .clk                 (clk_in),
-    .rst_n               (rst_n_in)
+    .rst_n               (rst_n_in),
+    .fr_rx_data_core     (fr_rx_data_sys),
+    .fr_rx_link_core     (fr_rx_link_sys),
+    .fr_rx_valid_core    (fr_rx_valid_sys),
+    .fr_rx_alarm_core    (fr_rx_alarm_sys),
+    .fr_tx_req_core      (fr_tx_req_sys),
+    .fr_tx_link_core     (fr_tx_link_sys),
+    .spi_sck_core        (spi_sck_sys),
+    .spi_cs_n_core       (spi_cs_n_sys),
+    .spi_mosi_core       (spi_mosi_sys),
+    .utp_tx_addr_core    (utp_tx_addr_sys),
+    .utp_tx_enb_n_core   (utp_tx_enb_n_sys),
+    .utp_tx_soc_core     (utp_tx_soc_sys),
+    .utp_tx_data_core    (utp_tx_data_sys),
+    .utp_rx_addr_core    (utp_rx_addr_sys),
+    .utp_rx_enb_n_core   (utp_rx_enb_n_sys),
+    .rst_n_core          (rst_n_sys)
   );
 
 endmodule

@@ -66,4 +66,11 @@ module ima_clock_reset (
     .rst_n_out (rst_utp_n)
   );
 
+  // the bist constraints give port paths two cycles because these resets hold whenever bist moves the clocks
+  property bist_holds_functional_domains;
+    @(posedge clk) disable iff (test_mode) bist_clk_sel |-> (bist_hold && !rst_func_n && !rst_utpc_n && !rst_utp_n && !rst_fr_req_n);
+  endproperty
+
+  assert property (bist_holds_functional_domains);
+
 endmodule

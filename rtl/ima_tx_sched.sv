@@ -95,7 +95,7 @@ module ima_tx_sched
     lagging = 1'b0;
     for (int l = 0; l < NUM_LINKS; l++) begin
       group_members[l] = cfg_link_en[l] && cfg_link_group[l] == link_group;
-      group_active[l] = group_members[l] && lk_tx_active[l] && grp_operational[link_group];
+      group_active[l] = group_members[l] && lk_tx_active[l];
       if (group_members[l] && 3'(l) != link && queue_count[l] != 3'd0 && queue_count[l] != 3'(DEPTH)) begin
         lagging = 1'b1;
       end
@@ -225,7 +225,7 @@ module ima_tx_sched
             group <= link_group;
             assign_pos <= group_pos;
             assign_members <= group_members;
-            assign_users <= group_users;
+            assign_users <= grp_operational[link_group] ? group_users : '0;
             if (group_pos[6:0] == 7'd0) begin
               for (int g = 0; g < NUM_GROUPS; g++) begin
                 if (link_group == 3'(g)) begin

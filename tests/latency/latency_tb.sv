@@ -1,0 +1,485 @@
+`timescale 1ns / 1ps
+
+module latency_tb;
+
+  localparam real CLK_PERIOD_NS = 10.0;
+  localparam real UTP_PERIOD_NS = 20.0;
+  localparam real TCK_PERIOD_NS = 100.0;
+  localparam real SPI_HALF_NS = 40.0;
+  localparam real DRIVE_DELAY_NS = 4.0;
+  localparam int MAX_CELLS = 32;
+  localparam int CASE_BYTES = 52;
+  localparam int LINE_BYTES = 53;
+  localparam int LINKS = 2;
+  localparam int TX_LATENCY = 3;
+  localparam logic [7:0] IMA_ID = 8'h5A;
+  localparam int GAP_CYCLES = 2000;
+  localparam int CELL_TIMEOUT_CYCLES = 200000;
+  localparam int SYNC_TIMEOUT_CYCLES = 1000000;
+
+  logic       clk;
+  logic       rst_n;
+  logic       utp_clk;
+  logic       tck;
+  logic       trst_n;
+
+  logic [7:0] fr_rx_data;
+  logic [2:0] fr_rx_link;
+  logic       fr_rx_valid;
+  logic       fr_rx_alarm;
+  logic       fr_tx_req;
+  logic [2:0] fr_tx_link;
+  wire  [7:0] fr_tx_data;
+  wire        fr_clk;
+
+  wire  [7:0] utp_rx_data;
+  wire        utp_rx_soc;
+  wire        utp_rx_clav;
+  logic       utp_rx_enb_n;
+  logic [4:0] utp_rx_addr;
+  logic [7:0] utp_tx_data;
+  logic       utp_tx_soc;
+  logic       utp_tx_enb_n;
+  logic [4:0] utp_tx_addr;
+  wire        utp_tx_clav;
+
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  wire        spi_miso;
+  wire        tdo;
+
+  ima_chip dut (
+    .fr_rx_data   (fr_rx_data),
+    .fr_rx_link   (fr_rx_link),
+    .fr_rx_valid  (fr_rx_valid),
+    .fr_rx_alarm  (fr_rx_alarm),
+    .fr_tx_req    (fr_tx_req),
+    .fr_tx_link   (fr_tx_link),
+    .fr_tx_data   (fr_tx_data),
+    .fr_clk       (fr_clk),
+    .utp_rx_data  (utp_rx_data),
+    .utp_rx_soc   (utp_rx_soc),
+    .utp_rx_clav  (utp_rx_clav),
+    .utp_rx_enb_n (utp_rx_enb_n),
+    .utp_rx_addr  (utp_rx_addr),
+    .utp_clk      (utp_clk),
+    .utp_tx_data  (utp_tx_data),
+    .utp_tx_soc   (utp_tx_soc),
+    .utp_tx_enb_n (utp_tx_enb_n),
+    .utp_tx_addr  (utp_tx_addr),
+    .utp_tx_clav  (utp_tx_clav),
+    .spi_sck      (spi_sck),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .tck          (tck),
+    .tms          (1'b1),
+    .tdi          (1'b0),
+    .tdo          (tdo),
+    .trst_n       (trst_n),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0)
+  );
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_PERIOD_NS / 2) clk = !clk;
+  end
+
+  initial begin
+    utp_clk = 1'b0;
+    #3.7;
+    forever #(UTP_PERIOD_NS / 2) utp_clk = !utp_clk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever #(TCK_PERIOD_NS / 2) tck = !tck;
+  end
+
+  // cells of the case file
+  logic [7:0] cell_bytes [MAX_CELLS * CASE_BYTES];
+  int cell_count;
+  int limit;
+
+  function automatic logic [31:0] last_half(int number);
+    return {cell_bytes[number * CASE_BYTES + 48], cell_bytes[number * CASE_BYTES + 49],
+            cell_bytes[number * CASE_BYTES + 50], cell_bytes[number * CASE_BYTES + 51]};
+  endfunction
+
+  function automatic bit half_repeated(int number);
+    for (int h = 1; h < 12; h++) begin
+      logic [31:0] half;
+      half = {cell_bytes[number * CASE_BYTES + 4 * h], cell_bytes[number * CASE_BYTES + 4 * h + 1],
+              cell_bytes[number * CASE_BYTES + 4 * h + 2], cell_bytes[number * CASE_BYTES + 4 * h + 3]};
+      if (half == last_half(number)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic fail(string message);
+    $display("%s", message);
+    $display("LATENCY FAIL");
+    $fatal(1, "latency check failed");
+  endtask
+
+  initial begin
+    string case_file;
+    for (int i = 0; i < MAX_CELLS * CASE_BYTES; i++) begin
+      cell_bytes[i] = 8'h00;
+    end
+    if (!$value$plusargs("cells=%s", case_file)) begin
+      case_file = "tests/cases/latency_cells.txt";
+    end
+    if (!$value$plusargs("limit=%d", limit)) begin
+      limit = 11;
+    end
+    $readmemh(case_file, cell_bytes);
+    cell_count = 0;
+    while (cell_count < MAX_CELLS && {cell_bytes[cell_count * CASE_BYTES], cell_bytes[cell_count * CASE_BYTES + 1],
+           cell_bytes[cell_count * CASE_BYTES + 2], cell_bytes[cell_count * CASE_BYTES + 3]} != 32'h0) begin
+      cell_count++;
+    end
+    if (cell_count == 0) begin
+      fail($sformatf("no cells in %s", case_file));
+    end
+    for (int c = 0; c < cell_count; c++) begin
+      if (half_repeated(c)) begin
+        fail($sformatf("cell %0d: its last four payload bytes occur again in the cell", c));
+      end
+    end
+    $display("%0d cells from %s, limit %0d cycles", cell_count, case_file, limit);
+  end
+
+  // core cycle count
+  int cycle;
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // framer loopback without delay
+  logic [7:0] line [LINKS][$];
+  int fr_cycle;
+  int request_link [8];
+  bit request_valid [8];
+
+  initial begin
+    fr_cycle = 0;
+    fr_rx_data = 8'h00;
+    fr_rx_link = 3'd0;
+    fr_rx_valid = 1'b0;
+    fr_rx_alarm = 1'b0;
+    fr_tx_req = 1'b0;
+    fr_tx_link = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      request_valid[i] = 0;
+      request_link[i] = 0;
+    end
+  end
+
+  always @(negedge fr_clk) begin
+    int slot;
+    slot = (fr_cycle - TX_LATENCY) & 7;
+    if (request_valid[slot]) begin
+      line[request_link[slot]].push_back(fr_tx_data);
+    end
+  end
+
+  always @(posedge fr_clk) begin
+    int link;
+    bit valid;
+    logic [7:0] data;
+    fr_cycle = fr_cycle + 1;
+    link = fr_cycle % LINKS;
+    valid = 0;
+    data = 8'h00;
+    if (line[link].size() > 0) begin
+      data = line[link].pop_front();
+      valid = 1;
+    end
+    request_valid[fr_cycle & 7] = 1;
+    request_link[fr_cycle & 7] = link;
+    #(DRIVE_DELAY_NS);
+    fr_tx_req = 1'b1;
+    fr_tx_link = 3'(link);
+    fr_rx_valid = valid;
+    fr_rx_link = 3'(link);
+    fr_rx_data = data;
+  end
+
+  // last byte at the framer input register
+  // payload bytes 6 to 47 descramble from the cell's own line bits, so no delineation is needed here
+  logic [7:0] history [LINKS][LINE_BYTES];
+  int pending;
+  int start_cycle;
+  int start_link;
+  bit seen;
+  bit written;
+  int latency [MAX_CELLS];
+
+  function automatic bit cell_matches(int link, int number);
+    logic [383:0] scrambled;
+    logic [383:0] plain;
+    for (int b = 0; b < 4; b++) begin
+      if (history[link][b] != cell_bytes[number * CASE_BYTES + b]) begin
+        return 0;
+      end
+    end
+    for (int b = 0; b < 48; b++) begin
+      scrambled[383 - 8 * b -: 8] = history[link][5 + b];
+    end
+    plain = scrambled ^ (scrambled >> 43);
+    for (int b = 6; b < 48; b++) begin
+      if (plain[383 - 8 * b -: 8] != cell_bytes[number * CASE_BYTES + 4 + b]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    pending = -1;
+    seen = 0;
+    written = 0;
+  end
+
+  always @(negedge clk) begin
+    if (dut.u_core.u_framer_if.rx_strobe && dut.u_core.u_framer_if.rx_valid
+        && int'(dut.u_core.u_framer_if.rx_link) < LINKS) begin
+      int link;
+      link = int'(dut.u_core.u_framer_if.rx_link);
+      for (int b = 0; b < LINE_BYTES - 1; b++) begin
+        history[link][b] = history[link][b + 1];
+      end
+      history[link][LINE_BYTES - 1] = dut.u_core.u_framer_if.rx_data;
+      if (pending >= 0 && !seen && cell_matches(link, pending)) begin
+        seen = 1;
+        start_cycle = cycle;
+        start_link = link;
+      end
+    end
+    if (pending >= 0 && seen && !written && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_MEN
+        && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_WEN
+        && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_DIN == last_half(pending)) begin
+      written = 1;
+      latency[pending] = cycle + 1 - start_cycle;
+    end
+  end
+
+  // spi master, mode 0
+  task automatic spi_transfer(input logic [63:0] outgoing, input int bits, output logic [63:0] incoming);
+    incoming = '0;
+    spi_cs_n = 1'b0;
+    for (int i = bits - 1; i >= 0; i--) begin
+      spi_mosi = outgoing[i];
+      #(SPI_HALF_NS);
+      spi_sck = 1'b1;
+      incoming[i] = spi_miso;
+      #(SPI_HALF_NS);
+      spi_sck = 1'b0;
+    end
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #200;
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [63:0] incoming;
+    spi_transfer({8'h00, 8'h02, address, data}, 56, incoming);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
+    logic [63:0] incoming;
+    spi_transfer({8'h03, address, 8'h00, 32'h0}, 64, incoming);
+    if (incoming[39:32] != 8'h01) begin
+      fail($sformatf("register 0x%04h read not ready (turnaround 0x%02h)", address, incoming[39:32]));
+    end
+    data = incoming[31:0];
+  endtask
+
+  // utopia transmit, group 0 at address 0
+  task automatic send_cell(int number);
+    int polls;
+    polls = 0;
+    forever begin
+      @(negedge utp_clk);
+      utp_tx_addr = 5'd0;
+      utp_tx_enb_n = 1'b1;
+      @(negedge utp_clk);
+      if (utp_tx_clav === 1'b1) begin
+        break;
+      end
+      polls++;
+      if (polls > 10000) begin
+        fail("utopia transmit: no cell space on group 0");
+      end
+    end
+    utp_tx_addr = 5'd31;
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      utp_tx_enb_n = 1'b0;
+      utp_tx_soc = b == 0;
+      if (b < 4) begin
+        utp_tx_data = cell_bytes[number * CASE_BYTES + b];
+      end else if (b == 4) begin
+        utp_tx_data = 8'h00;
+      end else begin
+        utp_tx_data = cell_bytes[number * CASE_BYTES + b - 1];
+      end
+      @(negedge utp_clk);
+    end
+    utp_tx_enb_n = 1'b1;
+    utp_tx_soc = 1'b0;
+    utp_tx_data = 8'h00;
+  endtask
+
+  // utopia receive, group 0 at address 0, each cell compared with the one sent
+  int received;
+
+  initial begin
+    received = 0;
+    utp_rx_addr = 5'd31;
+    utp_rx_enb_n = 1'b1;
+    wait (rst_n === 1'b1);
+    forever begin
+      @(negedge utp_clk);
+      utp_rx_addr = 5'd0;
+      utp_rx_enb_n = 1'b1;
+      @(negedge utp_clk);
+      utp_rx_addr = 5'd31;
+      if (utp_rx_clav === 1'b1) begin
+        logic [7:0] taken [LINE_BYTES];
+        utp_rx_enb_n = 1'b0;
+        for (int b = 0; b < LINE_BYTES; b++) begin
+          @(negedge utp_clk);
+          taken[b] = utp_rx_data;
+          if (b == 0 && utp_rx_soc !== 1'b1) begin
+            fail("utopia receive: no start of cell");
+          end
+        end
+        utp_rx_enb_n = 1'b1;
+        if (received >= cell_count) begin
+          fail("utopia receive: more cells than were sent");
+        end
+        for (int b = 0; b < LINE_BYTES; b++) begin
+          if (b != 4 && taken[b] !== cell_bytes[received * CASE_BYTES + (b < 4 ? b : b - 1)]) begin
+            fail($sformatf("utopia receive: cell %0d byte %0d is 0x%02h", received, b, taken[b]));
+          end
+        end
+        received++;
+      end
+    end
+  end
+
+  // link 0 carries its ICP at position 0, so a cell that reaches the scheduler in time for it goes to link 1
+  task automatic take_frame_start();
+    wait (dut.u_core.u_tx_sched.next_pos[0][6:0] == 7'd127);
+    wait (dut.u_core.u_tx_sched.next_pos[0][6:0] == 7'd0);
+  endtask
+
+  // sequence
+  initial begin
+    logic [31:0] value;
+    int worst;
+    int start;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    utp_tx_addr = 5'd31;
+    utp_tx_enb_n = 1'b1;
+    utp_tx_soc = 1'b0;
+    utp_tx_data = 8'h00;
+    #(TCK_PERIOD_NS * 2);
+    trst_n = 1'b1;
+    repeat (100) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+
+    // counter clear sweep
+    repeat (1000) @(posedge clk);
+
+    // one group of links 0 and 1
+    spi_read(16'h0000, value);
+    if (value != 32'h1A1A_0001) begin
+      fail($sformatf("CHIP_ID reads 0x%08h", value));
+    end
+    spi_write(16'h0020, 32'h0000_0001);
+    spi_write(16'h0021, 32'h0000_0001);
+    spi_write(16'h0010, {13'd0, 3'(LINKS), IMA_ID, 8'h01});
+
+    start = cycle;
+    forever begin
+      spi_read(16'h0040, value);
+      if (value[4] && value[3:0] == 4'd7) begin
+        break;
+      end
+      if (cycle - start > SYNC_TIMEOUT_CYCLES) begin
+        logic [31:0] link_0;
+        logic [31:0] link_1;
+        spi_read(16'h0030, link_0);
+        spi_read(16'h0031, link_1);
+        fail($sformatf("group 0 not operational after %0d cycles (GROUP_STATUS 0x%08h, LINK_STATUS 0x%08h 0x%08h)",
+                       cycle - start, value, link_0, link_1));
+      end
+      repeat (5000) @(posedge clk);
+    end
+    $display("group 0 operational at cycle %0d", cycle);
+
+    // the announced active set reaches the merge one frame later
+    repeat (2 * 128 * LINE_BYTES * 2 * LINKS) @(posedge clk);
+
+    worst = 0;
+    for (int c = 0; c < cell_count; c++) begin
+      seen = 0;
+      written = 0;
+      pending = c;
+      if (c % 2 == 1) begin
+        take_frame_start();
+      end
+      send_cell(c);
+      start = cycle;
+      while (!written) begin
+        @(posedge clk);
+        if (cycle - start > CELL_TIMEOUT_CYCLES) begin
+          fail($sformatf("cell %0d %s", c, seen ? "never written into the receive cell buffer"
+                                                 : "not seen at the framer input register"));
+        end
+      end
+      pending = -1;
+      $display("cell %0d link %0d latency %0d cycles", c, start_link, latency[c]);
+      if (latency[c] > worst) begin
+        worst = latency[c];
+      end
+      repeat (GAP_CYCLES) @(posedge clk);
+    end
+
+    start = cycle;
+    while (received < cell_count) begin
+      @(posedge clk);
+      if (cycle - start > CELL_TIMEOUT_CYCLES) begin
+        fail($sformatf("utopia receive: %0d of %0d cells", received, cell_count));
+      end
+    end
+
+    $display("maximum latency %0d cycles over %0d cells", worst, cell_count);
+    if (worst > limit) begin
+      fail($sformatf("latency %0d cycles above the limit of %0d", worst, limit));
+    end
+    $display("LATENCY PASS %0d cycles (limit %0d)", worst, limit);
+    $finish;
+  end
+
+endmodule

@@ -81,16 +81,19 @@
    "tb/ima_tb_spi.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases"
+  ],
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
    "+test=bist",
    "+test=bscan",
-   "+test=registers",
    "+test=links",
    "+test=delay",
-   "+test=resets"
+   "+test=resets",
+   "+test=registers"
   ]
  },
  "spec": "doc/specification.rst",

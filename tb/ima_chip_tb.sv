@@ -1,0 +1,1289 @@
+`timescale 1ns / 1ps
+
+module ima_chip_tb;
+  import ima_bench_pkg::*;
+
+  // register map
+  localparam logic [15:0] REG_CHIP_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0001;
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] REG_WATCHDOG = 16'h0003;
+  localparam logic [15:0] REG_MAX_DELAY = 16'h0004;
+  localparam logic [15:0] REG_GROUP_CFG = 16'h0010;
+  localparam logic [15:0] REG_LINK_CFG = 16'h0020;
+  localparam logic [15:0] REG_LINK_STATUS = 16'h0030;
+  localparam logic [15:0] REG_GROUP_STATUS = 16'h0040;
+  localparam logic [15:0] REG_COUNTER = 16'h0100;
+  localparam logic [31:0] CHIP_ID = 32'h1A1A0001;
+  localparam logic [31:0] IDCODE = 32'h1A1A8001;
+
+  // counter kinds
+  localparam int LINK_RX_CELL = 0;
+  localparam int LINK_HEC_ERR = 1;
+  localparam int LINK_ICP_RX = 3;
+  localparam int LINK_ICP_CRC_ERR = 4;
+  localparam int LINK_STUFF_RX = 6;
+  localparam int LINK_TX_CELL = 7;
+  localparam int GROUP_RX_USER = 0;
+  localparam int GROUP_UTOPIA_RX = 1;
+  localparam int GROUP_UTOPIA_TX = 2;
+  localparam int GROUP_TX_USER = 3;
+  localparam int GROUP_RX_DROP_FULL = 5;
+
+  // link states in the status words
+  localparam int STATE_ACTIVE = 3;
+
+  // tap instructions
+  localparam logic [3:0] IR_EXTEST = 4'h0;
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_SAMPLE = 4'h2;
+  localparam logic [3:0] IR_MBIST = 4'h8;
+  localparam logic [3:0] IR_UNUSED = 4'h5;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  // reset lengths, each the shortest that the chip accepts
+  localparam real RST_MIN_NS = 40.0;
+  localparam real TRST_MIN_NS = 100.0;
+
+  localparam int MAX_GROUPS = 8;
+  localparam real UTP_HALF_NS = 10.0065;
+  localparam real UTP_START_NS = 3.7;
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int bench_errors;
+  int watchdog_ns;
+
+  // clocks and resets
+  logic clk_source;
+  logic utp_clk_source;
+  bit clk_run;
+  bit utp_run;
+  logic rst_n_drive;
+  logic test_mode;
+  logic scan_en;
+
+  // boundary-scan overrides of the inputs
+  bit bscan_drive;
+  bit probe_override;
+  logic [43:0] forced;
+  logic [11:0] bscan_probe;
+
+  // chip pins
+  wire [7:0] fr_rx_data;
+  wire [2:0] fr_rx_link;
+  wire fr_rx_valid;
+  wire fr_rx_alarm;
+  wire fr_tx_req;
+  wire [2:0] fr_tx_link;
+  wire [7:0] fr_tx_data;
+  wire fr_clk;
+  wire [7:0] utp_rx_data;
+  wire utp_rx_soc;
+  wire utp_rx_clav;
+  wire utp_rx_enb_n;
+  wire [4:0] utp_rx_addr;
+  wire utp_clk;
+  wire [7:0] utp_tx_data;
+  wire utp_tx_soc;
+  wire utp_tx_enb_n;
+  wire [4:0] utp_tx_addr;
+  wire utp_tx_clav;
+  wire spi_sck;
+  wire spi_cs_n;
+  wire spi_mosi;
+  wire spi_miso;
+  wire tck;
+  wire tms;
+  wire tdi;
+  wire tdo;
+  wire trst_n;
+  wire clk;
+  wire rst_n;
+
+  // model side of the inputs
+  wire [7:0] framer_rx_data;
+  wire [2:0] framer_rx_link;
+  wire framer_rx_valid;
+  wire framer_rx_alarm;
+  wire framer_tx_req;
+  wire [2:0] framer_tx_link;
+  wire [7:0] atm_tx_data;
+  wire atm_tx_soc;
+  wire atm_tx_enb_n;
+  wire [4:0] atm_tx_addr;
+  wire atm_rx_enb_n;
+  wire [4:0] atm_rx_addr;
+  wire master_sck;
+  wire master_cs_n;
+  wire master_mosi;
+  wire [7:0] probe_data;
+  wire probe_soc;
+  wire probe_rx_clav;
+  wire probe_tx_clav;
+  wire probe_tdo;
+
+  assign fr_rx_data = bscan_drive ? forced[7:0] : framer_rx_data;
+  assign fr_rx_link = bscan_drive ? forced[10:8] : framer_rx_link;
+  assign fr_rx_valid = bscan_drive ? forced[11] : framer_rx_valid;
+  assign fr_rx_alarm = bscan_drive ? forced[12] : framer_rx_alarm;
+  assign fr_tx_req = bscan_drive ? forced[13] : framer_tx_req;
+  assign fr_tx_link = bscan_drive ? forced[16:14] : framer_tx_link;
+  assign utp_rx_enb_n = bscan_drive ? forced[17] : atm_rx_enb_n;
+  assign utp_rx_addr = bscan_drive ? forced[22:18] : atm_rx_addr;
+  assign utp_clk = bscan_drive ? forced[23] : utp_clk_source;
+  assign utp_tx_data = bscan_drive ? forced[31:24] : atm_tx_data;
+  assign utp_tx_soc = bscan_drive ? forced[32] : atm_tx_soc;
+  assign utp_tx_enb_n = bscan_drive ? forced[33] : atm_tx_enb_n;
+  assign utp_tx_addr = bscan_drive ? forced[38:34] : atm_tx_addr;
+  assign spi_sck = bscan_drive ? forced[39] : master_sck;
+  assign spi_cs_n = bscan_drive ? forced[40] : master_cs_n;
+  assign spi_mosi = bscan_drive ? forced[41] : master_mosi;
+  assign clk = bscan_drive ? forced[42] : clk_source;
+  assign rst_n = bscan_drive ? forced[43] : rst_n_drive;
+
+  // weak drivers show an undriven bus
+  assign (weak0, weak1) utp_rx_data = probe_override ? bscan_probe[7:0] : probe_data;
+  assign (weak0, weak1) utp_rx_soc = probe_override ? bscan_probe[8] : probe_soc;
+  assign (weak0, weak1) utp_rx_clav = probe_override ? bscan_probe[9] : probe_rx_clav;
+  assign (weak0, weak1) utp_tx_clav = probe_override ? bscan_probe[10] : probe_tx_clav;
+  assign (weak0, weak1) tdo = probe_tdo;
+
+  ima_chip dut (
+    .fr_rx_data   (fr_rx_data),
+    .fr_rx_link   (fr_rx_link),
+    .fr_rx_valid  (fr_rx_valid),
+    .fr_rx_alarm  (fr_rx_alarm),
+    .fr_tx_req    (fr_tx_req),
+    .fr_tx_link   (fr_tx_link),
+    .fr_tx_data   (fr_tx_data),
+    .fr_clk       (fr_clk),
+    .utp_rx_data  (utp_rx_data),
+    .utp_rx_soc   (utp_rx_soc),
+    .utp_rx_clav  (utp_rx_clav),
+    .utp_rx_enb_n (utp_rx_enb_n),
+    .utp_rx_addr  (utp_rx_addr),
+    .utp_clk      (utp_clk),
+    .utp_tx_data  (utp_tx_data),
+    .utp_tx_soc   (utp_tx_soc),
+    .utp_tx_enb_n (utp_tx_enb_n),
+    .utp_tx_addr  (utp_tx_addr),
+    .utp_tx_clav  (utp_tx_clav),
+    .spi_sck      (spi_sck),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .trst_n       (trst_n),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en)
+  );
+
+  ima_tb_framer framer (
+    .fr_clk      (fr_clk),
+    .fr_rx_data  (framer_rx_data),
+    .fr_rx_link  (framer_rx_link),
+    .fr_rx_valid (framer_rx_valid),
+    .fr_rx_alarm (framer_rx_alarm),
+    .fr_tx_req   (framer_tx_req),
+    .fr_tx_link  (framer_tx_link),
+    .fr_tx_data  (fr_tx_data)
+  );
+
+  ima_tb_atm atm (
+    .utp_clk       (utp_clk),
+    .tx_data       (atm_tx_data),
+    .tx_soc        (atm_tx_soc),
+    .tx_enb_n      (atm_tx_enb_n),
+    .tx_addr       (atm_tx_addr),
+    .tx_clav       (utp_tx_clav),
+    .rx_enb_n      (atm_rx_enb_n),
+    .rx_addr       (atm_rx_addr),
+    .rx_data       (utp_rx_data),
+    .rx_soc        (utp_rx_soc),
+    .rx_clav       (utp_rx_clav),
+    .probe_data    (probe_data),
+    .probe_soc     (probe_soc),
+    .probe_rx_clav (probe_rx_clav),
+    .probe_tx_clav (probe_tx_clav)
+  );
+
+  ima_tb_phy phy (
+    .utp_clk  (utp_clk),
+    .tx_data  (utp_tx_data),
+    .tx_soc   (utp_tx_soc),
+    .tx_enb_n (utp_tx_enb_n),
+    .tx_addr  (utp_tx_addr),
+    .tx_clav  (utp_tx_clav),
+    .rx_enb_n (utp_rx_enb_n),
+    .rx_addr  (utp_rx_addr),
+    .rx_data  (utp_rx_data),
+    .rx_soc   (utp_rx_soc),
+    .rx_clav  (utp_rx_clav)
+  );
+
+  ima_tb_spi spi (
+    .spi_sck  (master_sck),
+    .spi_cs_n (master_cs_n),
+    .spi_mosi (master_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  ima_tb_jtag jtag (
+    .tck       (tck),
+    .tms       (tms),
+    .tdi       (tdi),
+    .trst_n    (trst_n),
+    .tdo       (tdo),
+    .probe_tdo (probe_tdo)
+  );
+
+  cell_board board;
+  int groups_built;
+  int link_group [8];
+  int clk_count;
+
+  // clocks
+  initial begin
+    clk_source = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_run) begin
+        clk_source = ~clk_source;
+      end
+    end
+  end
+
+  initial begin
+    utp_clk_source = 1'b0;
+    #(UTP_START_NS);
+    forever begin
+      #(UTP_HALF_NS);
+      if (utp_run) begin
+        utp_clk_source = ~utp_clk_source;
+      end
+    end
+  end
+
+  always @(posedge clk_source) begin
+    clk_count++;
+  end
+
+  // checks and verdict
+  function automatic void check(bit condition, string text);
+    if (!condition) begin
+      bench_errors++;
+      if (bench_errors <= 20) begin
+        $display("%0t CHECK FAILED %s", $time, text);
+      end
+    end
+  endfunction
+
+  function automatic int line_errors();
+    int total;
+    total = 0;
+    for (int l = 0; l < 8; l++) begin
+      total += framer.monitor[l].format_errors;
+    end
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    board.report();
+    for (int l = 0; l < 8; l++) begin
+      if (framer.monitor[l].cells_in_sync > 0) begin
+        $display("line %0d: %0d cells, %0d user, %0d filler, %0d icp, %0d stuff, %0d idle, %0d delivered, %0d cut by a reset", l,
+                 framer.monitor[l].cells_in_sync, framer.monitor[l].count[KIND_USER], framer.monitor[l].count[KIND_FILLER],
+                 framer.monitor[l].count[KIND_ICP], framer.monitor[l].count[KIND_STUFF], framer.monitor[l].count[KIND_IDLE],
+                 framer.delivered_cells[l], framer.monitor[l].excused);
+        if (framer.monitor[l].icp_seen) begin
+          $display("line %0d: last icp ifsn %0d, group status %02x, link info %02x %02x %02x %02x %02x %02x %02x %02x", l,
+                   framer.monitor[l].last_ifsn, framer.monitor[l].last_icp[7],
+                   framer.monitor[l].last_icp[12], framer.monitor[l].last_icp[13], framer.monitor[l].last_icp[14], framer.monitor[l].last_icp[15],
+                   framer.monitor[l].last_icp[16], framer.monitor[l].last_icp[17], framer.monitor[l].last_icp[18], framer.monitor[l].last_icp[19]);
+        end
+      end
+    end
+    total = bench_errors + board.errors + atm.errors + phy.errors + jtag.z_errors + line_errors();
+    $display("errors: bench %0d, cells %0d, utopia %0d, other phy %0d, tdo %0d, line format %0d",
+             bench_errors, board.errors, atm.errors, phy.errors, jtag.z_errors, line_errors());
+    $display("utopia: %0d bus checks for an undriven bus, %0d and %0d cells to and from the other phy device",
+             atm.z_checks, phy.cells_in, phy.cells_out);
+    $display("run %s took %0d clk cycles", test_name, clk_count);
+    if (total > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors", total);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 10.0;
+    end
+    if (!$value$plusargs("watchdog_us=%d", watchdog_ns)) begin
+      watchdog_ns = 0;
+    end
+    watchdog_ns = watchdog_ns * 1000;
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    if (watchdog_ns == 0) begin
+      watchdog_ns = run_limit_ns(test_name);
+    end
+    #(watchdog_ns);
+    $display("%0t CHECK FAILED watchdog: run %s did not end within %0d us", $time, test_name, watchdog_ns / 1000);
+    bench_errors++;
+    finish_run();
+  end
+
+  function automatic int run_limit_ns(string name);
+    case (name)
+      "workload": return 9_000_000;
+      "bscan": return 200_000;
+      "registers": return 600_000;
+      "bist": return 3_000_000;
+      "links": return 5_000_000;
+      "delay": return 7_000_000;
+      "resets": return 3_000_000;
+      default: return 1_000_000;
+    endcase
+  endfunction
+
+  // register access
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    spi.write(address, data);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    logic [7:0] ready;
+    spi.read(address, data, ready);
+    check(ready == 8'h01, $sformatf("register %04x: turnaround byte %02x", address, ready));
+  endtask
+
+  task automatic read_counter(int number, output logic [31:0] data);
+    logic [7:0] ready;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      spi.read(REG_COUNTER + 16'(number), data, ready);
+      if (ready == 8'h01) begin
+        return;
+      end
+      check(ready == 8'h00 && data == 32'h0, $sformatf("counter %0d not ready: turnaround %02x, data %08x", number, ready, data));
+    end
+    check(0, $sformatf("counter %0d never ready", number));
+  endtask
+
+  // frame time at the bus rate
+  function automatic int frame_cycles(int links);
+    return links * CELL_BYTES * 2 * FRAME_LEN;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_source);
+  endtask
+
+  function automatic void excuse_lines();
+    for (int l = 0; l < 8; l++) begin
+      framer.monitor[l].lenient = 3;
+    end
+  endfunction
+
+  // reset of the whole chip
+  task automatic pulse_rst_n(real length_ns);
+    excuse_lines();
+    atm.quiet = 1;
+    rst_n_drive = 1'b0;
+    #(length_ns);
+    rst_n_drive = 1'b1;
+    atm.quiet = 0;
+  endtask
+
+  task automatic pulse_trst_n(real length_ns);
+    jtag.pulse_reset(length_ns);
+  endtask
+
+  task automatic wait_counters_ready();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      read_register(REG_STATUS, status);
+      if (status[0]) begin
+        return;
+      end
+    end
+    check(0, "counters never ready after reset");
+  endtask
+
+  task automatic power_up();
+    clk_run = 1;
+    utp_run = 1;
+    jtag.running = 1;
+    rst_n_drive = 1'b0;
+    jtag.trst_n = 1'b0;
+    #(RST_MIN_NS + 13.0);
+    rst_n_drive = 1'b1;
+    jtag.trst_n = 1'b1;
+    jtag.reset_logic();
+    wait_counters_ready();
+    find_groups();
+  endtask
+
+  // groups that are not built read 0 from GROUP_CFG
+  task automatic find_groups();
+    logic [31:0] value;
+    groups_built = 1;
+    while (groups_built < MAX_GROUPS) begin
+      write_register(REG_GROUP_CFG + 16'(groups_built), 32'h0000_5A00);
+      read_register(REG_GROUP_CFG + 16'(groups_built), value);
+      if (value[15:8] != 8'h5A) begin
+        break;
+      end
+      write_register(REG_GROUP_CFG + 16'(groups_built), 32'h0);
+      groups_built++;
+    end
+    board.groups = groups_built;
+    $display("%0d groups built", groups_built);
+    check(groups_built >= 2, "fewer than two groups built");
+  endtask
+
+  // groups, links, utopia addresses and the framer's rotation
+  task automatic configure(int base, int min_links [MAX_GROUPS], int watchdog, int max_delay);
+    bit used [MAX_GROUPS];
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      used[g] = 0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (link_group[l] >= 0) begin
+        used[link_group[l]] = 1;
+      end
+    end
+    write_register(REG_CONTROL, {19'd0, 5'(base), 8'd0});
+    write_register(REG_WATCHDOG, 32'(watchdog));
+    write_register(REG_MAX_DELAY, 32'(max_delay));
+    for (int g = 0; g < groups_built; g++) begin
+      write_register(REG_GROUP_CFG + 16'(g), {13'd0, 3'(min_links[g]), 8'h40 + 8'(g), 7'd0, used[g]});
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (link_group[l] >= 0) begin
+        write_register(REG_LINK_CFG + 16'(l), {25'd0, 3'(link_group[l]), 3'd0, 1'b1});
+        framer.monitor[l].ima_id = 'h40 + link_group[l];
+      end
+    end
+    atm.base = base;
+    atm.groups = groups_built;
+    atm.build_poll_list();
+    atm.running = 1;
+  endtask
+
+  task automatic set_link(int link, int group);
+    link_group[link] = group;
+    framer.monitor[link].ima_id = group >= 0 ? 'h40 + group : -1;
+    if (group >= 0) begin
+      write_register(REG_LINK_CFG + 16'(link), {25'd0, 3'(group), 3'd0, 1'b1});
+    end else begin
+      write_register(REG_LINK_CFG + 16'(link), 32'h0);
+    end
+  endtask
+
+  task automatic wait_operational(int group, int timeout_cycles);
+    logic [31:0] status;
+    int start;
+    start = clk_count;
+    while (clk_count - start < timeout_cycles) begin
+      read_register(REG_GROUP_STATUS + 16'(group), status);
+      if (status[4]) begin
+        $display("%0t group %0d operational after %0d cycles (state %0d)", $time, group, clk_count - start, status[3:0]);
+        return;
+      end
+      cycles(4000);
+    end
+    read_register(REG_GROUP_STATUS + 16'(group), status);
+    check(0, $sformatf("group %0d not operational within %0d cycles (group status %08x)", group, timeout_cycles, status));
+    for (int l = 0; l < 8; l++) begin
+      if (link_group[l] == group) begin
+        read_register(REG_LINK_STATUS + 16'(l), status);
+        $display("link %0d status %08x", l, status);
+      end
+    end
+  endtask
+
+  // user cells of a new active set flow one frame after the set is announced
+  task automatic wait_traffic(int group, int count, int timeout_cycles);
+    int start;
+    int first;
+    start = clk_count;
+    first = board.received[group];
+    while (clk_count - start < timeout_cycles && board.received[group] < first + count) begin
+      cycles(500);
+    end
+    check(board.received[group] >= first + count, $sformatf("group %0d passed %0d cells within %0d cycles, %0d expected", group,
+          board.received[group] - first, timeout_cycles, count));
+  endtask
+
+  task automatic wait_link_active(int link, int timeout_cycles);
+    logic [31:0] status;
+    int start;
+    start = clk_count;
+    while (clk_count - start < timeout_cycles) begin
+      read_register(REG_LINK_STATUS + 16'(link), status);
+      if (status[2:0] == 3'(STATE_ACTIVE) && status[5:3] == 3'(STATE_ACTIVE)) begin
+        $display("%0t link %0d active after %0d cycles", $time, link, clk_count - start);
+        return;
+      end
+      cycles(4000);
+    end
+    read_register(REG_LINK_STATUS + 16'(link), status);
+    check(0, $sformatf("link %0d not active within %0d cycles (link status %08x)", link, timeout_cycles, status));
+  endtask
+
+  task automatic offer_all(bit on);
+    for (int g = 0; g < groups_built; g++) begin
+      atm.offer[g] = on;
+      atm.take[g] = 1;
+    end
+  endtask
+
+  // drain and settle
+  task automatic drain(int timeout_cycles);
+    int start;
+    bit pending;
+    offer_all(0);
+    start = clk_count;
+    do begin
+      cycles(1000);
+      pending = 0;
+      for (int g = 0; g < groups_built; g++) begin
+        if (board.in_flight(g) > 0) begin
+          pending = 1;
+        end
+      end
+    end while (pending && clk_count - start < timeout_cycles);
+    cycles(2000);
+    board.settle();
+  endtask
+
+  // group counters
+  task automatic check_group_counters(int group);
+    logic [31:0] value;
+    read_counter(128 + group * 16 + GROUP_UTOPIA_TX, value);
+    check(value == 32'(atm.cells_sent[group]), $sformatf("group %0d utopia transmit counter %0d, %0d cells sent", group, value, atm.cells_sent[group]));
+    read_counter(128 + group * 16 + GROUP_UTOPIA_RX, value);
+    check(value == 32'(atm.cells_taken[group]), $sformatf("group %0d utopia receive counter %0d, %0d cells taken", group, value, atm.cells_taken[group]));
+    read_counter(128 + group * 16 + GROUP_TX_USER, value);
+    check(value == 32'(atm.cells_sent[group]), $sformatf("group %0d transmit user counter %0d, %0d cells sent", group, value, atm.cells_sent[group]));
+    read_counter(128 + group * 16 + GROUP_RX_USER, value);
+    check(value == 32'(board.received[group]), $sformatf("group %0d receive user counter %0d, %0d cells received", group, value, board.received[group]));
+  endtask
+
+  // link counters, allowing for the cells before delineation
+  task automatic check_link_counters(int link);
+    logic [31:0] value;
+    int seen;
+    seen = framer.monitor[link].cells_in_sync;
+    read_counter(link * 16 + LINK_TX_CELL, value);
+    check(int'(value) >= seen - 2 && int'(value) <= seen + 12, $sformatf("link %0d transmit cell counter %0d, %0d cells seen", link, value, seen));
+    read_counter(link * 16 + LINK_RX_CELL, value);
+    check(int'(value) >= framer.delivered_cells[link] - 10 && int'(value) <= framer.delivered_cells[link] + 3,
+          $sformatf("link %0d receive cell counter %0d, %0d cells delivered", link, value, framer.delivered_cells[link]));
+    read_counter(link * 16 + LINK_HEC_ERR, value);
+    check(value == 0, $sformatf("link %0d hec error counter %0d", link, value));
+    read_counter(link * 16 + LINK_ICP_CRC_ERR, value);
+    check(value == 0, $sformatf("link %0d icp crc error counter %0d", link, value));
+    read_counter(link * 16 + LINK_ICP_RX, value);
+    check(int'(value) >= framer.monitor[link].count[KIND_ICP] - 6 && int'(value) <= framer.monitor[link].count[KIND_ICP] + 2,
+          $sformatf("link %0d icp counter %0d, %0d icp cells sent", link, value, framer.monitor[link].count[KIND_ICP]));
+  endtask
+
+  // user share per link
+  task automatic user_share_window(int window_cycles, output int users [8], output int others [8]);
+    int users_before [8];
+    int others_before [8];
+    for (int l = 0; l < 8; l++) begin
+      users_before[l] = framer.monitor[l].count[KIND_USER];
+      others_before[l] = framer.monitor[l].count[KIND_FILLER];
+    end
+    cycles(window_cycles);
+    for (int l = 0; l < 8; l++) begin
+      users[l] = framer.monitor[l].count[KIND_USER] - users_before[l];
+      others[l] = framer.monitor[l].count[KIND_FILLER] - others_before[l];
+    end
+  endtask
+
+  // register port
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [7:0] ready;
+    logic [63:0] frame_bits;
+    power_up();
+    read_register(REG_CHIP_ID, value);
+    check(value == CHIP_ID, $sformatf("chip id %08x", value));
+    read_register(REG_WATCHDOG, value);
+    check(value == 32'd4096, $sformatf("watchdog reset value %0d", value));
+    read_register(REG_MAX_DELAY, value);
+    check(value == 32'd120, $sformatf("max delay reset value %0d", value));
+    read_register(REG_CONTROL, value);
+    check(value[12:8] == 5'd0, $sformatf("utopia base reset value %0d", value[12:8]));
+    read_register(REG_STATUS, value);
+    check(value[0] == 1'b1, "counters not ready at rest");
+
+    // write and read back
+    write_register(REG_WATCHDOG, 32'h0000_5A3C);
+    write_register(REG_MAX_DELAY, 32'h0000_0081);
+    write_register(REG_CONTROL, 32'h0000_1700);
+    for (int g = 0; g < groups_built; g++) begin
+      write_register(REG_GROUP_CFG + 16'(g), {13'd0, 3'(g + 2), 8'h91 + 8'(g), 7'd0, 1'(g[0])});
+    end
+    for (int l = 0; l < 8; l++) begin
+      write_register(REG_LINK_CFG + 16'(l), {25'd0, 3'(l % groups_built), 3'd0, 1'(l[0])});
+    end
+    write_register(REG_CHIP_ID, 32'h0);
+    read_register(REG_WATCHDOG, value);
+    check(value[15:0] == 16'h5A3C, $sformatf("watchdog read back %08x", value));
+    read_register(REG_MAX_DELAY, value);
+    check(value[7:0] == 8'h81, $sformatf("max delay read back %08x", value));
+    read_register(REG_CONTROL, value);
+    check(value[12:8] == 5'h17, $sformatf("control read back %08x", value));
+    for (int g = 0; g < groups_built; g++) begin
+      read_register(REG_GROUP_CFG + 16'(g), value);
+      check(value[18:16] == 3'(g + 2) && value[15:8] == 8'h91 + 8'(g) && value[0] == g[0],
+            $sformatf("group %0d configuration read back %08x", g, value));
+    end
+    for (int l = 0; l < 8; l++) begin
+      read_register(REG_LINK_CFG + 16'(l), value);
+      check(value[6:4] == 3'(l % groups_built) && value[0] == l[0], $sformatf("link %0d configuration read back %08x", l, value));
+    end
+    read_register(REG_CHIP_ID, value);
+    check(value == CHIP_ID, "chip id changed by a write");
+    write_register(16'h0005, 32'hFFFF_FFFF);
+    read_register(16'h0005, value);
+    check(value == 0, $sformatf("unmapped register reads %08x", value));
+    for (int g = groups_built; g < MAX_GROUPS; g++) begin
+      write_register(REG_GROUP_CFG + 16'(g), 32'h0001_FF01);
+      read_register(REG_GROUP_CFG + 16'(g), value);
+      check(value == 0, $sformatf("configuration of group %0d, which is not built, reads %08x", g, value));
+      read_register(REG_GROUP_STATUS + 16'(g), value);
+      check(value == 32'h0000_000F, $sformatf("status of group %0d, which is not built, reads %08x", g, value));
+    end
+
+    // a write cut short and an unknown command change nothing
+    spi.transfer({24'h0, 8'h02, REG_WATCHDOG, 16'h1111}, 40, frame_bits);
+    spi.transfer({8'h05, REG_WATCHDOG, 8'h00, 32'h0}, 64, frame_bits);
+    check(frame_bits == 0, $sformatf("unknown command answered %016x", frame_bits));
+    read_register(REG_WATCHDOG, value);
+    check(value[15:0] == 16'h5A3C, $sformatf("watchdog after a cut write %08x", value));
+    read_register(16'h00FF, value);
+    check(value == 0, $sformatf("unmapped register 00ff reads %08x", value));
+
+    // counters of an idle chip
+    for (int n = 0; n < 256; n += 17) begin
+      read_counter(n, value);
+      check(value == 0, $sformatf("counter %0d is %0d on an idle chip", n, value));
+    end
+
+    // first read after reset
+    cycles(37 + $urandom_range(0, 50));
+    pulse_rst_n(RST_MIN_NS);
+    spi_after_release();
+    spi.read(REG_COUNTER + 16'd3, value, ready);
+    check((ready == 8'h00 || ready == 8'h01) && value == 32'h0,
+          $sformatf("first read after reset: turnaround %02x, counter %08x", ready, value));
+    wait_counters_ready();
+    read_register(REG_WATCHDOG, value);
+    check(value == 32'd4096, $sformatf("watchdog after reset %0d", value));
+    read_register(REG_LINK_CFG + 16'd1, value);
+    check(value[0] == 1'b0, "link configuration kept through reset");
+  endtask
+
+  // sustained workload
+  task automatic run_workload();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    int users [8];
+    int fillers [8];
+    int start_cells;
+    int figure;
+    power_up();
+    link_group[0] = 0;
+    for (int l = 1; l < 8; l++) begin
+      link_group[l] = 1;
+    end
+    framer.rotation = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int l = 0; l < 8; l++) begin
+      framer.delay_bytes[l] = 5 + 37 * ((l * 3) % 8);
+    end
+    framer.skip_period[3] = 5000;
+    framer.skip_period[6] = 3001;
+    atm.foreign_share = 64;
+    atm.tx_gap = 0;
+    configure(8, min_links, 4096, 120);
+    offer_all(1);
+    wait_operational(0, 700_000);
+    wait_operational(1, 300_000);
+    wait_traffic(0, 20, 3 * frame_cycles(8));
+    wait_traffic(1, 20, frame_cycles(8));
+    cycles(20_000);
+
+    // measured window
+    // the utopia port carries fewer cells than the framer bus, so the last link of a group takes the fillers
+    start_cells = atm.rx_cells_total;
+    $display("FIGURE workload_start_ns %0d", int'($time));
+    user_share_window(100_000, users, fillers);
+    $display("FIGURE workload_end_ns %0d", int'($time));
+    figure = atm.rx_cells_total - start_cells;
+    $display("FIGURE rx_cells_per_100k_cycles %0d", figure);
+    check(figure >= 850, $sformatf("throughput %0d cells per 100,000 cycles, at least 850 required", figure));
+    for (int l = 0; l < 8; l++) begin
+      $display("link %0d: %0d user cells, %0d fillers in the window", l, users[l], fillers[l]);
+      check(users[l] >= 2 * fillers[l],
+            $sformatf("link %0d carried %0d user cells and %0d fillers while cells were offered", l, users[l], fillers[l]));
+    end
+
+    drain(30_000);
+    for (int g = 0; g < 2; g++) begin
+      check_group_counters(g);
+    end
+    for (int l = 0; l < 8; l++) begin
+      check_link_counters(l);
+    end
+  endtask
+
+  // memory test in traffic
+  task automatic run_bist();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    logic [3:0] captured;
+    logic [255:0] status;
+    logic [31:0] value;
+    logic [7:0] ready;
+    int sent_at_exit;
+    bit done;
+    power_up();
+    link_group[0] = 0;
+    framer.rotation = '{0};
+    framer.delay_bytes[0] = 200;
+    configure(4, min_links, 4096, 120);
+    wait_operational(0, 150_000);
+
+    // cells are offered once the group is operational, because a backlog from start-up would leave on one link
+    // faster than the utopia receive side of one group takes it
+    offer_all(1);
+    wait_traffic(0, 20, 3 * frame_cycles(1));
+    cycles($urandom_range(0, 999));
+
+    // cells inside the chip when the test starts are lost
+    board.loss_allowed[0] = 64;
+    board.partial_allowed = 2;
+    excuse_lines();
+    jtag.instruction(IR_MBIST, captured);
+    #(1000.0);
+    atm.quiet = 1;
+    $display("FIGURE bist_start_ns %0d", int'($time));
+    done = 0;
+    for (int poll = 0; poll < 400 && !done; poll++) begin
+      jtag.data('0, 13, status);
+      done = status[12];
+    end
+    $display("FIGURE bist_end_ns %0d", int'($time) - 2000);
+    check(done, "memory test not done");
+    check(status[11:0] == 12'h000, $sformatf("memory test fail bits %03x", status[11:0]));
+    $display("%0t memory test done, fail bits %03x", $time, status[11:0]);
+
+    // exit and first accepted frame
+    // the exit sequence takes about 52 cycles, so the read starts 700 ns after the instruction.
+    jtag.instruction(IR_BYPASS, captured);
+    atm.quiet = 0;
+    #(700.0);
+    spi.read(REG_COUNTER + 16'(128 + GROUP_UTOPIA_TX), value, ready);
+    check((ready == 8'h00 || ready == 8'h01) && value == 32'h0,
+          $sformatf("first read after the memory test: turnaround %02x, counter %08x", ready, value));
+    for (int l = 0; l < 8; l++) begin
+      framer.monitor[l].restart();
+    end
+    wait_counters_ready();
+    read_register(REG_STATUS, value);
+    check(value[1] == 1'b1 && value[27:16] == 12'h000, $sformatf("status after the memory test %08x", value));
+    read_register(REG_GROUP_CFG, value);
+    check(value[0] == 1'b0, "group configuration kept through the memory test");
+    sent_at_exit = board.sent[0];
+    atm.cells_sent[0] = 0;
+    atm.cells_taken[0] = 0;
+    offer_all(0);
+    configure(4, min_links, 4096, 120);
+    wait_operational(0, 150_000);
+    offer_all(1);
+    wait_traffic(0, 80, 3 * frame_cycles(1));
+    drain(30_000);
+    check(board.last_lost[0] < sent_at_exit, $sformatf("cell %0d sent after the memory test was lost", board.last_lost[0]));
+  endtask
+
+  // boundary scan, table driven
+  function automatic int forced_slot(string port, int position);
+    case (port)
+      "fr_rx_data": return position;
+      "fr_rx_link": return 8 + position;
+      "fr_rx_valid": return 11;
+      "fr_rx_alarm": return 12;
+      "fr_tx_req": return 13;
+      "fr_tx_link": return 14 + position;
+      "utp_rx_enb_n": return 17;
+      "utp_rx_addr": return 18 + position;
+      "utp_clk": return 23;
+      "utp_tx_data": return 24 + position;
+      "utp_tx_soc": return 32;
+      "utp_tx_enb_n": return 33;
+      "utp_tx_addr": return 34 + position;
+      "spi_sck": return 39;
+      "spi_cs_n": return 40;
+      "spi_mosi": return 41;
+      "clk": return 42;
+      "rst_n": return 43;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int probe_slot(string port, int position);
+    case (port)
+      "utp_rx_data": return position;
+      "utp_rx_soc": return 8;
+      "utp_rx_clav": return 9;
+      "utp_tx_clav": return 10;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic pin_value(string port, int position);
+    case (port)
+      "fr_tx_data": return fr_tx_data[position];
+      "fr_clk": return fr_clk;
+      "spi_miso": return spi_miso;
+      "utp_rx_data": return utp_rx_data[position];
+      "utp_rx_soc": return utp_rx_soc;
+      "utp_rx_clav": return utp_rx_clav;
+      "utp_tx_clav": return utp_tx_clav;
+      default: return 1'bx;
+    endcase
+  endfunction
+
+  task automatic run_bscan();
+    string kinds [$];
+    string ports [$];
+    int bits [$];
+    int file;
+    int length;
+    int inputs;
+    int outputs;
+    int enables;
+    logic [3:0] captured;
+    logic [255:0] pattern;
+    logic [255:0] response;
+    logic [255:0] previous;
+    clk_run = 0;
+    utp_run = 0;
+    jtag.running = 1;
+    phy.address = 99;
+    rst_n_drive = 1'b0;
+    pulse_trst_n(TRST_MIN_NS);
+
+    // idcode is the data register of the reset instruction
+    pattern = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    jtag.data(pattern, 32, response);
+    check(response[31:0] == IDCODE, $sformatf("idcode %08x", response[31:0]));
+    jtag.instruction(IR_BYPASS, captured);
+    check(captured[1:0] == 2'b01, $sformatf("instruction register captured %b", captured));
+
+    // bypass, and an unused code behaving as bypass
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        jtag.instruction(IR_UNUSED, captured);
+      end
+      pattern = {$urandom, $urandom};
+      jtag.data(pattern, 48, response);
+      check(response[0] == 1'b0 && response[47:1] == pattern[46:0],
+            $sformatf("bypass with instruction %h: sent %012x, back %012x", round == 0 ? IR_BYPASS : IR_UNUSED, pattern[47:0], response[47:0]));
+    end
+    jtag.instruction(IR_IDCODE, captured);
+    jtag.data('0, 32, response);
+    check(response[31:0] == IDCODE, $sformatf("idcode by instruction %08x", response[31:0]));
+
+    // cell order, the cell next to tdo first, observe-only cells of the clock inputs taken as inputs
+    file = $fopen("tests/cases/bsr_cells.txt", "r");
+    check(file != 0, "boundary-scan cell table missing");
+    if (file == 0) begin
+      return;
+    end
+    while (!$feof(file)) begin
+      string kind;
+      string port;
+      int position;
+      if ($fscanf(file, "%s %s %d\n", kind, port, position) == 3) begin
+        kinds.push_back(kind);
+        ports.push_back(port);
+        bits.push_back(position);
+      end
+    end
+    $fclose(file);
+    length = kinds.size();
+    inputs = 0;
+    outputs = 0;
+    enables = 0;
+    for (int i = 0; i < length; i++) begin
+      if (kinds[i] == "observe") begin
+        kinds[i] = "input";
+      end
+      if (kinds[i] == "input") begin
+        inputs++;
+        check(forced_slot(ports[i], bits[i]) >= 0, $sformatf("input cell %0d names unknown pin %s", i, ports[i]));
+      end else if (kinds[i] == "output") begin
+        outputs++;
+      end else begin
+        enables++;
+      end
+    end
+    $display("boundary-scan register: %0d cells, %0d inputs, %0d outputs, %0d enables", length, inputs, outputs, enables);
+    check(inputs + outputs == 65 && enables == 11, "boundary-scan register does not cover the 65 signal pads and 11 enables");
+
+    // extest straight after a tap reset drives 0 and releases the tri-state outputs
+    bscan_drive = 1;
+    probe_override = 1;
+    forced = {$urandom, $urandom};
+    bscan_probe = 12'($urandom);
+    pulse_trst_n(TRST_MIN_NS);
+    jtag.instruction(IR_EXTEST, captured);
+    #(300.0);
+    for (int i = 0; i < length; i++) begin
+      if (kinds[i] == "output") begin
+        logic expected;
+        expected = probe_slot(ports[i], bits[i]) >= 0 ? bscan_probe[probe_slot(ports[i], bits[i])] : 1'b0;
+        check(pin_value(ports[i], bits[i]) === expected,
+              $sformatf("extest without preload: pin %s[%0d] is %b, %b expected", ports[i], bits[i], pin_value(ports[i], bits[i]), expected));
+      end
+    end
+    jtag.instruction(IR_BYPASS, captured);
+
+    // sample, then extest with fresh patterns and their complements
+    previous = '0;
+    for (int round = 0; round < 6; round++) begin
+      forced = {$urandom, $urandom};
+      bscan_probe = 12'($urandom);
+      if (round == 0) begin
+        jtag.instruction(IR_SAMPLE, captured);
+      end
+      #(300.0);
+      pattern = round % 2 == 1 ? ~previous : {$urandom, $urandom, $urandom};
+      jtag.data(pattern, length, response);
+      for (int i = 0; i < length; i++) begin
+        if (kinds[i] == "input") begin
+          check(response[i] == forced[forced_slot(ports[i], bits[i])],
+                $sformatf("round %0d: cell %0d (%s[%0d]) captured %b, pin at %b", round, i, ports[i], bits[i], response[i], forced[forced_slot(ports[i], bits[i])]));
+        end
+      end
+      if (round == 0) begin
+        jtag.instruction(IR_EXTEST, captured);
+      end
+      #(300.0);
+      for (int i = 0; i < length; i++) begin
+        if (kinds[i] == "output") begin
+          logic enable;
+          logic expected;
+          enable = 1'b1;
+          for (int k = 0; k < length; k++) begin
+            if (kinds[k] == "enable" && ports[k] == ports[i] && bits[k] == bits[i]) begin
+              enable = pattern[k];
+            end
+          end
+          expected = enable ? pattern[i] : bscan_probe[probe_slot(ports[i], bits[i])];
+          check(pin_value(ports[i], bits[i]) === expected,
+                $sformatf("round %0d: pin %s[%0d] is %b, cell %0d holds %b, enable %b", round, ports[i], bits[i], pin_value(ports[i], bits[i]), i, pattern[i], enable));
+        end
+      end
+      previous = pattern;
+    end
+    jtag.instruction(IR_BYPASS, captured);
+    bscan_drive = 0;
+
+    // test mode drives the scan outputs on utp_rx_data whatever the probe does
+    test_mode = 1'b1;
+    clk_run = 1;
+    utp_run = 1;
+    rst_n_drive = 1'b1;
+    for (int step = 0; step < 8; step++) begin
+      scan_en = step[0];
+      bscan_probe = 12'($urandom);
+      #(200.0);
+      check_scan_outputs();
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    probe_override = 0;
+  endtask
+
+  int driven_matches;
+
+  function automatic void check_scan_outputs();
+    if (utp_rx_data === bscan_probe[7:0]) begin
+      driven_matches++;
+    end
+    check(driven_matches < 3, "utp_rx_data not driven in test mode");
+  endfunction
+
+  // link add, failure and removal
+  task automatic run_links();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    logic [31:0] value;
+    int received_before;
+    int stuffs;
+    power_up();
+    link_group[0] = 0;
+    framer.rotation = '{0, 1};
+    framer.delay_bytes[0] = 90;
+    framer.delay_bytes[1] = 10;
+    atm.pause_rate = 40;
+    configure(0, min_links, 2000, 120);
+    offer_all(1);
+    wait_operational(0, 250_000);
+    wait_traffic(0, 20, 3 * frame_cycles(2));
+
+    // each event may lose the cells of three frames on its link
+    board.loss_allowed[0] = 3 * 3 * FRAME_LEN;
+    // an icp cell with a crc-10 error on link 0 must change nothing while link 1 joins
+    framer.corrupt_icp[0] = 1;
+    set_link(1, 0);
+    wait_link_active(1, 200_000);
+    read_counter(LINK_ICP_CRC_ERR, value);
+    check(framer.corrupted[0] == 1 && value == 1, $sformatf("link 0 icp crc error counter %0d, %0d cells corrupted", value, framer.corrupted[0]));
+    read_register(REG_LINK_STATUS, value);
+    check(value[2:0] == 3'(STATE_ACTIVE) && value[5:3] == 3'(STATE_ACTIVE), $sformatf("link 0 after a bad icp cell shows status %08x", value));
+    check(board.lost[0] == 0, "cells lost after an icp cell with a crc error");
+
+    // link 1 falls two cells behind on transmit, so link 0 must stuff
+    framer.tx_hold[1] = 2 * CELL_BYTES;
+    cycles(frame_cycles(2));
+
+    // framer alarm in mid-cell
+    framer.stop_index[1] = 30;
+    framer.alarm_request[1] = 1;
+    cycles(12_000);
+    read_register(REG_LINK_STATUS + 16'd1, value);
+    check(value[10] == 1'b1 && value[5:3] != 3'(STATE_ACTIVE), $sformatf("link 1 in alarm shows status %08x", value));
+    framer.alarm[1] = 0;
+
+    // bytes stop in mid-cell without an alarm, for four watchdog periods
+    framer.stop_index[0] = 20;
+    framer.pause_request[0] = 1;
+    cycles(8_000);
+    framer.pause[0] = 0;
+    wait_operational(0, 200_000);
+    wait_traffic(0, 20, 3 * frame_cycles(2));
+
+    // removal
+    set_link(1, -1);
+    cycles(frame_cycles(2) + 5_000);
+    read_register(REG_LINK_STATUS + 16'd1, value);
+    check(value[2:0] != 3'(STATE_ACTIVE) && value[5:3] != 3'(STATE_ACTIVE), $sformatf("removed link 1 shows status %08x", value));
+    received_before = framer.monitor[1].count[KIND_USER];
+    cycles(10_000);
+    check(framer.monitor[1].count[KIND_USER] == received_before, "removed link 1 still carries user cells");
+    drain(30_000);
+    check(board.received[0] > 300, $sformatf("only %0d cells through the link changes", board.received[0]));
+    stuffs = framer.monitor[0].count[KIND_STUFF];
+    $display("link 0 sent %0d stuff events", stuffs);
+    check(stuffs > 0, "no stuff event on the faster link");
+    read_counter(1 * 16 + LINK_STUFF_RX, value);
+    check(value == 0, $sformatf("stuff events counted on link 1: %0d", value));
+    read_counter(0 * 16 + LINK_STUFF_RX, value);
+    check(int'(value) >= stuffs - 1 && int'(value) <= stuffs, $sformatf("link 0 stuff counter %0d, %0d sent", value, stuffs));
+  endtask
+
+  // differential delay and stopped groups
+  localparam int DIFF_CELLS = 138;
+  localparam int LARGEST_DELAY = 144;
+
+  task automatic run_delay();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    logic [31:0] value;
+    int received_before;
+    power_up();
+    link_group[0] = 0;
+    link_group[1] = 0;
+    link_group[2] = 1;
+    framer.rotation = '{0, 1, 2};
+    framer.delay_bytes[0] = 7;
+    framer.delay_bytes[1] = 7 + DIFF_CELLS * CELL_BYTES;
+    framer.delay_bytes[2] = 40;
+    framer.skip_period[1] = 3000;
+    configure(2, min_links, 4096, LARGEST_DELAY);
+    offer_all(1);
+    wait_operational(1, 250_000);
+    wait_operational(0, 250_000);
+    wait_traffic(0, 20, 3 * frame_cycles(3));
+    wait_traffic(1, 10, frame_cycles(3));
+
+    // group 1 is no longer read: its share fills, the chip drops its cells and group 0 flows on
+    board.loss_allowed[1] = 1_000_000;
+    atm.take[1] = 0;
+    received_before = board.received[0];
+    cycles(30_000);
+    check(board.received[0] >= received_before + 100, $sformatf("group 0 took only %0d cells while group 1 was stopped", board.received[0] - received_before));
+    atm.take[1] = 1;
+
+    // group 0 is no longer sent to while group 1 flows
+    atm.offer[0] = 0;
+    received_before = board.received[1];
+    cycles(20_000);
+    check(board.received[1] >= received_before + 50, $sformatf("group 1 took only %0d cells while group 0 had none", board.received[1] - received_before));
+    atm.offer[0] = 1;
+    cycles(10_000);
+    read_register(REG_LINK_STATUS + 16'd0, value);
+    check(int'(value[31:24]) >= DIFF_CELLS - 2 && int'(value[31:24]) <= DIFF_CELLS + 3,
+          $sformatf("link 0 differential delay %0d cells, %0d set", value[31:24], DIFF_CELLS));
+    drain(30_000);
+    check(board.lost[0] == 0, "group 0 lost cells");
+    check(board.lost[1] > 0, "group 1 lost no cells with its receive port stopped");
+    read_counter(128 + 16 + GROUP_RX_DROP_FULL, value);
+    check(int'(value) == board.lost[1], $sformatf("group 1 drop counter %0d, %0d cells lost", value, board.lost[1]));
+    check_group_counters(0);
+  endtask
+
+  // resets
+  task automatic restart(int min_links [MAX_GROUPS]);
+    for (int l = 0; l < 8; l++) begin
+      framer.monitor[l].restart();
+    end
+    wait_counters_ready();
+    offer_all(0);
+    configure(0, min_links, 4096, 120);
+    wait_operational(0, 150_000);
+    offer_all(1);
+    wait_traffic(0, 50, 3 * frame_cycles(1));
+  endtask
+
+  // the functional domain is released at the second clk edge, and a frame may start 50 ns later.
+  task automatic spi_after_release();
+    @(posedge clk_source);
+    @(posedge clk_source);
+    #(10.0 - 1.1);
+  endtask
+
+  task automatic first_read_after_reset(string which);
+    logic [31:0] value;
+    logic [7:0] ready;
+    spi_after_release();
+    spi.read(REG_COUNTER + 16'(128 + GROUP_UTOPIA_RX), value, ready);
+    check((ready == 8'h00 || ready == 8'h01) && value == 32'h0,
+          $sformatf("first read after %s: turnaround %02x, counter %08x", which, ready, value));
+  endtask
+
+  task automatic first_scan_after_reset(string which);
+    logic [255:0] response;
+    jtag.data('0, 32, response);
+    check(response[31:0] == IDCODE, $sformatf("idcode after %s: %08x", which, response[31:0]));
+  endtask
+
+  task automatic run_resets();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    int received_before;
+    power_up();
+    link_group[0] = 0;
+    framer.rotation = '{0};
+    framer.delay_bytes[0] = 120;
+    configure(0, min_links, 4096, 120);
+    wait_operational(0, 150_000);
+    offer_all(1);
+    wait_traffic(0, 20, 3 * frame_cycles(1));
+    cycles($urandom_range(0, 3000));
+
+    // tap reset alone: traffic goes on untouched
+    received_before = board.received[0];
+    #($urandom_range(0, 99) * 1.0);
+    pulse_trst_n(TRST_MIN_NS);
+    first_scan_after_reset("tap reset");
+    cycles(5_000);
+    check(board.received[0] > received_before + 20, "traffic stopped by the tap reset");
+    check(board.lost[0] == 0, "cells lost by the tap reset");
+
+    // interface reset in mid-cell in both directions, at four random phases: the cell buffers are emptied
+    for (int round = 0; round < 4; round++) begin
+      board.loss_allowed[0] += 16;
+      board.partial_allowed += 1;
+      cycles($urandom_range(0, 300));
+      #($urandom_range(0, 19) * 1.0);
+      write_register(REG_CONTROL, 32'h0000_0001);
+      received_before = board.received[0];
+      cycles(4_000);
+      check(board.received[0] > received_before + 10, $sformatf("traffic did not resume after interface reset %0d", round));
+    end
+
+    // chip reset alone: every cell inside the chip is lost
+    board.loss_allowed[0] += 64;
+    board.partial_allowed += 1;
+    cycles($urandom_range(0, 500));
+    #($urandom_range(0, 9) * 1.0);
+    pulse_rst_n(RST_MIN_NS);
+    first_read_after_reset("chip reset");
+
+    // both together, from the unconfigured state
+    cycles($urandom_range(0, 500));
+    #($urandom_range(0, 9) * 1.0);
+    fork
+      pulse_rst_n(RST_MIN_NS);
+      pulse_trst_n(TRST_MIN_NS);
+    join
+    fork
+      first_read_after_reset("both resets");
+      first_scan_after_reset("both resets");
+    join
+    restart(min_links);
+    drain(20_000);
+  endtask
+
+  initial begin
+    bench_errors = 0;
+    driven_matches = 0;
+    clk_count = 0;
+    clk_run = 0;
+    utp_run = 0;
+    rst_n_drive = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    bscan_drive = 0;
+    probe_override = 0;
+    forced = '0;
+    bscan_probe = '0;
+    for (int l = 0; l < 8; l++) begin
+      link_group[l] = -1;
+    end
+    board = new(MAX_GROUPS);
+    groups_built = 2;
+    #2;
+    atm.board = board;
+    $display("run %s, seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "registers": run_registers();
+      "bist": run_bist();
+      "bscan": run_bscan();
+      "links": run_links();
+      "delay": run_delay();
+      "resets": run_resets();
+      default: check(0, $sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

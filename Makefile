@@ -15,7 +15,8 @@ SDC_FILE := constraints/func.sdc
 export SDC_FILE
 
 .PHONY: all synth floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk \
-  place timing picture ci ci-checks equivalence early check-floorplan FORCE
+  place timing picture ci ci-checks equivalence early check-floorplan FORCE \
+  cts repair_cts global_route detail_route eco_setup eco finish gds clock-insertion stage-timing
 all: place timing
 
 # content stamps: a target is redone only when the checksums of its inputs change
@@ -35,7 +36,8 @@ $(NETLIST): $(BUILD)/synth/inputs.sum
 synth: $(NETLIST)
 
 # layout stages, each on the database of the one before
-STAGES := floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk place
+STAGES := floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk place \
+  cts repair_cts global_route detail_route eco_setup eco finish
 floorplan_in := $(NETLIST)
 pads_in := $(BUILD)/floorplan/floorplan.odb
 macros_in := $(BUILD)/pads/pads.odb
@@ -45,9 +47,19 @@ global_place_in := $(BUILD)/power_grid/power_grid.odb
 scan_stitch_in := $(BUILD)/global_place/global_place.odb
 clock_trunk_in := $(BUILD)/scan_stitch/scan_stitch.odb
 place_in := $(BUILD)/clock_trunk/clock_trunk.odb
+cts_in := $(BUILD)/place/place.odb
+repair_cts_in := $(BUILD)/cts/cts.odb
+global_route_in := $(BUILD)/repair_cts/repair_cts.odb
+detail_route_in := $(BUILD)/global_route/global_route.odb
+eco_setup_in := $(BUILD)/detail_route/detail_route.odb
+eco_in := $(BUILD)/eco_setup/eco_setup.odb
+finish_in := $(BUILD)/eco/eco.odb
+
+# stages that time every mode at both corners
+$(foreach stage,repair_cts global_route detail_route eco_setup eco,$(eval $(stage)_sources := flow/scenes.tcl))
 
 define layout_stage
-$(eval $(call stamp,$(BUILD)/$(1)/inputs.sum,flow/$(1).tcl flow/setup.tcl $(CONSTRAINTS) $($(1)_in),,$($(1)_in)))
+$(eval $(call stamp,$(BUILD)/$(1)/inputs.sum,flow/$(1).tcl flow/setup.tcl $($(1)_sources) $(CONSTRAINTS) $($(1)_in),,$($(1)_in)))
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sum
 	@echo "layout: $(1)"
 	@NETLIST=$(NETLIST) STAGE_IN=$($(1)_in) STAGE_OUT=$$@ \
@@ -55,6 +67,41 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sum
 $(1): $(BUILD)/$(1)/$(1).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# gds of the finished layout with the kit's cell, io and sram layouts, seal ring and fill
+GDS := $(BUILD)/gds/ima_chip.gds
+$(eval $(call stamp,$(BUILD)/gds/inputs.sum,flow/gds.py $(BUILD)/finish/finish.def,,$(BUILD)/finish/finish.odb))
+$(GDS): $(BUILD)/gds/inputs.sum
+	@echo "layout: gds"
+	@DEF=$(BUILD)/finish/finish.def GDS=$@ \
+	  klayout -b -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+gds: $(GDS)
+
+# setup and hold of every mode at both corners after each stage from the tree on, one session a mode
+cts_parasitics := placement
+repair_cts_parasitics := placement
+global_route_parasitics := global_routing
+detail_route_parasitics := extracted
+eco_setup_parasitics := extracted
+eco_parasitics := extracted
+finish_parasitics := extracted
+PNR_STAGES := cts repair_cts global_route detail_route eco_setup eco finish
+stage-timing: $(BUILD)/finish/finish.odb
+	@status=0; \
+	$(foreach stage,$(PNR_STAGES), \
+	  for mode in $(MODES); do \
+	    STAGE_IN=$(BUILD)/$(stage)/$(stage).odb MODE=$$mode PARASITICS=$($(stage)_parasitics) FLOW_THREADS=2 \
+	      $(LAYOUT) flow/report_modes.tcl > $(BUILD)/$(stage)/timing_$$mode.log 2>&1 & \
+	  done; wait; \
+	  for mode in $(MODES); do \
+	    grep -h "^$(stage):" $(BUILD)/$(stage)/timing_$$mode.log || { echo "$(stage): $$mode not timed"; status=1; }; \
+	  done;) \
+	exit $$status
+
+# insertion delay of clk at every clock pin, every mode, slow corner
+clock-insertion: $(BUILD)/finish/finish.odb
+	@STAGE_IN=$< $(LAYOUT) scripts/clock_insertion.tcl > $(BUILD)/finish/clock_insertion.log 2>&1; status=$$?; \
+	  grep -h "^clock insertion" $(BUILD)/finish/clock_insertion.log; exit $$status
 
 # worst setup slack at placement in func and bist
 $(eval $(call stamp,$(BUILD)/timing/inputs.sum,flow/report_timing.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/place/place.odb,,$(BUILD)/place/place.odb))
@@ -103,3 +150,18 @@ latency:
 	tests/latency/run.sh
 fourstate:
 	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh
+
+# sign-off checks of the sources: lock, design description, bench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+.PHONY: function test
+function:
+	signoff run signoff/ima_chip.toml --only $(FUNCTION_CHECKS) -j $(FLOW_THREADS) --out build/signoff/function
+
+# the test command: every CI check
+test:
+	scripts/run_tests.sh
+
+# protocol models, outside CI (Debian package rumur)
+.PHONY: model
+model:
+	$(MAKE) -C model model

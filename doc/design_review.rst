@@ -1,0 +1,253 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the
+budgets. A second review of the plan covered the clock multiplexers in test
+mode, the relation between delay-buffer slots and frame positions, and the
+sharing of the cell buffers between groups. The two protocol models in
+``model/`` then checked the link and group state machine and the merge
+pipeline, and their findings are listed with the others.
+
+Each row gives the failing case, its severity, the fix taken into the plan
+and the specification, and the testbench run (``+test=NAME``), model or
+sign-off run that covers it. A run that does not exist yet is marked planned.
+Severity is high where cells are lost, duplicated or misordered in normal
+operation, a group or a test mode hangs, or a sign-off target is missed, and
+medium where the fault needs an error or a rare combination of events.
+
+Findings of the plan review
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A 1-link group and a 7-link group share the 36 transmit-queue slots.
+       The ATM layer fills the 28 free slots with cells for the 1-link group
+       in about 30 us, and the 7-link group then sends fillers on most of its
+       links. An even split of 4 slots per group starves an 8-link group.
+     - high
+     - Each group reserves its active links plus two slots, and its share of
+       the remaining slots is capped.
+     - ``+test=workload``
+   * - R2
+     - At 32 ms of differential delay the oldest cell of the fast link is
+       overwritten about 43 us after it becomes readable, while a merge that
+       waits word by word on another group's user cell can be held for up
+       to 200 us.
+     - high
+     - The cut-through state is kept per group, and the shared datapath
+       serves any group that has a readable word. The specification states
+       the longest merge lag and the largest tolerated differential delay.
+     - ``+test=delay``
+   * - R3
+     - A second PHY device on the UTOPIA Level 2 bus drives ``TxClav`` high
+       while this chip drives it low, and likewise on receive data and SOC.
+       EXTEST cannot release these outputs either.
+     - high
+     - The 11 UTOPIA outputs use tri-state pads, enabled only while this
+       chip is polled or selected, with boundary-scan control cells.
+     - ``+test=bscan`` for the enables; a second PHY address on the bus
+       model is planned
+   * - R4
+     - With cells 0 to 2 committed and cell 1 half sent, a reset of the
+       ``utp_clk`` domain alone clears the read pointer but not the write
+       pointer, so cells 0 and 1 are sent again. On transmit the core sees
+       33 cells in an 18-cell buffer.
+     - high
+     - The UTOPIA interface reset covers both clocks of both cell buffers,
+       clears both pointer sets and their synchronizers, and drops a partly
+       sent cell.
+     - ``+test=resets``
+   * - R5
+     - A stuff event repeats an ICP cell. A merge that only drops ICP cells
+       takes the repeated cell as link 1's turn (c0, c2, c3, c4, c1), and a
+       transmitter that never stuffs drifts a 100 ppm link into the buffer
+       limit in about 320 s.
+     - high
+     - The receive engine marks a stuff cell, the merge drops it without
+       taking the link's turn, and the scheduler stuffs as the clock mode
+       requires.
+     - ``+test=links``, ``+test=workload``; messages and merge models
+   * - R6
+     - The merge has forwarded words 0 to 3 of a cell when the framer raises
+       an alarm on that link. Words 4 to 6 never arrive, the group stalls
+       and the other links overflow within 32 ms.
+     - high
+     - The write pointer returns to the start of the slot, the merge
+       discards the uncommitted cell and skips the link at that position,
+       and a watchdog below the buffer limit covers a silent stop.
+     - ``+test=links``; merge model
+   * - R7
+     - Traffic keeps writing the delay buffers while the TAP loads MBIST,
+       although no access is allowed in the cycle before and after
+       ``BIST_EN`` changes, and after BIST the pointers address March
+       backgrounds.
+     - high
+     - MBIST first holds the functional domains in reset with every ``MEN``
+       low, ``BIST_EN`` is switched from the ``clk`` domain, and the exit
+       goes through the normal reset release.
+     - ``+test=bist``
+   * - R8
+     - The counter bank powers up random and its clear takes 256 cycles,
+       while an SPI read can complete its address 128 cycles after reset.
+     - medium
+     - A clear sweep runs after every reset and after BIST, events are held
+       meanwhile, and the SPI port reports not ready.
+     - ``+test=registers``, ``+test=resets``, ``+test=bist``
+   * - R9
+     - The macros' Liberty views time read data only from the functional
+       clock pins, and port B of the cell buffers stayed on ``utp_clk`` in
+       BIST, so the 100 MHz BIST read path was untimed.
+     - high
+     - Each macro's functional and BIST clock pins share one net, and the
+       ``utp_clk`` domain moves to ``clk`` in BIST as in test mode.
+     - bist-mode timing report with every macro read path at 10 ns
+       (planned)
+   * - R10
+     - A stock tree from a corner pad reaches the north-east band through
+       about 4.2 mm and 21 buffer stages, 3.94 ns with the derate, against
+       the 3.5 ns insertion limit.
+     - high
+     - ``clk`` enters at the middle of the south edge, and a designed trunk
+       of strong buffers on wide Metal4 runs up the central channel with a
+       latency budget per segment and the tree built below its taps.
+     - insertion delay at every clock pin at the slow corner, before and
+       after the hot-spot work (planned)
+
+Findings of the second review
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A glitch-free clock multiplexer cannot switch to ``clk`` while
+       ``utp_clk`` is stopped, or while the framer divider is held in reset,
+       so scan and BIST hang.
+     - high
+     - Static selects are switched only while the domain is in reset, the
+       multiplexers are plain mux cells, and their state is kept off the
+       scan chains.
+     - scan and BIST with ``utp_clk`` stopped high and stopped low
+       (planned)
+   * - S2
+     - A skipped or aborted cell breaks the relation between delay-buffer
+       slots and frame positions. A late cell is taken for a later
+       position, or a cell skipped by the watchdog arrives late.
+     - high
+     - Word 0 of every cell carries its position tag, the merge compares it
+       with the position it awaits, and a link rejoins only at new ICP frame
+       synchronization.
+     - ``+test=links`` for a paused link that resumes; a leading link that
+       loses delineation is planned; merge model
+   * - S3
+     - A group whose PHY address is no longer selected fills a shared cell
+       buffer, receive or transmit, and stops the other groups.
+     - high
+     - Both cell buffers reserve slots per group. On a full receive share
+       the merge drops and counts whole user cells and keeps reading the
+       links in step.
+     - ``+test=delay``
+
+Findings of the protocol models
+===============================
+
+Each finding below was found by a model with the rule as first written,
+unless the row says otherwise, and the fixed models pass. The rule as first
+written is kept as a constant in the model, and ``make -C model faults``
+checks that every such variant still fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A link's Tx state becomes ACTIVE only in an OPERATIONAL group, and
+       the group becomes OPERATIONAL only with enough links whose Tx and Rx
+       states are ACTIVE. Both ends start up, reach INSUFFICIENT_LINKS and
+       stay there.
+     - high
+     - The Tx state of a link becomes ACTIVE once the group has left
+       start-up (INSUFFICIENT_LINKS or OPERATIONAL) and the far end reports
+       the link's Rx state USABLE or ACTIVE.
+     - messages model; group start-up to OPERATIONAL in ``+test=links``
+   * - M2
+     - Link 0 is one frame ahead of link 1. The near end reaches
+       INSUFFICIENT_LINKS on link 0's ICP cell, which shows the far end in
+       START_UP_ACK, and then takes the older ICP cell of link 1, which
+       still shows START_UP and the link states of the frame before. The
+       far-end view goes back by up to two frames, and Tx states and the
+       announced set can change back and forth.
+     - medium
+     - Far-end group state and link information are taken only from an ICP
+       cell whose IFSN is not one or two frames behind the newest IFSN
+       accepted for the group. The reference is forgotten after three frame
+       times without an accepted ICP cell, and not when the links lose frame
+       synchronization, because a slower link can still deliver an older
+       ICP cell after the faster link has been removed.
+     - found by the messages model with unbounded delay; the delivered
+       model keeps the delay within a frame, where the variant does not
+       fail; start-up with one frame of differential delay (planned)
+   * - M3
+     - An abort on link 1 is followed by a new ICP cell, so link 1's
+       position moves on while its slot does not. For the position before
+       the ICP cell the merge computes a slot that has not been written
+       since reset, and reads power-up data as a cell.
+     - high
+     - The receive engine also exports the number of cells committed since
+       the link's positions became valid (``lk_depth``, saturating at 145),
+       and the merge takes a cell further back than that as missing.
+     - merge model; a read of the first positions after a link rejoins
+       (planned)
+   * - M4
+     - The merge reads the oldest slot of a link, 145 positions behind the
+       link's current one, while the receive engine finishes its current
+       cell and starts the next one in that slot. The later words then
+       belong to the new cell.
+     - high
+     - A cell 145 or more positions behind the link's current position is
+       missing. The largest tolerated differential delay becomes 143 cells,
+       and 142 with the watchdog on.
+     - merge model; ``+test=delay`` at 138 cells
+   * - M5
+     - While no usable link of a group has written the awaited position,
+       skips and watchdog expiries move the cursor on without limit, until
+       the position comparison wraps and an old cell is taken as new.
+     - high
+     - The cursor leaves a position only when a usable link of the group
+       has written that position or a later one. A watchdog skip holds the
+       link in LODS, and while no link of the group is usable the cursor
+       is set again from the first link that becomes usable.
+     - found by analysis, because positions in the merge model wrap at 8
+       and its checks cannot tell an old cell from a new one; all links of
+       a group lost and one link rejoining (planned)
+   * - M6
+     - A faster link writes the ICP cell that announces frame F+2 while the
+       merge still reads frame F, so a table indexed only by the low IFSN
+       bit loses the active set of frame F.
+     - medium
+     - The announced-set table holds four frames, indexed by IFSN modulo 4,
+       and each entry keeps its IFSN.
+     - found by analysis, because the merge model numbers only two frames;
+       a change of the active set at the largest differential delay
+       (planned)

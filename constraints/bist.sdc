@@ -23,6 +23,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins {u_core.u_mbist.bist_clk_sel$*/Q}]
 # the tap holds the mbist instruction, not extest
 set_case_analysis 0 [get_pins {u_tap.extest$*/Q}]
+# the tap holds bypass, idcode or mbist here, so the boundary register neither captures nor shifts
+set_case_analysis 0 [get_pins {u_tap.boundary_select$*/Q}]
 
 source constraints/common.sdc
 source /opt/signoff/sdc.tcl

@@ -38,6 +38,8 @@ set_output_delay {*}$board_clock -min 0 $board_outputs
 
 # bscan is timed for extest, where input cells feed the core from their update stage and output cells drive the pads; sample/preload leaves the chip functional, which func times
 set_case_analysis 1 [get_pins {u_tap.extest$*/Q}]
+# extest selects the boundary register
+set_case_analysis 1 [get_pins {u_tap.boundary_select$*/Q}]
 
 # in extest the update stages are the only tck launch into the framer and utopia domains; bound that crossing (tck to clk is bounded in common.sdc)
 set_max_delay 10 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {fr_clk_int utp_clk}]

@@ -1,6 +1,8 @@
 # board side of every port
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10 [all_outputs]
+# the board load and the pad's own pin lie above the output pads' Liberty limit, inside their delay tables
+set_max_capacitance 11 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

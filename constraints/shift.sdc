@@ -16,6 +16,8 @@ set_clock_uncertainty 0.6 [get_clocks utp_clk]
 set_case_analysis 1 [get_ports test_mode]
 # the tester holds trst_n low during scan test, so extest is low
 set_case_analysis 0 [get_pins {u_tap.extest$*/Q}]
+# the tap holds bypass, idcode or mbist here, so the boundary register neither captures nor shifts
+set_case_analysis 0 [get_pins {u_tap.boundary_select$*/Q}]
 # and the instruction is idcode, so the boundary register neither captures nor updates
 set_case_analysis 1 [get_pins {u_tap.instruction*0*$*/Q}]
 # idcode has bit 1 low

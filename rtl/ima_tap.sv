@@ -44,6 +44,7 @@ module ima_tap (
   tap_state_t  next_state;
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
+  logic        boundary_select;
   logic        select_bsr;
   logic        select_idcode;
   logic        select_status;
@@ -97,20 +98,24 @@ module ima_tap (
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       extest <= 1'b0;
+      boundary_select <= 1'b0;
       mbist_run_tck <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
       extest <= 1'b0;
+      boundary_select <= 1'b0;
       mbist_run_tck <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
       extest <= ir_shift == IR_EXTEST;
+      boundary_select <= ir_shift == IR_EXTEST || ir_shift == IR_SAMPLE;
       mbist_run_tck <= ir_shift == IR_MBIST;
     end
   end
 
   // data registers
-  assign select_bsr = instruction == IR_EXTEST || instruction == IR_SAMPLE;
+  // a register of its own, so the constraints can hold the boundary register idle outside bscan
+  assign select_bsr = boundary_select;
   assign select_idcode = instruction == IR_IDCODE;
   assign select_status = instruction == IR_MBIST;
 

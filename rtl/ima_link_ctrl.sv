@@ -77,8 +77,28 @@ module ima_link_ctrl
   end
 
   // far-end view from received icp cells
+  // the view is taken from the lowest member link free of defects, because the icp cells of a link
+  // with a longer delay are older and would set the view back by up to a frame
+  logic [NUM_LINKS-1:0] clean;
+  logic                 group_clean;
+  logic                 icp_reference;
+
   assign icp_group = cfg_link_group[icp_link];
-  assign icp_accept = icp_valid & member[icp_link] & (icp_ima_id == cfg_ima_id[icp_group]);
+
+  always_comb begin
+    group_clean = 1'b0;
+    icp_reference = 1'b0;
+    for (int l = NUM_LINKS - 1; l >= 0; l--) begin
+      clean[l] = member[l] & (defect[l] == DEFECT_NONE);
+      if (clean[l] && cfg_link_group[l] == icp_group) begin
+        group_clean = 1'b1;
+        icp_reference = icp_link == 3'(l);
+      end
+    end
+  end
+
+  assign icp_accept = icp_valid & member[icp_link] & (icp_ima_id == cfg_ima_id[icp_group]) &
+                      (!group_clean | icp_reference);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

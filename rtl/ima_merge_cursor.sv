@@ -201,10 +201,14 @@ module ima_merge_cursor
         state_next = PLACE;
       end
       PLACE: begin
-        if (!snap_usable || !announced_here || distance_far || distance_lost) begin
+        if (!snap_usable || distance_far || distance_lost) begin
           state_next = NEXT;
         end else if (distance_behind || (distance_zero && (!snap_started || snap_hold))) begin
           state_next = LOCATE;
+        end else if (!announced_here) begin
+          // a link outside the announced set is passed only once it has reached the position,
+          // so the cursor never runs ahead of the slowest link of the group
+          state_next = NEXT;
         end else begin
           state_next = BASE;
         end

@@ -26,9 +26,11 @@ module ima_rx_queue
   output logic                  mbist_fail
 );
 
-  localparam int SHARE = 18 / NUM_GROUPS;
+  localparam int SLOTS = 18;
+  localparam int RESERVE = SLOTS / (2 * NUM_GROUPS);
   localparam int CELL = 2 * CELL_WORDS;
   localparam int PTR_W = 5;
+  localparam int DEPTH = 1 << PTR_W;
 
   function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
     return value ^ (value >> 1);
@@ -43,8 +45,8 @@ module ima_rx_queue
     return result;
   endfunction
 
-  function automatic logic [7:0] region(input int group);
-    return 8'(group * SHARE * CELL);
+  function automatic logic [7:0] slot_base(input logic [4:0] slot);
+    return 8'(slot) * 8'(CELL);
   endfunction
 
   // cell pointers, gray coded across the clocks
@@ -73,11 +75,38 @@ module ima_rx_queue
 
   // core side queue state
   logic [NUM_GROUPS-1:0][PTR_W-1:0] write_count;
-  logic [NUM_GROUPS-1:0][7:0]       write_base;
   logic [NUM_GROUPS-1:0][PTR_W-1:0] shown_count;
   logic [NUM_GROUPS-1:0][PTR_W-1:0] taken_count;
   logic [NUM_GROUPS-1:0]            open;
   logic [NUM_GROUPS-1:0]            space;
+
+  // slots are shared by the groups, each group keeps the order of its cells
+  logic [SLOTS-1:0]                           slot_free;
+  logic [NUM_GROUPS-1:0][4:0]                 fill_slot;
+  logic [NUM_GROUPS-1:0]                      fill_valid;
+  logic [NUM_GROUPS-1:0][DEPTH-1:0][4:0]      order;
+  logic [4:0]                                 first_free;
+  logic [4:0]                                 free_count;
+  logic [NUM_GROUPS-1:0][PTR_W-1:0]           held;
+  logic [NUM_GROUPS-1:0][PTR_W-1:0]           owed;
+  logic [PTR_W+2:0]                           owed_total;
+
+  always_comb begin
+    first_free = '0;
+    free_count = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_free[i]) begin
+        first_free = 5'(i);
+      end
+      free_count = free_count + 5'(slot_free[i]);
+    end
+    owed_total = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      held[g] = write_count[g] - taken_count[g] + PTR_W'(fill_valid[g]);
+      owed[g] = held[g] < PTR_W'(RESERVE) ? PTR_W'(RESERVE) - held[g] : '0;
+      owed_total = owed_total + (PTR_W + 3)'(owed[g]);
+    end
+  end
 
   logic open_selected;
   logic accept;
@@ -122,7 +151,7 @@ module ima_rx_queue
     entry_base = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       if (rq_group == 3'(g)) begin
-        entry_base = write_base[g];
+        entry_base = slot_base(fill_valid[g] ? fill_slot[g] : first_free);
       end
     end
   end
@@ -197,6 +226,40 @@ module ima_rx_queue
     end
   end
 
+  // a start without a slot takes the lowest free one, and a group goes beyond its reserve only
+  // while the reserves still owed to all groups stay free; the margin of one slot covers a start
+  // in the cycle before space is updated
+  logic allocate;
+  logic [SLOTS-1:0] slot_taken;
+  logic [SLOTS-1:0] slot_released;
+
+  always_comb begin
+    allocate = 1'b0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (accept && rq_start && rq_group == 3'(g) && !fill_valid[g]) begin
+        allocate = 1'b1;
+      end
+    end
+    slot_taken = '0;
+    if (allocate) begin
+      slot_taken[first_free] = 1'b1;
+    end
+    slot_released = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (from_gray(read_gray_core[g]) != taken_count[g]) begin
+        slot_released[order[g][taken_count[g]]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= '1;
+    end else begin
+      slot_free <= (slot_free & ~slot_taken) | slot_released;
+    end
+  end
+
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_core
     logic [PTR_W-1:0] taken;
     logic             here;
@@ -207,15 +270,23 @@ module ima_rx_queue
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_count[g] <= '0;
-        write_base[g] <= region(g);
         shown_count[g] <= '0;
         write_gray[g] <= '0;
         taken_count[g] <= '0;
         open[g] <= 1'b0;
         space[g] <= 1'b0;
+        fill_slot[g] <= '0;
+        fill_valid[g] <= 1'b0;
+        order[g] <= '0;
         ev_utopia_rx[g] <= 1'b0;
       end else begin
-        space[g] <= write_count[g] - taken < PTR_W'(SHARE);
+        if (fill_valid[g]) begin
+          space[g] <= 1'b1;
+        end else if (held[g] < PTR_W'(RESERVE)) begin
+          space[g] <= free_count >= 5'd2;
+        end else begin
+          space[g] <= 8'(free_count) >= 8'(owed_total) + 8'd2;
+        end
 
         // cell start, commit and discard
         if (rq_wr && rq_start && here) begin
@@ -223,13 +294,14 @@ module ima_rx_queue
         end else if ((commit || rq_discard) && here) begin
           open[g] <= 1'b0;
         end
+        if (accept && rq_start && here && !fill_valid[g]) begin
+          fill_slot[g] <= first_free;
+          fill_valid[g] <= 1'b1;
+        end
         if (commit && here) begin
           write_count[g] <= write_count[g] + 1'b1;
-          if (write_base[g] == region(g) + 8'((SHARE - 1) * CELL)) begin
-            write_base[g] <= region(g);
-          end else begin
-            write_base[g] <= write_base[g] + 8'(CELL);
-          end
+          order[g][write_count[g]] <= fill_slot[g];
+          fill_valid[g] <= 1'b0;
         end
 
         // a cell is shown once its last half is in the macro
@@ -248,22 +320,29 @@ module ima_rx_queue
   end
 
   // utopia side queue state
+  // rcb_done takes the oldest cell into transfer, so the head of the next cell can be fetched
+  // while it goes out, and its slot is freed when word 13 is read
   logic [NUM_GROUPS-1:0][PTR_W-1:0] read_count;
-  logic [NUM_GROUPS-1:0][7:0]       read_base;
+  logic [NUM_GROUPS-1:0][PTR_W-1:0] free_count_utp;
+  logic [7:0]                       transfer_base;
+  logic [2:0]                       transfer_group;
+  logic                             retire;
+
+  assign retire = rcb_rd && rcb_word == 4'(CELL - 1);
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_utopia
     always_ff @(posedge utp_clk or negedge rst_utp_n) begin
       if (!rst_utp_n) begin
         read_count[g] <= '0;
-        read_base[g] <= region(g);
+        free_count_utp[g] <= '0;
         read_gray[g] <= '0;
-      end else if (rcb_done && rcb_group == 3'(g)) begin
-        read_count[g] <= read_count[g] + 1'b1;
-        read_gray[g] <= to_gray(read_count[g] + 1'b1);
-        if (read_base[g] == region(g) + 8'((SHARE - 1) * CELL)) begin
-          read_base[g] <= region(g);
-        end else begin
-          read_base[g] <= read_base[g] + 8'(CELL);
+      end else begin
+        if (rcb_done && rcb_group == 3'(g)) begin
+          read_count[g] <= read_count[g] + 1'b1;
+        end
+        if (retire && transfer_group == 3'(g)) begin
+          free_count_utp[g] <= free_count_utp[g] + 1'b1;
+          read_gray[g] <= to_gray(free_count_utp[g] + 1'b1);
         end
       end
     end
@@ -271,16 +350,32 @@ module ima_rx_queue
     assign rcb_avail[g] = from_gray(write_gray_utp[g]) != read_count[g];
   end
 
-  logic [7:0] read_addr;
+  // the order entry of a shown cell was written before its pointer crossed
+  logic [7:0] head_base;
 
   always_comb begin
-    read_addr = '0;
+    head_base = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       if (rcb_group == 3'(g)) begin
-        read_addr = read_base[g] + {4'd0, rcb_word};
+        head_base = slot_base(order[g][read_count[g]]);
       end
     end
   end
+
+  always_ff @(posedge utp_clk or negedge rst_utp_n) begin
+    if (!rst_utp_n) begin
+      transfer_base <= '0;
+      transfer_group <= '0;
+    end else if (rcb_done) begin
+      transfer_base <= head_base;
+      transfer_group <= rcb_group;
+    end
+  end
+
+  // words 0 and 1 are the head of the next cell, words 2 to 13 belong to the cell in transfer
+  logic [7:0] read_addr;
+
+  assign read_addr = (rcb_word < 4'd2 ? head_base : transfer_base) + {4'd0, rcb_word};
 
   for (genvar g = NUM_GROUPS; g < MAX_GROUPS; g++) begin : g_absent
     assign rq_space[g] = 1'b0;

@@ -141,6 +141,7 @@ module ima_tx_link
   cell_t       engine_cell;
   logic        engine_consume;
   logic        engine_copy;
+  logic        engine_flush;
   logic        engine_request;
   logic        engine_last;
   logic [2:0]  engine_fetch_word;
@@ -165,6 +166,7 @@ module ima_tx_link
     engine_fetch_word = fetch_word[stage_link];
     engine_consume = 1'b0;
     engine_copy = 1'b0;
+    engine_flush = 1'b0;
     engine_request = 1'b0;
     engine_last = current.byte_count == 6'd52;
     line_byte = '0;
@@ -194,6 +196,9 @@ module ima_tx_link
       if (pending.cell_type == CT_USER) begin
         engine_fetch_word = word_one_taken ? 3'd2 : 3'd1;
       end
+      // a buffered word that is not word one of this cell is stale, and copying it would send the
+      // cell one word late, so it is dropped here
+      engine_flush = pending.cell_type != CT_USER || !word_one_taken;
     end else if (cell_start) begin
       // an idle cell keeps the line delineated when no descriptor has arrived in time
       engine_cell.cell_type = CT_IDLE;
@@ -493,7 +498,7 @@ module ima_tx_link
         requested_q <= (requested_q && !response_hit[l]) || (engine_hit[l] && engine_request);
         header_valid_q <= header_hit[l] || (header_valid_q && !(engine_hit[l] && engine_consume));
         header_issued_q <= (issue_hit[l] && issue_header) || (header_issued_q && !(engine_hit[l] && engine_consume));
-        word_next_valid_q <= word_hit[l] || (word_next_valid_q && !(engine_hit[l] && engine_copy));
+        word_next_valid_q <= word_hit[l] || (word_next_valid_q && !(engine_hit[l] && (engine_copy || engine_flush)));
         word_one_issued_q <= (word_one_issued_q || (issue_hit[l] && issue_word_one))
                              && !(engine_hit[l] && engine_consume);
         word_inflight_q <= (issue_hit[l] && !issue_header) || (word_inflight_q && !word_hit[l]);

@@ -78,6 +78,7 @@ module ima_utopia_rx
   logic advance;
   logic finish;
   logic stop;
+  logic retire;
   logic select_ready;
 
   always_comb begin
@@ -94,10 +95,14 @@ module ima_utopia_rx
   assign finish = active && count == 6'(LAST_BYTE);
   assign stop = active && !finish && utp_rx_enb_n;
   assign advance = active && !finish && !utp_rx_enb_n;
+  assign retire = drop || (transfer_read && word == 4'(LAST_WORD));
 
   // head fetch in cycles the transfer leaves free
+  // the head of a group's next cell is fetched while its current cell goes out, so clav can
+  // announce the next cell during the transfer
   logic                  fetch_busy;
   logic [2:0]            fetch_group;
+  logic [NUM_GROUPS-1:0] fetching;
   logic [NUM_GROUPS-1:0] fetch_wanted;
   logic                  fetch_any;
   logic [2:0]            fetch_next;
@@ -105,8 +110,7 @@ module ima_utopia_rx
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      fetch_wanted[g] = rcb_avail[g] && !head_valid[g]
-                        && !(group == 3'(g) && ((active && !popped) || drop));
+      fetch_wanted[g] = rcb_avail[g] && !head_valid[g] && !fetching[g];
     end
     fetch_any = fetch_wanted != '0;
     fetch_next = '0;
@@ -117,13 +121,22 @@ module ima_utopia_rx
     end
   end
 
-  assign fetch_read = !transfer_read && !drop && (fetch_busy || fetch_any);
+  assign fetch_read = !transfer_read && !drop && !start && (fetch_busy || fetch_any);
 
   // read port
-  assign rcb_rd = transfer_read || fetch_read;
-  assign rcb_group = transfer_read || drop ? group : (fetch_busy ? fetch_group : fetch_next);
-  assign rcb_word = transfer_read ? word : {3'd0, fetch_busy};
-  assign rcb_done = drop || (transfer_read && word == 4'(LAST_WORD));
+  // a cell cut short is freed by a read of its last word, whose data is not used
+  always_comb begin
+    rcb_group = fetch_busy ? fetch_group : fetch_next;
+    if (start) begin
+      rcb_group = select_group;
+    end else if (transfer_read || drop) begin
+      rcb_group = group;
+    end
+  end
+
+  assign rcb_rd = transfer_read || fetch_read || drop;
+  assign rcb_word = transfer_read ? word : (drop ? 4'(LAST_WORD) : {3'd0, fetch_busy});
+  assign rcb_done = start;
 
   // returning read data
   logic       returned_transfer;
@@ -155,12 +168,17 @@ module ima_utopia_rx
     always_ff @(posedge utp_clk or negedge rst_utp_n) begin
       if (!rst_utp_n) begin
         head_valid[g] <= 1'b0;
+        fetching[g] <= 1'b0;
         head[g] <= '0;
       end else begin
+        if (fetch_read && !fetch_busy && rcb_group == 3'(g)) begin
+          fetching[g] <= 1'b1;
+        end
         if (returned_head && returned_group == 3'(g)) begin
           if (returned_second) begin
             head[g][7:0] <= rcb_data[31:24];
             head_valid[g] <= 1'b1;
+            fetching[g] <= 1'b0;
           end else begin
             head[g][39:8] <= rcb_data;
           end
@@ -205,8 +223,8 @@ module ima_utopia_rx
       utp_rx_clav_oe <= hit;
       selectable <= hit && utp_rx_enb_n;
       select_group <= addressed;
-      drop <= stop && !popped && !rcb_done;
-      if (rcb_done) begin
+      drop <= stop && !popped && !retire;
+      if (retire) begin
         popped <= 1'b1;
       end
 

@@ -1152,7 +1152,8 @@ module ima_chip_tb;
     read_register(REG_LINK_STATUS + 16'd0, value);
     check(int'(value[31:24]) >= DIFF_CELLS - 2 && int'(value[31:24]) <= DIFF_CELLS + 3,
           $sformatf("link 0 differential delay %0d cells, %0d set", value[31:24], DIFF_CELLS));
-    drain(30_000);
+    // every group 0 cell waits for the late link, about 44,000 cycles behind
+    drain(80_000);
     check(board.lost[0] == 0, "group 0 lost cells");
     check(board.lost[1] > 0, "group 1 lost no cells with its receive port stopped");
     read_counter(128 + 16 + GROUP_RX_DROP_FULL, value);

@@ -1,0 +1,18 @@
+#!/bin/sh
+# runs every CI check, each to the end, and prints one summary line
+cd "$(dirname "$0")/.."
+mkdir -p build/test
+passed=0
+failed=0
+for check in function ci latency fourstate; do
+  if make --no-print-directory "$check" > "build/test/$check.log" 2>&1; then
+    echo "PASS $check"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $check (build/test/$check.log):"
+    tail -15 "build/test/$check.log"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

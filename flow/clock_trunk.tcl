@@ -54,7 +54,7 @@ create_ndr -name clock_trunk -width {Metal4 0.8} -spacing {Metal4 0.8}
 set feed $root
 set taps {}
 foreach {region y} $stations {
-  set trunk [odb::dbInst_create $block $buffer clk_trunk_$region]
+  set trunk [odb::dbInst_create $block $buffer clk_trunk_buffer_$region]
   place_fixed $trunk $centre $y
   [$trunk findITerm A] connect $feed
   assign_ndr -ndr clock_trunk -net [$feed getName]

@@ -20,4 +20,4 @@ set hidden {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$hidden $::env(PICTURE)
+save_image -width 480 {*}$hidden $::env(PICTURE)

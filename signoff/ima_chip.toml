@@ -2,7 +2,14 @@ include = "signoff/ima_chip.limits.toml"
 
 [files]
 synth = "build/flow/synth/ima_chip.v"
-def = "build/flow/place/place.def"
+def = "build/flow/finish/finish.def"
+gds = "build/flow/gds/ima_chip.gds"
+
+# the pad ring's cells join the kit's standard cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 [[mode]]
 name = "func"

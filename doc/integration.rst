@@ -1,0 +1,198 @@
+===============================
+Ajaccio-IMA integration notes
+===============================
+
+Ajaccio-IMA is delivered as one flat chip, ``ima_chip``, in IHP SG13G2 with its
+own pad ring, seal ring and fill. It is placed on the board as a packaged die
+and has no block-level views to be instantiated in a larger design. The
+function is given in the Ajaccio-IMA specification and the pins and registers
+in the Ajaccio-IMA interface manual.
+
+Views and where they are built
+==============================
+
+The views are built from a clean checkout by ``make`` with the installed tools
+and the IHP SG13G2 PDK under ``PDK_ROOT``. Build products go to ``build/``,
+which is not committed. ``NUM_GROUPS`` is passed to make and is 2 unless set.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - View
+     - Target
+     - Location
+   * - synthesized netlist
+     - ``make synth``
+     - ``build/flow/synth/ima_chip.v``
+   * - placed database and DEF
+     - ``make place``
+     - ``build/flow/place/place.odb`` and ``place.def``
+   * - routed netlist, DEF and SPEF
+     - ``make finish``
+     - ``build/flow/finish/``, from the layout after routing, the ECO stage,
+       fill cells and metal fill
+   * - GDS with seal ring and fill
+     - ``make gds``
+     - ``build/flow/gds/ima_chip.gds``
+   * - timing of every stage from the clock tree on
+     - ``make stage-timing``
+     - ``build/flow/<stage>/timing_<mode>.log``, all modes at both corners
+   * - clock insertion delay
+     - ``make clock-insertion``
+     - ``build/flow/finish/clock_insertion.log``
+   * - picture of the placed layout
+     - ``make picture``
+     - ``runs/ima_chip_placed.png``
+   * - constraints by mode
+     - 
+     - ``constraints/func.sdc``, ``shift.sdc``, ``bist.sdc`` and
+       ``bscan.sdc``, which source the common clock and port files
+
+``make ci`` runs the landing checks on the stitched global placement. These are
+the constraint and placement checks in all four modes, the floorplan check, the
+equivalence check and the early sign-off run.
+
+The layout stages run in the order floorplan, pads, macros, scan swap, power
+grid, global placement, scan stitch, clock trunk, placement, clock tree, clock
+repair, global route, detailed route, ECO set-up, ECO and finish, each on the
+database of the one before. Each stage has a make target of the same name and
+is rebuilt only when its inputs change.
+
+Supplies and pads
+=================
+
+The ring has 92 pads. VDD is the core supply (1.2 V, 1.08 V at the slow corner)
+and IOVDD the pad supply (3.3 V, 3.0 V at the slow corner). The six VDD and six
+VSS core pads, spread over all four edges, are the only feed of the core ring.
+Each edge also has one IOVDD and one IOVSS pad. The gaps between the pads are
+filled with I/O fillers.
+
+.. list-table:: Pad count
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Edge
+     - Signal pads
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 26
+     - 2
+     - 2
+     - 1
+     - 1
+   * - east
+     - 33
+     - 2
+     - 2
+     - 1
+     - 1
+   * - north
+     - 4
+     - 1
+     - 1
+     - 1
+     - 1
+   * - south
+     - 9
+     - 1
+     - 1
+     - 1
+     - 1
+
+The pad order below is the one that the pad placement stage uses. It keeps the
+edges of the four-link predecessor, which lets boards carry over.
+
+.. list-table:: Pad order
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pads in order
+   * - west, south to north
+     - VSS, ``fr_rx_data[7:3]``, VDD, ``fr_rx_data[2:0]``,
+       ``fr_rx_link[2:0]``, IOVDD, ``fr_rx_valid``, ``fr_rx_alarm``,
+       ``fr_clk``, ``fr_tx_req``, ``fr_tx_link[2:0]``, IOVSS,
+       ``fr_tx_data[7:4]``, VDD, ``fr_tx_data[3:0]``, VSS
+   * - east, south to north
+     - VSS, ``utp_rx_data[7:3]``, VDD, ``utp_rx_data[2:0]``,
+       ``utp_rx_soc``, ``utp_rx_clav``, IOVDD, ``utp_rx_enb_n``,
+       ``utp_rx_addr[4:0]``, ``utp_clk``, ``utp_tx_data[7:0]``, IOVSS,
+       ``utp_tx_soc``, ``utp_tx_enb_n``, VDD, ``utp_tx_addr[4:0]``,
+       ``utp_tx_clav``, VSS
+   * - north, west to east
+     - VDD, ``spi_sck``, IOVDD, ``spi_cs_n``, ``spi_mosi``, IOVSS,
+       ``spi_miso``, VSS
+   * - south, west to east
+     - ``tck``, ``tms``, VDD, ``tdi``, ``tdo``, ``trst_n``, ``clk``,
+       ``rst_n``, IOVDD, ``test_mode``, VSS, ``scan_en``, IOVSS
+
+Buses are listed from the higher bit. The outputs are 16 mA pads sized for a 10
+pF board load.
+
+Clocks at the pins
+==================
+
+``clk`` (100 MHz), ``utp_clk`` (50 MHz) and ``tck`` (10 MHz) are inputs and are
+asynchronous to each other. ``clk`` must run whenever ``rst_n`` is pulsed, and
+``utp_clk`` must run for the UTOPIA side to leave reset. ``fr_clk`` is an
+output, ``clk`` divided by two, and the framer must time the whole framer bus
+from it. ``fr_clk`` stops low while the chip is in reset and carries ``clk`` in
+test mode and during a BIST run. The framer must therefore accept a stopped or
+fast clock while the chip is not in functional use.
+
+Board connections
+=================
+
+``test_mode`` and ``scan_en`` must be held low in functional use. ``trst_n``
+must be driven low at power-up or held low when the TAP is not used, so that
+the TAP starts in Test-Logic-Reset. ``spi_miso`` is driven at all times (0
+while ``spi_cs_n`` is high) and needs a MISO line of its own or an external
+buffer when several slaves share the bus. ``utp_rx_clav``, ``utp_tx_clav``,
+``utp_rx_data`` and ``utp_rx_soc`` are released whenever the chip is not polled
+or selected, and a weak pull-down on each Clav line makes a poll that no PHY
+answers read as no cell. The board must keep other PHY devices on the UTOPIA
+bus outside the chip's PHY addresses.
+
+Test modes
+==========
+
+.. list-table:: Tester set-up
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Mode
+     - Set-up
+   * - scan
+     - ``test_mode`` = 1, ``clk`` at up to 25 MHz, ``scan_en`` high to shift.
+       Eight chains enter on ``utp_tx_data[7:0]`` and leave on
+       ``utp_rx_data[7:0]``. ``rst_n`` reaches the registers directly, past
+       the reset synchronizers. The TAP must be held in reset with
+       ``trst_n`` low.
+   * - memory BIST
+     - ``test_mode`` = 0, ``clk`` at 100 MHz, TAP instruction MBIST. The
+       result is shifted out of the 13-bit status register or read in STATUS
+       afterwards.
+   * - boundary scan
+     - ``test_mode`` = 0, TAP instructions SAMPLE/PRELOAD then EXTEST, with
+       the cell order of the interface manual.
+
+Not delivered yet
+=================
+
+``make gds`` builds the layout through routing, the ECO stages, fill and the
+GDS with seal ring. The following parts of the hand-off are not complete, and
+these notes give no figure for them:
+
+- hold in the ``bist`` mode at the UTOPIA outputs, and the metal density of
+  the fill,
+- DRC and LVS of the GDS with the kit's rule decks,
+- the static IR-drop results of the power virus and the hot-spot work,
+- LEF and Liberty views of the chip,
+- BIST and boundary scan simulated on the final netlist.
+
+The run records in ``runs/`` give the figures of each layout run. The design
+is not signed off.

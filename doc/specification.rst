@@ -1,0 +1,1215 @@
+=========================
+Ajaccio-IMA specification
+=========================
+
+Design
+======
+
+Ajaccio-IMA is an eight-link ATM inverse multiplexer for an access
+concentrator. Cells from an 8-bit UTOPIA Level 2 port are striped over the
+links of an IMA group, carried over E1 lines by an external framer, and merged
+back into one cell stream at the far end. The chip is one flat level,
+``ima_chip``, in IHP SG13G2 with a 92-pad ring, seal ring and fill. The core
+clock is 100 MHz.
+
+The protocol follows the ATM Forum's Inverse Multiplexing for ATM (IMA)
+Specification, Version 1.1, with a frame length M of 128 cells. Cell
+delineation, HEC and payload scrambling follow ITU-T Recommendation I.432.1.
+The UTOPIA port follows the ATM Forum's UTOPIA Level 2 specification in 8-bit
+mode, with the chip as a multi-PHY device in which each IMA group is one PHY
+address.
+
+The parameter ``NUM_GROUPS`` sets the number of IMA groups. It can be set from
+2 to 8, and the delivered build uses 2, which keeps the cell count nearest the
+planned size. Per-group state is replicated, while the per-link logic is built
+for eight links whatever the number of groups. Throughput does not depend on
+``NUM_GROUPS``.
+
+Data flow
+---------
+
+On receive, the framer presents one byte per ``fr_clk`` cycle, tagged with its
+link number. One receive engine, shared by the eight links through per-link
+context registers, finds the cells by their HEC, descrambles the payload,
+checks and captures the ICP cells and tracks the IMA frame of each link. It
+assembles each cell into seven 64-bit words and writes them into the link's
+delay buffer, tagged with the cell's position in the IMA frame sequence. For
+each group, a merge cursor reads the group's links in LID order at aligned
+positions, drops ICP and filler cells and passes user cells cut-through into
+the receive cell buffer, from which the UTOPIA receive side sends them to the
+ATM layer.
+
+On transmit, the UTOPIA transmit side writes cells into the transmit cell
+buffer. A mover copies each complete cell into the transmit queue, which is
+shared by the groups under a reservation rule. The scheduler assigns the
+positions of each IMA frame to the group's links in LID order, with an ICP cell
+at each link's offset, user cells to the links in the frame's active set and
+filler cells where no user cell is ready. One transmit engine, shared by the
+links, answers each byte request of the framer at a fixed latency, adding the
+HEC and scrambling the payload.
+
+The link and group state machine handles the addition, removal and failure of
+links. Configuration, status and event counters are read and written through an
+SPI register port. The register map, the ports and their timing are given in
+the Ajaccio-IMA interface manual.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Unit
+     - Function
+     - Clock
+     - Replication
+   * - ``ima_framer_if``
+     - framer-bus I/O registers, ``fr_clk`` divider
+     - ``fr_clk_int``, ``clk``
+     - once
+   * - ``ima_rx_link``
+     - HEC delineation, descrambling, ICP capture and CRC-10 check, IMA
+       frame synchronization, word assembly, delay-buffer writes
+     - ``clk``
+     - one engine, context per link
+   * - ``ima_delay_buffer``
+     - eight 1024x64 delay buffers, their write and read registers and the
+       eight-way bank select
+     - ``clk``
+     - once
+   * - ``ima_align``
+     - differential-delay measurement and LODS detection
+     - ``clk``
+     - per group
+   * - ``ima_merge``
+     - merge cursors, shared read port and receive cell buffer writes
+     - ``clk``
+     - cursor per group
+   * - ``ima_rx_queue``
+     - receive cell buffer and its per-group queues
+     - ``clk``, ``utp_clk``
+     - queue per group
+   * - ``ima_utopia_rx``, ``ima_utopia_tx``
+     - UTOPIA Level 2 PHY side with multi-PHY polling
+     - ``utp_clk``
+     - address per group
+   * - ``ima_tx_queue``
+     - transmit cell buffer, mover and transmit queue
+     - ``utp_clk``, ``clk``
+     - queue per group
+   * - ``ima_tx_sched``
+     - position assignment, ICP and filler insertion, stuff decision
+     - ``clk``
+     - position per group
+   * - ``ima_tx_link``
+     - byte engine for framer requests, HEC, scrambling, OAM cell payloads
+     - ``clk``
+     - one engine, context per link
+   * - ``ima_link_ctrl``
+     - link and group state machine
+     - ``clk``
+     - state per link and per group
+   * - ``ima_spi``
+     - SPI register port, configuration and status registers
+     - ``clk``
+     - once
+   * - ``ima_counters``
+     - event collection into the 256x32 counter bank
+     - ``clk``
+     - once
+   * - ``ima_mbist``
+     - memory BIST controller, with one collar in each memory wrapper
+     - ``clk``
+     - once
+   * - ``ima_tap``, ``ima_bsr``
+     - IEEE 1149.1 TAP and boundary-scan register
+     - ``tck``
+     - once
+
+Memories, clock gates, clock multiplexers and synchronizers stand behind
+wrappers (``ima_sram_*``, ``ima_clock_gate``, ``ima_clock_mux``, ``ima_sync``
+and ``ima_reset_sync``). Clock gates use ``sg13g2_slgcp_1``, whose test enable
+is driven by ``scan_en``.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns
+     - core, SPI oversampling, memory BIST
+   * - ``fr_clk_int``
+     - ``clk`` divided by 2 in ``ima_framer_if``
+     - 20 ns
+     - framer-side input and output registers
+   * - ``fr_clk``
+     - ``fr_clk_int`` on the output port ``fr_clk``
+     - 20 ns
+     - clock forwarded to the framer
+   * - ``utp_clk``
+     - pad ``utp_clk``, asynchronous to ``clk``
+     - 20 ns
+     - UTOPIA interface and the UTOPIA ports of both cell buffers
+   * - ``tck``
+     - pad ``tck``, asynchronous to ``clk``
+     - 100 ns
+     - TAP and boundary-scan register
+
+The divider is a register in the ``clk`` domain. Its output passes a clock
+multiplexer wrapper and becomes ``fr_clk_int``, which is defined as a generated
+clock at the multiplexer output. ``fr_clk`` is a generated clock on the output
+port with ``fr_clk_int`` as master, and the framer bus is timed against it at
+the pin. Transfers between ``clk`` and ``fr_clk_int`` are synchronous and
+timed. The core takes a copy of the framer-side input registers in the ``clk``
+cycle that follows each ``fr_clk_int`` rising edge, so each framer byte is seen
+once.
+
+Transfers between ``clk``, ``utp_clk`` and ``tck`` cross through synchronizer
+wrappers. The cell buffers pass Gray-coded cell counts, one per group and
+direction, through two-stage synchronizers. Levels and handshakes (the BIST
+start and status, the UTOPIA configuration) pass through two-stage
+synchronizers. The SPI port has no clock of its own, because ``spi_sck``,
+``spi_cs_n`` and ``spi_mosi`` are oversampled by ``clk`` through a two-stage
+synchronizer.
+
+Test and BIST clock switching
+-----------------------------
+
+Two static multiplexers (``sg13g2_mux2_2`` behind ``ima_clock_mux``) replace
+``fr_clk_int`` and ``utp_clk`` by ``clk`` when ``test_mode`` is 1 or when the
+BIST controller asserts its clock select. The select only changes while the
+domains behind it are held in reset, which keeps glitches away from running
+registers. In shift mode all functional registers are therefore clocked by
+``clk``, and during BIST both ports of each macro run on ``clk``. Each macro's
+functional and BIST clock pins are tied to one net, because the macros' Liberty
+views time the read data only from the functional clock pin. Note that the
+framer sees ``clk`` on ``fr_clk`` in test mode and during BIST, because
+``fr_clk`` follows ``fr_clk_int``. The TAP and the boundary-scan register stay
+on ``tck`` and are not on the internal scan chains, because they are tested
+through the TAP itself.
+
+Resets
+======
+
+Each reset is active low, asserted asynchronously and released synchronously
+through a two-stage reset synchronizer in the domain that it releases. In test
+mode the synchronizers are bypassed by a kept multiplexer, and the
+register-driven reset sources (the BIST hold and the UTOPIA interface reset)
+are masked because those registers toggle during shift.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Reset
+     - Source
+     - Domains
+     - Minimum length
+   * - ``rst_n``
+     - pad
+     - ``clk`` functional, ``fr_clk_int``, ``utp_clk``, BIST controller
+     - 40 ns, with ``clk`` running
+   * - ``trst_n``
+     - pad
+     - TAP, boundary-scan update stage, BIST status synchronizer
+     - 100 ns
+   * - UTOPIA interface reset
+     - CONTROL bit 0
+     - ``clk`` side of both cell buffers, the transmit mover, ``utp_clk``
+     - fixed pulse of 32 ``clk`` cycles
+   * - BIST hold
+     - MBIST instruction
+     - ``clk`` functional, ``fr_clk_int``, ``utp_clk``
+     - set by the BIST sequence
+
+``rst_n`` resets the whole functional chip and the BIST controller. The
+framer-side registers are reset through a synchronizer of their own on
+``fr_clk_int``. Because the divider is itself in reset, ``fr_clk`` stops low
+while ``rst_n`` is low. The transmit-queue slot table and memory enables and
+the BIST collars' local bus copies have no reset pin and are cleared on ``clk``
+edges while the functional reset is asserted. The release of the synchronizers
+gives them two such edges even after the shortest pulse. The minimum length of
+``rst_n`` is therefore not set by a pipeline but by the slowest clock it
+resets. Two ``utp_clk`` cycles (40 ns) make sure that each domain has a clock
+edge inside the pulse whatever the phase of the clocks.
+
+``trst_n`` resets the TAP controller to Test-Logic-Reset with IDCODE as the
+instruction, clears the boundary-scan update stage (so the pads are driven from
+the core) and clears the synchronizer that carries the BIST status to ``tck``.
+It reaches no functional register. Its minimum length is one ``tck`` cycle.
+Five ``tck`` cycles with ``tms`` high reset the controller as well.
+
+The UTOPIA interface reset recovers from a fault on the UTOPIA bus without
+disturbing the links. Writing 1 to CONTROL bit 0 starts a pulse of 32 ``clk``
+cycles, and a further write during the pulse starts the 32 cycles again. The
+pulse holds the ``utp_clk`` domain, the ``clk`` side of both cell buffers and
+the mover in reset. Both pointer sets of each cell buffer and their
+synchronizers are cleared on both sides at once. A cell partly received from
+the ATM layer or partly sent to it is dropped, and so is a cell that the merge
+was writing into the receive cell buffer. No cell is therefore sent twice or
+stale. Cells already in the transmit queue are kept and sent on the links.
+While the pulse lasts, the merge finds no space in the receive cell buffer and
+drops whole user cells, which are counted as full drops.
+
+Both sides of the interface reset are asserted together and clear without a
+clock edge. The shortest pulse that serves is therefore set by the slowest
+clock, because a ``utp_clk`` edge must fall inside the pulse for the ATM layer
+to see the outputs released. Two ``utp_clk`` cycles (40 ns) are enough, and the
+32-cycle pulse (16 ``utp_clk`` cycles) is well above that. After the pulse the
+``utp_clk`` side is released two ``utp_clk`` cycles later and the ``clk`` side
+two ``clk`` cycles later. Either order is safe, because each side starts from
+cleared pointers.
+
+The BIST hold is asserted by the BIST controller when the MBIST instruction is
+loaded, and lasts until the exit sequence has restored the functional clocks
+(see `Memory BIST`_). It resets the same functional domains as ``rst_n`` but
+not the BIST controller.
+
+A reset of one domain alone leaves the others running. While a domain is in
+reset, its ports accept no transfer. The UTOPIA outputs are released to high
+impedance, ``utp_rx_clav`` and ``utp_tx_clav`` included. The framer-side output
+register answers each request with 0x00 and the far end sees no cell. The SPI
+port answers reads with a not-ready turnaround byte and ignores writes. The
+SRAM enables are low.
+
+.. list-table:: After a reset ends
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Time from the rising edge of ``rst_n`` (or the end of the BIST hold)
+   * - ``clk`` functional domain released
+     - second ``clk`` rising edge
+   * - ``fr_clk`` starts
+     - first ``clk`` cycle after the release
+   * - framer bus accepts bytes and requests
+     - third rising edge of ``fr_clk``
+   * - ``utp_clk`` domain released
+     - second ``utp_clk`` rising edge
+   * - SPI port accepts a frame
+     - first rising edge of ``spi_sck`` at least 50 ns after the release
+   * - counters ready (STATUS bit 0)
+     - 256 ``clk`` cycles after the release, at the end of the clear sweep
+
+After ``rst_n`` and after BIST the configuration registers return to their
+reset values. Configuration must therefore be written again after a BIST run.
+
+Counter clear sweep
+-------------------
+
+The counter bank is an SRAM that powers up with random content. After each
+release of the functional reset, and so after each BIST run, a sweep writes
+zero into all 256 counters, one per cycle. While the sweep runs, events are
+held in their pending counts and added afterwards, and a counter read through
+SPI is not started and answers with a not-ready turnaround byte.
+
+Modes
+=====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 26 22 40
+
+   * - Mode
+     - Set by
+     - Clocks
+     - Timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - all clocks at the periods above
+     - traffic, SPI, TAP in BYPASS or IDCODE
+   * - ``shift``
+     - ``test_mode`` = 1
+     - ``clk`` at 25 MHz (40 ns), ``tck``
+     - scan shift and capture, with ``scan_en`` left free
+   * - ``bist``
+     - TAP instruction MBIST
+     - ``clk`` at 100 MHz, ``tck``
+     - all 12 macros under test at once, with the functional domains in
+       reset and on ``clk``
+   * - ``bscan``
+     - TAP instructions EXTEST and SAMPLE/PRELOAD
+     - ``tck``, ``clk``
+     - all functional pads driven or captured by the boundary-scan register
+
+In ``shift`` mode the eight scan chains enter on ``utp_tx_data[7:0]`` and leave
+on ``utp_rx_data[7:0]``, whose output enables are forced on. All functional
+registers are on the chains, which are of about equal length. The scan inputs
+and outputs pass through kept buffers (``u_scan_in_*`` and ``u_scan_out_*``),
+to which the layout flow connects the chain ends.
+
+Cell format
+===========
+
+A cell is 53 bytes. Inside the core it moves as seven 64-bit words, one per
+cycle. Byte 0 of each word is bits [63:56].
+
+.. list-table:: Word 0
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [63:32]
+     - header bytes H1 to H4
+   * - [31:24]
+     - HEC
+   * - [23:21]
+     - cell type
+   * - [20:19]
+     - zero
+   * - [18:16]
+     - link number
+   * - [15]
+     - position valid
+   * - [14:0]
+     - position
+
+Words 1 to 6 hold payload bytes 0 to 47. Bits [23:16] form the descriptor byte
+D0. The cell types are ``CT_NONE`` (0), ``CT_USER`` (1), ``CT_FILLER`` (2),
+``CT_ICP`` (3), ``CT_STUFF`` (4) and ``CT_IDLE`` (5).
+
+The position is IFSN × 128 + the cell's place in its IMA frame (0 to 127),
+modulo 32,768. It is valid from the cell after the link's first accepted ICP
+cell (see `IMA frame synchronization`_). A cell written while the position is
+not valid carries position valid = 0.
+
+In the 32-bit cell buffers a cell takes 14 words. Word 2k holds bits [63:32]
+and word 2k+1 bits [31:0] of 64-bit word k. On transmit the UTOPIA side writes
+zero into word 1 in place of the fifth byte, because the transmit engine
+computes the HEC. On receive the UTOPIA side sends the four header bytes, the
+HEC as the fifth byte and the 48 payload bytes. The descriptor and position do
+not leave the chip.
+
+Line format
+===========
+
+Each link carries a continuous stream of 53-byte cells.
+
+HEC and scrambling
+------------------
+
+The HEC is the CRC-8 of H1 to H4 with generator x^8 + x^2 + x + 1, XORed with
+0x55. The 48 payload bytes are scrambled by the self-synchronizing x^43 + 1
+scrambler, most significant bit first, with its state advancing over payload
+bytes only. The header and HEC are not scrambled. Each link has its own
+scrambler state in each direction.
+
+Cell delineation
+----------------
+
+Each link starts in HUNT and searches bytewise for a correct HEC. A correct HEC
+moves it to PRESYNC. Six consecutive correct HECs in PRESYNC move it to SYNC,
+and one incorrect HEC returns it to HUNT. In SYNC, seven consecutive incorrect
+HECs return it to HUNT (loss of cell delineation). No single-bit header
+correction is made. A cell with an incorrect HEC in SYNC is abandoned (see
+`Link failure, abort and watchdog`_). Idle and unassigned cells (a header whose
+first 31 bits are zero) count for delineation but are not written into the
+delay buffer. A link that is not enabled, or whose framer alarm is set, is held
+in HUNT. The OAM label and the LID of a received ICP or filler cell are not
+checked.
+
+IMA OAM cells
+-------------
+
+ICP and filler cells have the header 00 00 00 0B. The ITU idle cell has the
+header 00 00 00 01 and the payload 0x6A. A link that belongs to no enabled
+group sends idle cells, and a link whose next cell is not ready in time sends
+an idle cell in its place, which takes no position.
+
+.. list-table:: ICP cell payload
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Payload byte
+     - Content
+   * - 0
+     - OAM label 0x03
+   * - 1
+     - cell ID and LID: bit 7 = 1, bits 4:0 = LID
+   * - 2
+     - IFSN
+   * - 3
+     - ICP cell offset (0 to 127)
+   * - 4
+     - link stuff indication LSI in bits 2:0 (7 no stuff coming, 4 to 1 a
+       stuff event after that many ICP cells, 0 part of a stuff event)
+   * - 5
+     - status and control change indication SCCI
+   * - 6
+     - IMA ID
+   * - 7
+     - group state in bits 7:4, frame length code 3 (M = 128) in bits 1:0
+   * - 8 to 11
+     - transmit timing information, transmit test control, transmit test
+       pattern and receive test pattern, all 0x00
+   * - 12 + L
+     - link information for LID L (0 to 7): Tx state in bits 7:5, Rx state
+       in bits 4:2, Rx defect in bits 1:0
+   * - 20 to 43
+     - 0x00 (LIDs 8 to 31 are not in the group)
+   * - 44
+     - unused, 0x6A
+   * - 45
+     - end-to-end channel, 0x00
+   * - 46, 47
+     - six zero bits followed by the CRC-10
+
+The CRC-10 has the generator x^10 + x^9 + x^5 + x^4 + x + 1 and covers payload
+bytes 0 to 45 and the six zero bits. A filler cell carries the OAM label, bit 7
+of byte 1 cleared with the LID in bits 4:0, 0x6A in bytes 2 to 45 and the
+CRC-10 in the same place.
+
+The LID of a link is its link number, and the ICP cell offset of link L is 16 ×
+L. The chip sends and expects the following state codes.
+
+.. list-table:: State codes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Codes
+   * - link Tx and Rx state
+     - 0 not in group, 1 unusable, 2 usable, 3 active
+   * - Rx defect
+     - 0 none, 1 physical (framer alarm or no delineation), 2 loss of IMA
+       frame (LIF), 3 loss of delay synchronization (LODS)
+   * - group state
+     - 0 start-up, 1 start-up-ack, 2 config-aborted, 5 insufficient-links,
+       6 blocked, 7 operational, 15 not configured
+
+IMA frame synchronization
+-------------------------
+
+An ICP cell is accepted when its CRC-10 is good and it is not a stuff cell. A
+link whose IMA frame state is HUNT learns its position from the first accepted
+ICP cell and moves to PRESYNC. Positions are valid from the next cell on. A
+second accepted ICP cell at the predicted position moves the link to SYNC. In
+SYNC, two consecutive accepted ICP cells that disagree with the predicted
+position return the link to HUNT, which is a loss of IMA frame (LIF). An
+abandoned cell (alarm, loss of delineation or an incorrect HEC in SYNC) also
+returns the IMA frame state to HUNT and clears the position valid bit until the
+next accepted ICP cell.
+
+Stuff events
+------------
+
+A stuff event is two consecutive ICP cells with LSI = 0 at the same position
+(same IFSN and offset). The second is the stuff cell and takes no position.
+
+On receive, the OAM cell that follows an accepted ICP cell with LSI = 0 is held
+as a stuff candidate. At its end it is released without taking a slot if it is
+an ICP cell with LSI = 0, a good CRC-10 and the IFSN and offset of the cell
+before. Otherwise it is kept as an ordinary OAM cell at the next position. The
+merge does not read word 0 of a cell while it is held, so a stuff cell does not
+take a link's turn.
+
+On transmit, a link that runs a whole cell ahead of a slower link of its group
+starts a stuff count-down. Its next ICP cells carry LSI 4, 3, 2, 1 and 0, and
+the engine then repeats the ICP cell with LSI = 0 as the stuff cell.
+
+Receive path
+============
+
+Delay buffers
+-------------
+
+Each link has one 1024x64 delay buffer, which holds 146 slots of 7 words. Slot
+s occupies addresses 7s to 7s + 6 and slots are written in order, wrapping
+after slot 145. The receive engine exports, for each link, the slot being
+written, the number of its words already written, the position tag of the cell
+in that slot, the stuff-candidate hold and an abort pulse. These exports change
+in the cycle in which the write is presented, one cycle before the write
+reaches the macro pins, and a read requested on their strength finds the word
+written.
+
+The slots between a committed cell and the slot being written are contiguous in
+position. The slot of position A is found from the slot being written and the
+difference of the positions, as long as that difference is below 146. A cell
+older than 146 positions has been overwritten.
+
+A delay buffer has one port. A write from the receive engine takes priority,
+and a read to the same macro waits one cycle. Because a link writes one word
+every 8 bytes, a read waits no longer. The 1024x64 macro has a read access of
+7.3 ns at the slow corner (from the kit's Liberty view, an estimate), so its
+output is registered beside the macro and the eight-way bank select is
+registered in the next cycle. A read returns three cycles after the request
+register, or four when it waited for a write.
+
+Alignment
+---------
+
+For each group, ``ima_align`` visits the group's links one per cycle. In the
+first eight cycles it finds the slowest usable link with a valid position, and
+in the next eight it measures each link's position against it. The difference
+in cells is the link's differential delay, accurate to one cell because the
+positions are sampled in different cycles, saturated at 255 and reported in
+LINK_STATUS. A link whose delay exceeds MAX_DELAY has the LODS defect. Note
+that when one link lags all the others by more than MAX_DELAY, the faster links
+have LODS and the late link stays usable.
+
+Merge
+-----
+
+Each group has its own cursor, which holds a position A and a link. The cursor
+visits the group's links in LID order at each position. When the group is
+enabled, the cursor starts at the position of its first usable link and at its
+lowest link, and it returns there whenever no link is usable. It skips a link
+that is not in the active set announced for the frame of A, that is not usable
+or whose position is not valid, and it passes a link outside the announced set
+only once that link has reached the position, so the cursor never runs ahead of
+the slowest link. While no usable link is announced, all usable links are
+awaited, which keeps the cursor from running ahead at start-up. It waits while
+the link's position is behind A, unless it is more than 255 positions behind
+and the link is skipped, and while the cell at A is held as a stuff candidate.
+Otherwise it reads word 0 of the cell at A. A user cell with a matching tag is
+forwarded word by word, each word read once it has been written, and committed
+to the UTOPIA side after word 6. An ICP or filler cell is dropped after word 0.
+A tag newer than A, a cleared position valid bit, an older tag in a committed
+slot, or an abort while the cell is being forwarded, means the cell is missing.
+The cursor then discards the uncommitted part in the receive cell buffer and
+skips the link at that position. An older tag in the slot being written means
+the cell has not arrived yet, and the cursor locates it again.
+
+The active set of frame F is taken from the Tx states in the ICP cells received
+in frame F − 1, because the ICP cells sent in a frame announce the links that
+carry user cells in the next frame. The cursor keeps the sets of four frames,
+indexed by the two low bits of the IFSN.
+
+The cursors share one read port of the delay buffers. The port grants one read
+at most once in two cycles, round robin over the groups that have a readable
+word, and no group waits on another group's cell. A cursor issues its next read
+only after the previous one has returned. The receive cell buffer takes one
+64-bit word in two cycles, so one spare entry in its write pipeline is enough.
+
+If a group has no space in the receive cell buffer at word 0 of a user cell,
+the merge drops the whole cell and counts it as a full drop. The cursor keeps
+reading the links in step, so the delay buffers do not back up into the links.
+
+Receive latency
+---------------
+
+For a group with no differential delay on an idle chip (all other cells filler
+or ICP cells), the last byte of a cell captured on the framer bus reaches the
+receive cell buffer within 11 core cycles. This needs the cut-through merge.
+The table counts ``clk`` edges from the edge that registers the last byte in
+the core.
+
+.. list-table:: Receive latency
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - The last word
+   * - 0
+     - last byte registered in the core copy of the framer input register
+   * - 1
+     - descrambled, delineation and ICP state updated
+   * - 2
+     - word 6 complete, write presented and link progress updated
+   * - 3
+     - write registered at the delay-buffer pins, cursor ready
+   * - 4
+     - written into the delay buffer, read request registered
+   * - 5
+     - read sampled by the macro
+   * - 6
+     - read data registered beside the macro
+   * - 7
+     - eight-way bank select registered
+   * - 8
+     - high half registered at the receive cell buffer pins
+   * - 9
+     - high half written, low half registered at the pins
+   * - 10
+     - low half written, cell shown to the UTOPIA side
+
+A grant to another group in cycle 3 delays the read by one cycle, which still
+meets the limit. The receive latency check measures 10 cycles.
+
+Merge lag and differential delay
+--------------------------------
+
+The merge lag is the time from the end of the slowest link's cell at position A
+until the cursor has finished position A. It is largest when the slowest link
+comes first in LID order and the k later links of the group carry user cells
+while B groups compete for the read port. A read then takes 6 cycles from grant
+to grant, plus 2 cycles for each other busy group, and each cell costs 7 reads
+and 4 cycles to locate. The lag is k × (7 × (6 + 2 (B − 1)) + 4) cycles. The
+slowest link, the k later links and at least one link in each other busy group
+share the eight links, so k + B is at most 8. The lag is largest at k = 5 and B
+= 3 with 370 cycles (3.7 µs), and with the delivered two groups at k = 6 and B
+= 2 with 360 cycles. A cell lasts at least 848 cycles at the full framer-bus
+rate and 22,080 cycles (220.8 µs) at E1 with 30 payload timeslots, so the
+cursor finishes a position before the slowest link completes the next.
+
+A fast link's cell at position A is overwritten when that link starts position
+A + 146. While the link writes A + 145, the cell at A lies in the slot written
+next, and the link can start to overwrite it while the cursor still reads it,
+so the cell is safe only while the fast link's position is at most A + 144. The
+cursor locates it, at the latest, within the lag after the slowest link has
+completed A, when the slowest link is writing A + 1. The largest tolerated
+differential delay is therefore 143 cells (31.6 ms at E1). With the watchdog
+on, a cursor can also wait up to WATCHDOG cycles on a silent link while the
+fast links go on writing, which takes ceil(WATCHDOG / cell time) cells off this
+bound. At E1 with the reset value of WATCHDOG this leaves 142 cells (31.4 ms),
+which bounds MAX_DELAY. Note that the cursor treats a cell as overwritten only
+from 146 positions back, so a setting above this bound lets a cell 145
+positions back be read while it is overwritten. The reset value of MAX_DELAY,
+120 cells (26.5 ms), removes a link with LODS well before the limit.
+
+Transmit path
+=============
+
+The UTOPIA transmit side writes 14 words per cell into the group's share of the
+transmit cell buffer and commits the cell after its 53rd byte. A short cell is
+dropped. A mover in the ``clk`` domain takes committed cells, round robin over
+the groups that the reservation admits, reads each 64-bit word as two halves
+and writes it into a free slot of the transmit queue. The mover waits three
+cycles after each cell so that the registered admission sees it.
+
+The scheduler keeps for each group its next position (F, p) and, for each link,
+a queue of four assigned positions. When a link needs a cell and its queue is
+empty, the scheduler assigns position (F, p) to all links of the group at once,
+in LID order. The link whose offset is p gets its ICP cell. The others get user
+cells in LID order while the group's transmit queue has cells and the link is
+in the frame's active set, and filler cells otherwise. At the start of each
+frame the scheduler latches the set of links with Tx state active. ICP cells of
+frame F announce that set, and user cells of frame F + 1 go to it while the
+group is operational. The ICP cells report the links of the announced set as
+active and the other links with Tx state active as usable, so all ICP cells of
+a frame announce the same set.
+
+The transmit engine keeps a context per link, prefetches the header and the
+words of a user cell from the transmit queue, and returns the queue slot after
+the last word has been read. It builds the ICP, filler and idle payloads
+itself, computes the HEC and scrambles the payload of all cells, idle cells
+included, from a scrambler state that is zero after reset. A user cell starts
+only once its header has arrived from the queue. Its answer to a framer request
+is registered two ``clk`` cycles after the request reaches the core, which
+gives the fixed latency of the framer bus.
+
+Buffer reservations
+-------------------
+
+The transmit queue has 36 slots of 7 words. Each group reserves its number of
+links with Tx state active plus two slots. A group below its reservation is
+admitted while any slot is free. Above it, a group is admitted only while the
+free slots exceed the other groups' unused reservations and while it holds
+fewer than 12 slots beyond its reservation. The sum of the reservations is at
+most 8 + 2 × ``NUM_GROUPS`` (12 with two groups, 24 with eight), which always
+fits. Each sending link holds the slot of the cell in transmission, and the
+reservation keeps one group from starving another of slots.
+
+The receive and transmit cell buffers hold 18 slots of 14 words each. On
+receive the slots are shared. Each group reserves ``floor(18 / (2 ×
+NUM_GROUPS))`` slots (4 with two groups), and each group keeps the order of its
+own cells. A group holding fewer cells than its reservation has space while at
+least two slots are free. Above its reservation, a group has space only while
+the free slots exceed the other groups' unused reservations by at least two. A
+slot is freed when the UTOPIA side has read its last word. On transmit the
+slots are divided statically, with ``floor(18 / NUM_GROUPS)`` slots for each
+group (9 with two groups, 2 with eight). The UTOPIA transmit side asserts
+``utp_tx_clav`` for a group only while its share has room for a further cell,
+counting a cell that started in this or the previous cycle.
+
+Throughput
+==========
+
+The framer bus carries one byte per ``fr_clk`` cycle in each direction, in any
+link order, which is 943 cells per 100,000 core cycles. With all eight links in
+loopback at that rate and the ATM layer offering and taking cells at its full
+rate, the chip delivers at least 850 user cells per 100,000 core cycles on the
+UTOPIA receive port, with no cell lost. The testbench reports the figure as
+``FIGURE rx_cells_per_100k_cycles`` from its sustained workload, which measures
+917 with no cell lost.
+
+The UTOPIA port runs at one byte per ``utp_clk`` cycle. On receive each cell
+needs a new selection, so a cell takes at least 54 ``utp_clk`` cycles and the
+port carries up to 925 cells per 100,000 core cycles. The head of a group's
+next cell is fetched while its current cell goes out, so the same group can
+follow itself at that rate. On transmit cells may follow back to back and the
+port carries up to 943. The merge read port (one 64-bit word per two cycles)
+and the mover (about 40 cycles per cell) are well above these rates.
+
+Memories
+========
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_delay_buffer[0..7]``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - one per link, 146 slots of 7 words
+   * - ``u_tx_queue``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 36 slots of 7 words, shared by the groups
+   * - ``u_tx_cell_buffer``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - UTOPIA side writes port B on ``utp_clk``, core reads port A
+   * - ``u_rx_cell_buffer``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - core writes port A, UTOPIA side reads port B on ``utp_clk``
+   * - ``u_counter_bank``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 counters of 32 bits, per link and per group
+
+The delay buffers are sized for the differential delay. At E1 with 30 payload
+timeslots a link carries 4,528 cells/s, and 146 slots hold 32 ms of cells. The
+bit masks are tied to all ones and ``A_DLY`` and ``B_DLY`` are tied high. Each
+wrapper contains a BIST collar that drives the macro's BIST pins.
+
+Link and group state machines
+=============================
+
+One machine in ``ima_link_ctrl`` holds the state of all links and groups. All
+its outputs come from registers.
+
+A link is a member of a group when it is enabled, its group number is below
+``NUM_GROUPS`` and that group is enabled. An accepted ICP cell is used only
+when its link is a member, it carries the group's IMA ID and it comes from the
+group's reference link. The reference link is the lowest member link free of
+defects, or any member link while none is free of defects. Such a cell updates
+the far-end group state and the far-end Tx and Rx states of all member links of
+that group. The ICP cells of a link with a longer delay are older and would set
+the view back by up to a frame, which the reference link avoids. The far-end
+view of a link that is not a member is cleared.
+
+The receive defect of a member link is physical when the framer alarm is set or
+delineation is lost, LIF when IMA frame synchronization is lost, and LODS when
+the differential delay exceeds MAX_DELAY or a watchdog hold is active. The
+first of these that applies is reported.
+
+.. list-table:: Link states
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Rule
+   * - Rx not in group
+     - the link is not a member
+   * - Rx unusable
+     - the link has a receive defect
+   * - Rx usable
+     - no defect, and the far end does not report its Tx state as active
+   * - Rx active
+     - no defect, and the far end reports its Tx state as active
+   * - Tx not in group
+     - the link is not a member
+   * - Tx unusable
+     - the link is not a candidate
+   * - Tx usable
+     - the link is a candidate, and the group has fewer candidates than its
+       minimum number of links
+   * - Tx active
+     - the link is a candidate, and the group has at least its minimum
+       number of candidates
+
+A candidate is a member link of a group in insufficient-links or operational
+whose far end reports its Rx state as usable or active. A minimum of 0 counts
+as 1. The Tx rule uses candidates, not the operational state, because a rule in
+which Tx active needs an operational group, and an operational group needs Tx
+active links, never leaves start-up.
+
+.. list-table:: Group states
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Transition
+     - Condition
+   * - not configured to start-up
+     - the group is enabled
+   * - start-up to start-up-ack
+     - the far end reports any state other than not configured or
+       config-aborted
+   * - start-up-ack to insufficient-links
+     - the far end reports a state beyond start-up
+   * - insufficient-links to operational
+     - at least the minimum number of links have Tx and Rx active
+   * - operational to insufficient-links
+     - fewer than the minimum number of links have Tx and Rx active
+   * - any state to not configured
+     - the group is disabled
+
+A far end that reports start-up leaves this end in its state. Restarting on
+that report was removed, because a stale ICP cell still in flight after a quick
+disable and enable made both ends restart in turn.
+
+The SCCI of a group is incremented one cycle after any cycle in which the group
+state, a member link's Tx state, Rx state or defect, or the membership changes.
+The lag makes sure that an ICP cell never carries a new SCCI with old states.
+The far-end view is loaded at the edge that ends the ICP cell's report, and the
+link states follow at the next edge.
+
+Link addition and removal
+-------------------------
+
+A link is added by enabling it with its group number. Its receive side gains
+delineation after seven correct HECs and IMA frame synchronization after two
+accepted ICP cells, and its Rx state becomes usable. When the far end reports
+its Rx state as usable, the link becomes a candidate, and its Tx state becomes
+active once the group has enough candidates. The scheduler then announces it in
+the next frame's ICP cells, and user cells go to it from the frame after.
+
+Clearing a link's enable removes it at once. Positions already assigned to it
+are still sent, followed by idle cells. The ICP cells on the other links report
+the link as not in group from then on, and the far end drops it from its active
+set after one frame.
+
+Link failure, abort and watchdog
+--------------------------------
+
+When a link's framer alarm rises, delineation is lost, or a header is incorrect
+in SYNC, the receive engine abandons the cell being written. The link's write
+pointer returns to the start of the slot, the position valid bit falls and an
+abort pulse is sent to the merge. If the link's cursor is forwarding that cell,
+it discards the uncommitted part in the receive cell buffer and skips the link
+at that position. The link's Rx state becomes unusable with the defect
+reported, and its ICP cells tell the far end, which stops sending user cells on
+it after the next announcement.
+
+A watchdog covers a link that stops without an alarm. If a cursor waits on one
+link for WATCHDOG cycles without a word written on it, it skips that link at
+that position, discarding a partly forwarded cell. The link is then held in
+LODS until two ICP cells have arrived on it. WATCHDOG must exceed the longest
+gap between two word writes of a working link, which at E1 is 8 payload bytes
+spread over at most 9 timeslots (35.2 µs). The reset value of 4096 cycles (41
+µs) meets this for E1, and slower lines need a larger value. A value of 0 turns
+the watchdog off.
+
+A failed link rejoins once its receive side has delineation and new IMA frame
+synchronization, which takes two accepted ICP cells. Its Rx state returns to
+usable and its Tx state follows the far end as for a new link.
+
+Memory BIST
+===========
+
+The BIST controller runs a March C− test (up w0, up r0 w1, up r1 w0, down r0
+w1, down r1 w0, up r0) on all 12 macros at once at 100 MHz through their own
+BIST ports. It is started and read through the TAP (see the interface manual).
+The macros' datasheet forbids an access in the cycle before and after
+``BIST_EN`` changes, and no timing arc covers ``BIST_EN``, so the controller
+enters and leaves the test in steps of 16 ``clk`` cycles. A step is eight
+``utp_clk`` cycles, which covers the two-stage reset synchronizers of the
+slowest clock that the hold resets and keeps the accesses well away from a
+``BIST_EN`` edge.
+
+.. list-table:: BIST sequence
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Step
+     - Cycles
+     - Action
+   * - start
+     - 2
+     - MBIST instruction synchronized into the ``clk`` domain
+   * - hold
+     - 16
+     - functional domains held in reset, ports closed, enables low
+   * - select
+     - 16
+     - ``fr_clk_int`` and ``utp_clk`` switched to ``clk``
+   * - enable
+     - 16
+     - ``BIST_EN`` raised with the macro enables low, collar fails cleared
+   * - run
+     - 12,800
+     - March C− over addresses 0 to 1023 on port A (10,240 cycles), then 0
+       to 255 on port B of the two-port macros (2,560 cycles)
+   * - drain
+     - 8
+     - last reads compared, fail bits latched, done set
+   * - stop
+     - 16
+     - after the instruction is changed, macro enables low
+   * - disable
+     - 16
+     - ``BIST_EN`` lowered
+   * - release
+     - 16
+     - functional clocks restored, then the hold is released
+
+Each collar keeps a local copy of the broadcast bus beside its macro, ignores
+addresses beyond the macro's depth, answers only for its port and compares the
+read data two cycles after the read. Its fail bit is sticky until the next
+test. A collar of a single-port macro stays idle during the port B pass. All 12
+macros are active at once for addresses 0 to 255 of each port A element, which
+is the heaviest draw of the chip.
+
+The test ends at once when the instruction changes, whatever the step, and
+leaves through stop, disable and release. Because the exit passes through the
+normal reset release, no functional pointer survives into memory that the test
+has overwritten, and the counter sweep clears the counter bank. Done and the
+fail bits are kept until the next test or ``rst_n``. A ``rst_n`` pulse during a
+test resets the controller, and the test starts again after the release if the
+MBIST instruction is still loaded.
+
+Floorplan
+=========
+
+The die is set by the core area, not by the pads. The east edge holds 39 pads,
+which need 3,480 µm of die edge with its corners (39 × 80 µm pads and two 180
+µm corners). The floorplan script also reserves the 140 µm pad-ring offset at
+both ends and a 2 µm filler beside each pad, which comes to 3,840 µm. The die
+height that the core area sets, given in the table below, is larger than this.
+
+The core is sized for 52% utilization, counting standard cells and macros over
+the core, with a 2:1 aspect ratio where the area allows. It is not narrower
+than the delay-buffer field, which sets the width of the delivered build. The
+first estimate assumed about 32,000 cells and four groups. Synthesis of the
+delivered build with two groups replaces it.
+
+.. list-table:: Core and die
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - First estimate
+     - Two groups
+     - Source
+   * - cells after synthesis
+     - about 32,000
+     - 42,156
+     - synthesis
+   * - registers
+     - 
+     - 11,648
+     - synthesis
+   * - standard-cell area (flops as scan flops)
+     - 1.01 mm² (implied)
+     - 1.015 mm²
+     - floorplan stage
+   * - macro area (12 macros)
+     - 2.447 mm²
+     - 2.447 mm²
+     - kit LEF sizes
+   * - core area at 52%
+     - 6.65 mm²
+     - 6.66 mm²
+     - derived
+   * - core width × height
+     - 1,900 × 3,500 µm
+     - 1,869 × 3,565 µm
+     - floorplan stage
+   * - die width × height
+     - 2,400 × 4,000 µm
+     - 2,670 × 4,370 µm
+     - floorplan stage
+
+At two groups the area alone would give a core 1,824 µm wide, so the field
+width of 1,869 µm sets the core and the aspect ratio becomes 1.91.
+
+The macro area comes from the kit's LEF sizes: 1024x64 is 784.48 × 336.46 µm (8
+instances), 256x64 is 784.48 × 118.78 µm, the single-port 256x32 is 416.64 ×
+118.78 µm and the two-port 256x32 is 702.83 × 136.97 µm (2 instances). The die
+adds 400 µm to each side of the core for the 140 µm pad-ring offset, the 180 µm
+pads and an 80 µm gap for the core ring. Core sizes are rounded up to the 0.48
+µm site and the 3.78 µm row.
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Size
+     - Value
+     - Derivation
+   * - edge strips (west and east)
+     - 50 µm
+     - pad-side buses
+   * - delay-buffer field width
+     - 1,868.96 µm
+     - 2 strips + 2 macro widths + 200 µm centre channel
+   * - centre channel
+     - 200 µm
+     - core width − 2 strips − 2 macro widths
+   * - pin channels (two)
+     - 150 µm
+     - write and read registers, bank select and hold buffers of four
+       macros
+   * - gap between back-to-back rows
+     - 30 µm
+     - separates the two middle rows, whose backs face each other
+   * - delay-buffer field height
+     - 1,675.84 µm
+     - 4 macro heights + 2 pin channels + 1 gap
+   * - south and north bands
+     - 945 µm each
+     - (core height − field height) / 2
+   * - keep-out around each macro
+     - 15 µm
+     - halo in the placement rows
+
+The eight delay buffers fill the middle of the core in two columns (links 0 to
+3 west, 4 to 7 east) and four rows. Their pins are on one long edge, so the
+rows face each other in pairs across the two pin channels, with the lower macro
+of each pair mirrored. Each pin channel holds the write and read registers of
+its four macros and a four-way part of the bank select. The pin channels are
+sized for the hold buffers that the macros' inputs need, whose data-in hold is
+about 1 ns at the slow corner against a clock-to-output near 0.3 ns. The centre
+channel carries the clock trunk, the bus between the pin channels and the south
+band, the per-link status and the cross-core control.
+
+The south band holds the receive path from the framer's receive pads on the
+west to the receive cell buffer and the UTOPIA receive pads on the east. It
+contains the receive engine, alignment, merge, receive cell buffer, counter
+bank, TAP, BIST controller and the link and group state machine. The north band
+holds the transmit path from the UTOPIA transmit pads through the transmit cell
+buffer and the transmit queue to the scheduler and the transmit engine beside
+the framer's transmit pads, and the SPI port. The per-link status of the state
+machine is registered again on the north side of the field before it fans out
+into the scheduler.
+
+Clock trunk
+===========
+
+``clk`` enters at the middle of the south edge, below the centre channel. Its
+insertion delay from the pad must stay within 3.5 ns at the slow corner. A
+stock tree over this core comes to about 3.9 ns, and the trunk is therefore
+placed by a script of its own. Four ``sg13g2_buf_16`` stations in the centre
+channel feed each other from south to north, one in the middle of the south
+band, one in each pin channel and one in the middle of the north band. Each
+station drives a tap buffer, and each clock load connects to the tap nearest to
+it in y. The tree builder builds only below the taps, with a skew bound of 0.2
+ns and clusters of eight sinks, because the kit's fanout limit of 8 also holds
+on clock nets. The taps reached earlier then get a chain of buffers ahead of
+their tree, so that all four trees end at the latency of the latest one. The
+trunk nets have a rule of 0.8 µm wide Metal4 at 0.8 µm spacing in the centre
+channel, clear of the power-grid work, so that the hot-spot fixes do not need
+to move them.
+
+.. list-table:: Clock latency budget, slow corner
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Segment
+     - Length
+     - Budget
+   * - ``clk`` pad
+     - 
+     - 0.40 ns
+   * - pad to south station
+     - 557 µm
+     - 0.25 ns
+   * - south station to lower pin channel
+     - 885 µm
+     - 0.25 ns
+   * - lower to upper pin channel
+     - 850 µm
+     - 0.25 ns
+   * - upper pin channel to north station
+     - 885 µm
+     - 0.25 ns
+   * - tap buffer
+     - 
+     - 0.25 ns
+   * - tree below the tap
+     - up to about 1 mm
+     - 1.00 ns
+   * - clock gate
+     - 
+     - 0.30 ns
+   * - total to the north band
+     - 3,177 µm
+     - 2.95 ns
+
+With the 5% late derate the north band comes to 3.10 ns, which leaves 0.40 ns
+for the hot-spot work. The segment lengths come from the floorplan of the
+delivered build, and the budgets are estimates.
+
+.. list-table:: Measured insertion delay, slow corner, routed layout before the hot-spot work
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Clock
+     - Clock pins (``func``)
+     - Insertion delay from the ``clk`` pad
+   * - ``clk``
+     - 10,852
+     - 2.563 ns to 3.366 ns, the same in every mode
+   * - ``fr_clk_int``
+     - 27
+     - 4.952 ns to 5.041 ns in ``func``
+
+``fr_clk_int`` arrives later because it passes the divider register, and the
+framer-bus budgets absorb this because they are taken against ``fr_clk``, which
+is forwarded from ``fr_clk_int``.
+
+Power grid
+==========
+
+A core ring on TopMetal1 and TopMetal2 (20 µm wide, 5 µm apart, 10 µm from the
+core) is fed by the six VDD and six VSS core pads. A mesh of 10 µm straps at a
+100 µm pitch on TopMetal1 and TopMetal2 covers the core, and the Metal1 rails
+follow the rows. Metal5 straps (6 µm wide at a 40 µm pitch) cross the Metal4
+supply pins of each macro (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect to
+TopMetal1. Signals use Metal1 to Metal5.
+
+Static IR drop on each rail must stay within 2% at 1.25 times the power of the
+power virus, with current fed only from the 12 core pads. The power virus is
+concurrent BIST of all 12 macros at 100 MHz, whose netlist simulation gives the
+activity. Static IR drop is linear in the current, so the check is made at the
+simulated power with a limit of 1.6% (17.3 mV at 1.08 V). The hot spots are
+expected over the delay-buffer field and its channels, where the macros block
+Metal1 to Metal4. Each hot spot is cleared with added straps and vias and by
+spreading clock buffers, and the run records give the drop before and after.
+
+Protocol model
+==============
+
+The link protocol was model-checked before the merge and the state machine were
+written, with two Murphi models that are described in the notes on the protocol
+models. The messages model holds both ends of one group of two links, with ICP
+cells in flight on each link and direction and the links within one frame of
+each other. It checks that a removed link leaves the group, that a failed link
+is not usable, that a group is operational only with enough active links, that
+no cell comes that a state does not expect, and that both ends settle once
+configuration changes and faults stop. The merge model follows the receive
+engine, the delay buffers and one cursor cycle by cycle and checks the
+ownership, data and order of every word read. Every run finishes within the
+five-minute limit.
+
+.. list-table:: Counterexamples and decisions
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counterexample
+     - Decision
+   * - Tx active needed an operational group, so both ends stayed in
+       insufficient-links
+     - Tx active once the group is in insufficient-links or operational and
+       the far end reports Rx usable or active (see `Link and group state
+       machines`_).
+   * - an older ICP cell of a slower link set the far-end view back to
+       start-up
+     - The model takes the view only from ICP cells no older than the newest
+       frame seen, and the state machine takes it from its reference link.
+   * - after a rejoin the cursor computed a slot not written since reset and
+       read power-up data as a cell
+     - Cells further back than those written since the positions became
+       valid must count as missing. This is not in the RTL yet.
+   * - a cut-through read from the oldest slot while the link starts to
+       overwrite it
+     - A cell 145 or more positions back is missing, which gives the
+       tolerated differential delay derived under `Merge lag and differential
+       delay`_.
+
+The models also fix rules that the RTL follows differently, which verification
+must take from the RTL described above. In the model an OAM cell directly after
+an accepted ICP cell with LSI = 0 is the stuff cell even with a bad CRC-10,
+while the receive engine keeps such a cell as an OAM cell at the next position.
+In the model a disagreeing ICP cell in SYNC realigns the position, while the
+receive engine keeps its prediction for the first disagreeing cell. The models
+leave out the IMA ID check, the LSI count-down, the SCCI, group restart and
+disable, more than one event per run, a second group with the shared read port
+and a full receive cell buffer.

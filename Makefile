@@ -70,11 +70,13 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # gds of the finished layout with the kit's cell, io and sram layouts, seal ring and fill
 GDS := $(BUILD)/gds/ima_chip.gds
-$(eval $(call stamp,$(BUILD)/gds/inputs.sum,flow/gds.py $(BUILD)/finish/finish.def,,$(BUILD)/finish/finish.odb))
+$(eval $(call stamp,$(BUILD)/gds/inputs.sum,flow/gds.py flow/fill.py $(BUILD)/finish/finish.def,,$(BUILD)/finish/finish.odb))
 $(GDS): $(BUILD)/gds/inputs.sum
 	@echo "layout: gds"
 	@DEF=$(BUILD)/finish/finish.def GDS=$@ \
 	  klayout -b -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@GDS=$@ klayout -b -r flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
+	@grep -h "^fill:" $(@D)/fill.log
 gds: $(GDS)
 
 # setup and hold of every mode at both corners after each stage from the tree on, one session a mode
@@ -145,11 +147,13 @@ check-floorplan: $(CI_DB)
 ci: ci-checks check-floorplan equivalence early
 
 # own checks
-.PHONY: latency fourstate
+.PHONY: latency fourstate scan-shift
 latency:
 	tests/latency/run.sh
 fourstate:
 	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh
+scan-shift: $(BUILD)/finish/finish.odb
+	SIMULATE="$(SIMULATE)" tests/scan/run.sh $(BUILD)/finish/finish.v
 
 # sign-off checks of the sources: lock, design description, bench and mutants
 FUNCTION_CHECKS ?= lock,design,bench,mutants

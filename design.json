@@ -93,7 +93,8 @@
    "+test=links",
    "+test=delay",
    "+test=resets",
-   "+test=registers"
+   "+test=registers",
+   "+test=queue"
   ]
  },
  "spec": "doc/specification.rst",

@@ -33,8 +33,8 @@ source constraints/functional_ports.sdc
 
 # bist_hold keeps every framer and utopia register in reset for the whole of bist (asserted in ima_clock_reset, property bist_holds_functional_domains), so port paths get two cycles
 set_multicycle_path 2 -setup -from [concat $framer_inputs $utopia_inputs]
-# hold stays at the launch edge for those inputs, counted in the capturing clock
-set_multicycle_path 1 -hold -end -from [concat $framer_inputs $utopia_inputs]
+# hold stays at the launch edge for those inputs
+set_multicycle_path 1 -hold -from [concat $framer_inputs $utopia_inputs]
 # the output registers are held at their reset value in bist, so port paths get two cycles
 set_multicycle_path 2 -setup -to [concat $framer_outputs $utopia_outputs]
 # hold stays at the launch edge for those outputs, counted in the capturing clock at the pins

@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 source constraints/ports.sdc
 
 # every functional pin against tck, as the board tester drives and samples it
-set board_clock [at_mean_arrival tck]
+set board_clock [list -clock tck]
 set board_inputs [concat $framer_inputs $utopia_inputs]
 set board_outputs [concat $framer_outputs $utopia_outputs]
 set_input_delay {*}$board_clock -max 40 $board_inputs

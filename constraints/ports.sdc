@@ -5,7 +5,7 @@ set utopia_outputs [get_ports {utp_rx_data[*] utp_rx_soc utp_rx_clav utp_tx_clav
 set test_inputs [get_ports {test_mode scan_en}]
 
 # tap pins against tck
-set tap_clock [at_mean_arrival tck]
+set tap_clock [list -clock tck]
 set_input_delay {*}$tap_clock -max 40 [get_ports {tdi tms}]
 set_input_delay {*}$tap_clock -min 0 [get_ports {tdi tms}]
 set_output_delay {*}$tap_clock -max 40 [get_ports tdo]

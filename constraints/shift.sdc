@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 source constraints/ports.sdc
 
 # every other pin against clk
-set test_clock [at_mean_arrival clk]
+set test_clock [list -clock clk]
 set shift_inputs [concat $framer_inputs $utopia_inputs [get_ports scan_en]]
 set shift_outputs [concat $framer_outputs $utopia_outputs]
 set_input_delay {*}$test_clock -max 10 $shift_inputs

@@ -104,6 +104,30 @@ dict for {tap mean} $latency {
   puts [format "clock tree: %s gets %d delay buffers, mean latency now %.3f ns" $tap $count $mean]
 }
 
+# the kit's fanout limit of 8 binds clock nets too: split any tap net that drives more
+set wide {}
+foreach net [$block getNets] {
+  if {[string match clk_tap_* [$net getName]] && [llength [$net getITerms]] > 9} {
+    lappend wide $net
+  }
+}
+foreach net $wide {
+  set tap [$net getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[llength $loads] <= 8} continue
+  set part 0
+  for {set first 0} {$first < [llength $loads]} {incr first 7} {
+    set pins [get_pins [lrange $loads $first [expr {$first + 6}]]]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name ${tap}_split -net_name ${tap}_split
+    incr part
+  }
+  puts [format "clock tree: %s split into %d branches of at most 7 loads" $tap $part]
+}
+
 detailed_placement
 check_placement -verbose
 

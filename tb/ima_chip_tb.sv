@@ -29,6 +29,7 @@ module ima_chip_tb;
   localparam int GROUP_UTOPIA_TX = 2;
   localparam int GROUP_TX_USER = 3;
   localparam int GROUP_RX_DROP_FULL = 5;
+  localparam int GROUP_RX_SKIP = 7;
 
   // link states in the status words
   localparam int STATE_ACTIVE = 3;
@@ -365,6 +366,7 @@ module ima_chip_tb;
       "links": return 5_000_000;
       "delay": return 7_000_000;
       "resets": return 3_000_000;
+      "queue": return 3_000_000;
       default: return 1_000_000;
     endcase
   endfunction
@@ -607,9 +609,35 @@ module ima_chip_tb;
     check(value == 0, $sformatf("link %0d hec error counter %0d", link, value));
     read_counter(link * 16 + LINK_ICP_CRC_ERR, value);
     check(value == 0, $sformatf("link %0d icp crc error counter %0d", link, value));
+    read_counter(link * 16 + LINK_STUFF_RX, value);
+    check(int'(value) == framer.monitor[link].count[KIND_STUFF],
+          $sformatf("link %0d stuff counter %0d, %0d stuff cells sent", link, value, framer.monitor[link].count[KIND_STUFF]));
     read_counter(link * 16 + LINK_ICP_RX, value);
     check(int'(value) >= framer.monitor[link].count[KIND_ICP] - 6 && int'(value) <= framer.monitor[link].count[KIND_ICP] + 2,
           $sformatf("link %0d icp counter %0d, %0d icp cells sent", link, value, framer.monitor[link].count[KIND_ICP]));
+  endtask
+
+  // differential delay against the slowest link of each group
+  task automatic check_delay_fields();
+    logic [31:0] value;
+    int slowest;
+    int expected;
+    for (int l = 0; l < 8; l++) begin
+      if (link_group[l] < 0) begin
+        continue;
+      end
+      slowest = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (link_group[k] == link_group[l] && framer.delay_bytes[k] > slowest) begin
+          slowest = framer.delay_bytes[k];
+        end
+      end
+      expected = (slowest - framer.delay_bytes[l]) / CELL_BYTES;
+      read_register(REG_LINK_STATUS + 16'(l), value);
+      $display("link %0d differential delay %0d cells, %0d expected", l, value[31:24], expected);
+      check(int'(value[31:24]) >= expected - 1 && int'(value[31:24]) <= expected + 2,
+            $sformatf("link %0d differential delay %0d cells, %0d expected", l, value[31:24], expected));
+    end
   endtask
 
   // user share per link
@@ -632,6 +660,7 @@ module ima_chip_tb;
     logic [31:0] value;
     logic [7:0] ready;
     logic [63:0] frame_bits;
+    int edges;
     power_up();
     read_register(REG_CHIP_ID, value);
     check(value == CHIP_ID, $sformatf("chip id %08x", value));
@@ -643,6 +672,7 @@ module ima_chip_tb;
     check(value[12:8] == 5'd0, $sformatf("utopia base reset value %0d", value[12:8]));
     read_register(REG_STATUS, value);
     check(value[0] == 1'b1, "counters not ready at rest");
+    check(value[1] == 1'b0, $sformatf("memory test done before any test, status %08x", value));
 
     // write and read back
     write_register(REG_WATCHDOG, 32'h0000_5A3C);
@@ -710,6 +740,22 @@ module ima_chip_tb;
     check(value == 32'd4096, $sformatf("watchdog after reset %0d", value));
     read_register(REG_LINK_CFG + 16'd1, value);
     check(value[0] == 1'b0, "link configuration kept through reset");
+
+    // fr_clk starts in the first clk cycle after the release at the second edge
+    cycles(20);
+    #(3.0);
+    pulse_rst_n(RST_MIN_NS);
+    edges = 0;
+    fork
+      forever begin
+        @(posedge clk_source);
+        edges++;
+      end
+    join_none
+    @(posedge fr_clk);
+    disable fork;
+    check(edges == 3, $sformatf("fr_clk rose at clk edge %0d after rst_n, edge 3 expected", edges));
+    wait_counters_ready();
   endtask
 
   // sustained workload
@@ -755,6 +801,7 @@ module ima_chip_tb;
             $sformatf("link %0d carried %0d user cells and %0d fillers while cells were offered", l, users[l], fillers[l]));
     end
 
+    check_delay_fields();
     drain(30_000);
     for (int g = 0; g < 2; g++) begin
       check_group_counters(g);
@@ -830,6 +877,16 @@ module ima_chip_tb;
     wait_traffic(0, 80, 3 * frame_cycles(1));
     drain(30_000);
     check(board.last_lost[0] < sent_at_exit, $sformatf("cell %0d sent after the memory test was lost", board.last_lost[0]));
+
+    // done is kept until rst_n
+    read_register(REG_STATUS, value);
+    check(value[1] == 1'b1, $sformatf("memory test done not kept, status %08x", value));
+    pulse_rst_n(RST_MIN_NS);
+    wait_counters_ready();
+    read_register(REG_STATUS, value);
+    check(value[1] == 1'b0, $sformatf("memory test done kept through rst_n, status %08x", value));
+    jtag.data('0, 13, status);
+    check(status[12] == 1'b0, $sformatf("memory test status %04x after rst_n", status[12:0]));
   endtask
 
   // boundary scan, table driven
@@ -991,6 +1048,8 @@ module ima_chip_tb;
         if (kinds[i] == "input") begin
           check(response[i] == forced[forced_slot(ports[i], bits[i])],
                 $sformatf("round %0d: cell %0d (%s[%0d]) captured %b, pin at %b", round, i, ports[i], bits[i], response[i], forced[forced_slot(ports[i], bits[i])]));
+        end else if (kinds[i] == "enable" || probe_slot(ports[i], bits[i]) >= 0) begin
+          check(response[i] == 1'b0, $sformatf("round %0d: cell %0d (%s[%0d]) captured %b from the idle receive side", round, i, ports[i], bits[i], response[i]));
         end
       end
       if (round == 0) begin
@@ -1031,6 +1090,37 @@ module ima_chip_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     probe_override = 0;
+
+    // in extest the core answers the address held in the update stage, so group 0 at base 2 drives utp_rx_clav for 2 only.
+    // rst_n is preloaded high because the core sees its update stage as well.
+    pulse_rst_n(RST_MIN_NS);
+    cycles(20);
+    write_register(REG_CONTROL, 32'h0000_0200);
+    write_register(REG_GROUP_CFG, 32'h0000_4001);
+    jtag.instruction(IR_SAMPLE, captured);
+    for (int address = 2; address < 4; address++) begin
+      pattern = '0;
+      for (int i = 0; i < length; i++) begin
+        if (kinds[i] == "input" && ports[i] == "utp_rx_addr") begin
+          pattern[i] = address[bits[i]];
+        end
+        if (kinds[i] == "input" && (ports[i] == "utp_rx_enb_n" || ports[i] == "spi_cs_n" || ports[i] == "rst_n")) begin
+          pattern[i] = 1'b1;
+        end
+      end
+      jtag.data(pattern, length, response);
+      if (address == 2) begin
+        jtag.instruction(IR_EXTEST, captured);
+      end
+      #(500.0);
+      jtag.data(pattern, length, response);
+      for (int i = 0; i < length; i++) begin
+        if (kinds[i] == "enable" && ports[i] == "utp_rx_clav") begin
+          check(response[i] == (address == 2), $sformatf("extest at utopia address %0d: utp_rx_clav enable captured %b", address, response[i]));
+        end
+      end
+    end
+    jtag.instruction(IR_BYPASS, captured);
   endtask
 
   int driven_matches;
@@ -1107,7 +1197,7 @@ module ima_chip_tb;
     read_counter(1 * 16 + LINK_STUFF_RX, value);
     check(value == 0, $sformatf("stuff events counted on link 1: %0d", value));
     read_counter(0 * 16 + LINK_STUFF_RX, value);
-    check(int'(value) >= stuffs - 1 && int'(value) <= stuffs, $sformatf("link 0 stuff counter %0d, %0d sent", value, stuffs));
+    check(int'(value) == stuffs, $sformatf("link 0 stuff counter %0d, %0d sent", value, stuffs));
   endtask
 
   // differential delay and stopped groups
@@ -1159,6 +1249,60 @@ module ima_chip_tb;
     read_counter(128 + 16 + GROUP_RX_DROP_FULL, value);
     check(int'(value) == board.lost[1], $sformatf("group 1 drop counter %0d, %0d cells lost", value, board.lost[1]));
     check_group_counters(0);
+  endtask
+
+  // transmit queue filled by a held link
+  task automatic run_queue();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    int held;
+    int held_link;
+    int flowing;
+    int received_before;
+    int line_cells;
+    logic [31:0] value;
+    power_up();
+    link_group[0] = 0;
+    link_group[1] = 1;
+    framer.rotation = '{0, 1};
+    framer.delay_bytes[0] = 30;
+    framer.delay_bytes[1] = 60;
+    configure(0, min_links, 20_000, 120);
+    wait_operational(0, 250_000);
+    wait_operational(1, 250_000);
+    offer_all(1);
+    wait_traffic(0, 20, 3 * frame_cycles(2));
+    wait_traffic(1, 20, frame_cycles(2));
+
+    // each group fills its share twice while its link is held and the other group flows
+    for (int round = 0; round < 4; round++) begin
+      held_link = round % 2;
+      flowing = 1 - held_link;
+      received_before = board.received[flowing];
+      line_cells = framer.monitor[held_link].cells_in_sync;
+      while (framer.monitor[held_link].cells_in_sync == line_cells) begin
+        @(posedge clk_source);
+      end
+      framer.tx_hold[held_link] = 3000;
+      cycles(5_500);
+      held = atm.cells_sent[held_link] - framer.monitor[held_link].count[KIND_USER];
+      $display("%0t round %0d: %0d cells of group %0d inside the chip while link %0d is held", $time, round, held, held_link, held_link);
+      // its share of the cell buffer, two reserved slots and one for its link, and twelve beyond the reservation
+      check(held == 18 / groups_built + 15, $sformatf("round %0d: group %0d held %0d cells, %0d expected", round, held_link, held, 18 / groups_built + 15));
+      check(board.received[flowing] >= received_before + 15,
+            $sformatf("round %0d: group %0d passed %0d cells while link %0d was held", round, flowing, board.received[flowing] - received_before, held_link));
+      cycles(10_000);
+    end
+
+    // a short watchdog must not fire while every link delivers its bytes
+    write_register(REG_WATCHDOG, 32'd64);
+    cycles(10_000);
+    write_register(REG_WATCHDOG, 32'd20_000);
+    drain(30_000);
+    for (int g = 0; g < 2; g++) begin
+      check_group_counters(g);
+      read_counter(128 + g * 16 + GROUP_RX_SKIP, value);
+      check(value == 0, $sformatf("group %0d skipped %0d positions", g, value));
+    end
   endtask
 
   // resets
@@ -1214,9 +1358,15 @@ module ima_chip_tb;
     #($urandom_range(0, 99) * 1.0);
     pulse_trst_n(TRST_MIN_NS);
     first_scan_after_reset("tap reset");
+
+    // bit 0 written next to control must not reset the interface
+    write_register(REG_WATCHDOG, 32'd4097);
+    write_register(REG_STATUS, 32'd1);
+    write_register(REG_CHIP_ID, 32'd1);
     cycles(5_000);
     check(board.received[0] > received_before + 20, "traffic stopped by the tap reset");
-    check(board.lost[0] == 0, "cells lost by the tap reset");
+    check(board.lost[0] == 0, "cells lost by the tap reset or a register write");
+    write_register(REG_WATCHDOG, 32'd4096);
 
     // interface reset in mid-cell in both directions, at four random phases: the cell buffers are emptied
     for (int round = 0; round < 4; round++) begin
@@ -1282,6 +1432,7 @@ module ima_chip_tb;
       "links": run_links();
       "delay": run_delay();
       "resets": run_resets();
+      "queue": run_queue();
       default: check(0, $sformatf("no run named %s", test_name));
     endcase
     finish_run();

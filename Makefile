@@ -169,3 +169,15 @@ test:
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# pin list of the finished chip, committed under runs/
+.PHONY: pin-list signoff
+pin-list: $(BUILD)/finish/finish.odb
+	python3 scripts/pin_list.py $(BUILD)/finish/finish.def runs/ima_chip_pins.csv
+
+# the whole sign-off from a clean checkout: every stage to the GDS, the command, and the own checks
+signoff: $(GDS)
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS); echo "signoff exit $$?" > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory clock-insertion scan-shift fourstate latency pin-list
+	python3 scripts/check_floorplan.py $(BUILD)/finish/finish.def flow
+	@cat $(BUILD)/signoff.status; grep -q "signoff exit 0" $(BUILD)/signoff.status

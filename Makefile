@@ -155,8 +155,8 @@ fourstate:
 scan-shift: $(BUILD)/finish/finish.odb
 	SIMULATE="$(SIMULATE)" tests/scan/run.sh $(BUILD)/finish/finish.v
 
-# sign-off checks of the sources: lock, design description, bench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# sign-off checks of the sources: lock, design description, bench, mutants and coverage
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: function test
 function:
 	signoff run signoff/ima_chip.toml --only $(FUNCTION_CHECKS) -j $(FLOW_THREADS) --out build/signoff/function

@@ -53,6 +53,15 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - not run
      - not run
      - 972,578 (synthesis, scan flops counted)
+   * - routed, filled and streamed, NUM_GROUPS 2
+     - 768120c
+     - GDS, full sign-off
+     - met / met (setup and hold, all corners)
+     - 0 in func and bist; hold -1.225 shift, -1.011 bscan
+     - +0.086 (func, fast corner, flow's own report)
+     - 10,535 on derated tracks at global route, none after detailed routing
+     - 0 router markers; kit DRC not finished
+     - 1,243,000 (movable cells, 55.9% utilization)
 
 Bench and mutant runs
 ---------------------
@@ -72,6 +81,9 @@ Bench and mutant runs
    * - mutants
      - 8dc0a9c
      - 20 of 30 and 10 of 20 caught (26 and 14 needed)
+   * - mutants after better tests
+     - 768120c
+     - 26 of 30 and 15 of 20 caught
 
 Records
 -------
@@ -79,3 +91,4 @@ Records
 - `trial_synthesis.rst`: cell counts and the choice of NUM_GROUPS.
 - `placement_trial.rst`: the placed trial netlist, its worst paths and what changed.
 - `bench_faults.rst`: the faults the chip bench found in the RTL and their fixes.
+- `first_full_signoff.rst`: the first whole sign-off run of the routed chip, its misses and the IR drop with its hot-spot maps.

@@ -6,14 +6,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# metal fill for the density rules, over the whole die inside the seal ring and its keep-out
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set margin 60
-density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json -area [list \
-  [expr {[$die xMin] / $dbu + $margin}] [expr {[$die yMin] / $dbu + $margin}] \
-  [expr {[$die xMax] / $dbu - $margin}] [expr {[$die yMax] / $dbu - $margin}]]
+# metal fill is drawn into the GDS alone (flow/fill.py), so the database carries none
 
 write_stage
 

@@ -24,8 +24,13 @@ concurrent BIST of all twelve macros in mode ``bist`` (``+test=bist``, from
    * - fail
      - electrical (12 capacitance items), slack (6 hold items in shift and
        bscan)
+   * - fail
+     - drc: the kit's front-end, back-end, well and density rules found no
+       marker, but the item gds/wires failed, because the database still
+       carried the router's metal fill, which ``flow/fill.py`` replaces in
+       the GDS
    * - not finished in the session
-     - drc and lvs on the filled GDS (see below), goals and record
+     - lvs, goals and record
 
 Timing: setup and hold are met in func and bist at every corner. The misses:
 
@@ -91,12 +96,15 @@ limit 3.5 ns); all 8 scan chains shift through the final netlist
 (``make scan-shift``, 1,426 and 1,427 flops); router DRC markers 0; antenna
 violations 0; utilization 55.9% after the ECO.
 
-Density (own measurement on the filled GDS, not the kit's deck): Metal1
+Density, own measurement on the filled GDS (the kit's density deck in the
+run found no marker): Metal1
 49.7%, Metal2 40.8%, Metal3 48.3%, Metal4 50.3%, Metal5 50.4%, TopMetal1
 49.4%, TopMetal2 43.1% globally, every 800 um window inside its bounds.
 
-Not run or not finished: the kit's DRC and Magic's LVS on the filled GDS
-had not ended when this record was written; the kit's extra DRC rules were
+After the run, ``flow/finish.tcl`` stopped drawing metal fill into the
+database, so the fill lives in the GDS alone; that layout was rebuilt but not
+checked again. Not run or not finished: Magic's LVS on the filled GDS had not
+ended when this record was written; the kit's extra DRC rules were
 left out, as at a release of over 10,000 cells; bond pads are not placed
 (the pad cells carry no opening of their own); the hand-off views (LEF,
 Liberty) are not built.

@@ -16,7 +16,7 @@ export SDC_FILE
 
 .PHONY: all synth floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk \
   place timing picture ci ci-checks equivalence early check-floorplan FORCE \
-  cts repair_cts global_route detail_route eco_setup eco finish gds clock-insertion stage-timing
+  cts repair_cts global_route detail_route eco_setup eco eco_fast finish gds clock-insertion stage-timing
 all: place timing
 
 # content stamps: a target is redone only when the checksums of its inputs change
@@ -37,7 +37,7 @@ synth: $(NETLIST)
 
 # layout stages, each on the database of the one before
 STAGES := floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk place \
-  cts repair_cts global_route detail_route eco_setup eco finish
+  cts repair_cts global_route detail_route eco_setup eco eco_fast finish
 floorplan_in := $(NETLIST)
 pads_in := $(BUILD)/floorplan/floorplan.odb
 macros_in := $(BUILD)/pads/pads.odb
@@ -53,16 +53,20 @@ global_route_in := $(BUILD)/repair_cts/repair_cts.odb
 detail_route_in := $(BUILD)/global_route/global_route.odb
 eco_setup_in := $(BUILD)/detail_route/detail_route.odb
 eco_in := $(BUILD)/eco_setup/eco_setup.odb
-finish_in := $(BUILD)/eco/eco.odb
+eco_fast_in := $(BUILD)/eco/eco.odb
+finish_in := $(BUILD)/eco_fast/eco_fast.odb
+
+# each session times one corner, the slow one unless the stage names the fast one
+eco_fast_corner := fast
 
 # stages that time every mode at both corners
-$(foreach stage,repair_cts global_route detail_route eco_setup eco,$(eval $(stage)_sources := flow/scenes.tcl))
+$(foreach stage,repair_cts global_route detail_route eco_setup eco eco_fast,$(eval $(stage)_sources := flow/scenes.tcl))
 
 define layout_stage
 $(eval $(call stamp,$(BUILD)/$(1)/inputs.sum,flow/$(1).tcl flow/setup.tcl $($(1)_sources) $(CONSTRAINTS) $($(1)_in),,$($(1)_in)))
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sum
 	@echo "layout: $(1)"
-	@NETLIST=$(NETLIST) STAGE_IN=$($(1)_in) STAGE_OUT=$$@ \
+	@NETLIST=$(NETLIST) STAGE_IN=$($(1)_in) STAGE_OUT=$$@ FLOW_CORNER=$($(1)_corner) \
 	  $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
 $(1): $(BUILD)/$(1)/$(1).odb
 endef
@@ -79,31 +83,40 @@ $(GDS): $(BUILD)/gds/inputs.sum
 	@grep -h "^fill:" $(@D)/fill.log
 gds: $(GDS)
 
-# setup and hold of every mode at both corners after each stage from the tree on, one session a mode
+# setup and hold of every mode at both corners after each stage from the tree on, one session a
+# mode and corner
 cts_parasitics := placement
 repair_cts_parasitics := placement
 global_route_parasitics := global_routing
 detail_route_parasitics := extracted
 eco_setup_parasitics := extracted
 eco_parasitics := extracted
+eco_fast_parasitics := extracted
 finish_parasitics := extracted
-PNR_STAGES := cts repair_cts global_route detail_route eco_setup eco finish
+PNR_STAGES := cts repair_cts global_route detail_route eco_setup eco eco_fast finish
+CORNERS := slow fast
 stage-timing: $(BUILD)/finish/finish.odb
 	@status=0; \
 	$(foreach stage,$(PNR_STAGES), \
-	  for mode in $(MODES); do \
-	    STAGE_IN=$(BUILD)/$(stage)/$(stage).odb MODE=$$mode PARASITICS=$($(stage)_parasitics) FLOW_THREADS=2 \
-	      $(LAYOUT) flow/report_modes.tcl > $(BUILD)/$(stage)/timing_$$mode.log 2>&1 & \
-	  done; wait; \
-	  for mode in $(MODES); do \
-	    grep -h "^$(stage):" $(BUILD)/$(stage)/timing_$$mode.log || { echo "$(stage): $$mode not timed"; status=1; }; \
+	  for corner in $(CORNERS); do \
+	    for mode in $(MODES); do \
+	      STAGE_IN=$(BUILD)/$(stage)/$(stage).odb MODE=$$mode FLOW_CORNER=$$corner PARASITICS=$($(stage)_parasitics) FLOW_THREADS=2 \
+	        $(LAYOUT) flow/report_modes.tcl > $(BUILD)/$(stage)/timing_$${mode}_$$corner.log 2>&1 & \
+	    done; wait; \
+	  done; \
+	  for corner in $(CORNERS); do \
+	    for mode in $(MODES); do \
+	      grep -h "^$(stage):" $(BUILD)/$(stage)/timing_$${mode}_$$corner.log || { echo "$(stage): $$mode $$corner not timed"; status=1; }; \
+	    done; \
 	  done;) \
 	exit $$status
 
-# insertion delay of clk at every clock pin, every mode, slow corner
+# insertion delay of clk at every clock pin, every mode, slow corner; clock slew at both corners
 clock-insertion: $(BUILD)/finish/finish.odb
-	@STAGE_IN=$< $(LAYOUT) scripts/clock_insertion.tcl > $(BUILD)/finish/clock_insertion.log 2>&1; status=$$?; \
-	  grep -h "^clock insertion" $(BUILD)/finish/clock_insertion.log; exit $$status
+	@status=0; for corner in $(CORNERS); do \
+	  STAGE_IN=$< FLOW_CORNER=$$corner $(LAYOUT) scripts/clock_insertion.tcl > $(BUILD)/finish/clock_insertion_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock insertion" $(BUILD)/finish/clock_insertion_$$corner.log; \
+	done; exit $$status
 
 # worst setup slack at placement in func and bist
 $(eval $(call stamp,$(BUILD)/timing/inputs.sum,flow/report_timing.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/place/place.odb,,$(BUILD)/place/place.odb))
@@ -115,6 +128,26 @@ $(BUILD)/timing/summary.txt: $(BUILD)/timing/inputs.sum
 	done > $@
 timing: $(BUILD)/timing/summary.txt
 	@cat $<
+
+# hand-off views: GDS, abstract LEF, netlist, SPEF and a Liberty model at each corner, and the
+# constraints of every mode; each session times one mode at one corner
+VIEWS := build/views
+VIEW_FILES := $(VIEWS)/ima_chip.gds $(VIEWS)/ima_chip.lef $(VIEWS)/ima_chip.v \
+  $(foreach corner,$(CORNERS),$(VIEWS)/ima_chip_$(corner).spef $(foreach mode,$(MODES),$(VIEWS)/ima_chip_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(MODES),$(VIEWS)/ima_chip_$(mode).sdc)
+.PHONY: views
+views: $(GDS) $(BUILD)/finish/finish.odb
+	@rm -rf $(VIEWS); mkdir -p $(VIEWS)
+	@for corner in $(CORNERS); do \
+	  for mode in $(MODES); do \
+	    STAGE_IN=$(BUILD)/finish/finish.odb VIEWS=$(VIEWS) MODE=$$mode FLOW_CORNER=$$corner FLOW_THREADS=2 \
+	      $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$${mode}_$$corner.log 2>&1 & \
+	  done; wait; \
+	done
+	@cp $(GDS) $(VIEWS)/ima_chip.gds
+	@status=0; for file in $(VIEW_FILES); do \
+	  [ -s $$file ] || { echo "views: $$file was not written"; status=1; }; \
+	done; [ $$status -eq 0 ] && echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"; exit $$status
 
 # picture of the placed layout
 runs/ima_chip_placed.png: $(BUILD)/place/place.odb flow/picture.tcl

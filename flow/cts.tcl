@@ -36,6 +36,97 @@ puts "clock tree: [llength $roots] roots, [llength $branches] branches"
 clock_tree_synthesis -clk_nets $branches -sink_clustering_size 8 -max_skew 0.2
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -max_skew 0.2
 repair_clock_nets
+
+# the forwarded framer clock: the tree builder took the input of the fr_clk pad's boundary-scan
+# output mux for a sink and hung it on a leaf, 1.3 ns below the root, and the mux then drove 0.7 mm
+# of wire to the pad; every nanosecond that fr_clk loses on its way out is lost from the framer's
+# input budget in func, which the hold of the same inputs in shift needs. The mux input moves to
+# the root of the branch through one strong driver, and the mux moves beside the pad at twice
+# the drive
+set db [ord::get_db]
+set pad_iterm ""
+foreach iterm [[[$block findBTerm fr_clk] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "pad"} {
+    set pad_iterm $iterm
+  }
+}
+if {$pad_iterm eq ""} {
+  error "clock tree: no pad on the fr_clk port"
+}
+set c2p [[$pad_iterm getInst] findITerm c2p]
+set output_mux [[$c2p getNet] getFirstDriverInst]
+if {![string match sg13g2_mux2_* [[$output_mux getMaster] getName]]} {
+  error "clock tree: the fr_clk pad is driven by [[$output_mux getMaster] getName], not by its boundary-scan mux"
+}
+set leaf_iterm ""
+foreach iterm [$output_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  if {[sta::is_clock [get_pins "[$output_mux getName]/[[$iterm getMTerm] getName]"]]} {
+    set leaf_iterm $iterm
+  }
+}
+if {$leaf_iterm eq ""} {
+  error "clock tree: no clock reaches the fr_clk boundary-scan mux"
+}
+# up the tree to the net that the clock mux drives, counting inversions
+set leaf_net [$leaf_iterm getNet]
+set root_net $leaf_net
+set inversions 0
+while {1} {
+  set driver [$root_net getFirstDriverInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+  if {[string match sg13g2_inv_* $master]} {
+    incr inversions
+  }
+  set root_net [[$driver findITerm A] getNet]
+}
+$leaf_iterm disconnect
+if {$inversions % 2} {
+  set forward_drive [odb::dbInst_create $block [$db findMaster sg13g2_inv_16] fr_clk_forward_drive]
+  set forward_output Y
+} else {
+  set forward_drive [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] fr_clk_forward_drive]
+  set forward_output X
+}
+set forward_net [odb::dbNet_create $block fr_clk_forward]
+[$forward_drive findITerm A] connect $root_net
+[$forward_drive findITerm $forward_output] connect $forward_net
+$leaf_iterm connect $forward_net
+# the tree's cells that now drive nothing go
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set net $leaf_net
+while {[load_count $net] == 0} {
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+  set above [[$driver findITerm A] getNet]
+  puts "clock tree: [$driver getName] drove only the forwarded clock and goes"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $above
+}
+# the driver beside the clock mux, the boundary-scan mux at the core edge nearest the pad's input
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$root_net getFirstDriverInst] getLocation] x y
+$forward_drive setLocation [expr {$x + 10 * $dbu}] $y
+$forward_drive setPlacementStatus PLACED
+set core [$block getCoreArea]
+set pin [$c2p getBBox]
+set px [expr {max([$core xMin], min([$core xMax] - 20 * $dbu, ([$pin xMin] + [$pin xMax]) / 2))}]
+set py [expr {max([$core yMin], min([$core yMax] - 20 * $dbu, ([$pin yMin] + [$pin yMax]) / 2))}]
+$output_mux swapMaster [$db findMaster sg13g2_mux2_2]
+$output_mux setLocation $px $py
+puts [format "clock tree: fr_clk leaves the root net %s through %s (%d inversions above the old leaf); its pad mux %s now at %.1f %.1f um" \
+  [$root_net getName] [[$forward_drive getMaster] getName] $inversions [$output_mux getName] \
+  [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 estimate_parasitics -placement
 
 # the register clock pins below a tree net, through buffers, inverters and clock gates
@@ -87,7 +178,6 @@ dict for {tap mean} $latency {
   puts [format "clock tree: %s mean latency %.3f ns, target %.3f ns" $tap $mean $target]
   if {$target - $mean < 0.03} continue
   set station [[[$block findNet $tap] getFirstDriverInst] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   set place [list [expr {[$station xMax] / $dbu + 5.0}] [expr {[$station yMin] / $dbu}]]
   insert_buffer -net $tap -buffer_cell sg13g2_buf_16 -location $place -buffer_name ${tap}_drive -net_name ${tap}_drive
   insert_buffer -net $tap -buffer_cell sg13g2_buf_4 -location $place -buffer_name ${tap}_drive -net_name ${tap}_drive

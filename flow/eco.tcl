@@ -6,9 +6,11 @@ set base [file rootname $::env(STAGE_OUT)]
 read_extraction {func shift bscan} ${base}_routed
 report_scenes eco_before
 
-# last hold misses on the extracted routes, then only the touched nets are routed again
+# last hold misses on the extracted routes at the slow corner, where the framer inputs' first
+# registers see the most clock latency against the pin budget, keeping 0.1 ns of setup in hand for
+# sign-off's own extraction; then only the touched nets are routed again
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 detailed_placement
 global_route -end_incremental
 set reports [file dirname $::env(STAGE_OUT)]

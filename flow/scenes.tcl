@@ -1,24 +1,13 @@
-# fast corner beside the slow one that setup.tcl reads
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-set fast_files [list \
-  [kit_view sg13g2_stdcell lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
-  [kit_view sg13g2_io lib sg13g2_io_fast_1p32V_3p6V_m40C.lib]]
-foreach macro $macro_cells {
-  lappend fast_files [kit_view sg13g2_sram lib ${macro}_fast_1p32V_m55C.lib]
-}
-foreach file $fast_files {
-  read_liberty $file
-}
-set fast_libraries [lmap file $fast_files {file rootname [file tail $file]}]
+# the libraries of the session's one corner, which setup.tcl reads
+set corner_libraries [lmap library [get_libs *] {get_name $library}]
 
-# the given modes at both corners, clocks propagated through the built tree; call it once a
-# session, because modes added by a second call were timed apart from their own sessions
+# the given modes at the session's corner, clocks propagated through the built tree; call it once
+# a session, because modes added by a second call were timed apart from their own sessions
 proc read_modes {modes} {
   set ::clock_tree_built 1
   foreach mode $modes {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $::slow_libraries
-    define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries
+    define_scene ${mode}_$::flow_corner -mode $mode -liberty $::corner_libraries
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
   }
@@ -59,12 +48,11 @@ proc read_extraction {modes base} {
   set file [open $base.spef]
   set text [read $file]
   close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open ${base}_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $file
-    foreach mode $modes {
-      read_spef -corner ${mode}_$corner ${base}_$corner.spef
-    }
+  set scale [dict get {slow 1.12 fast 0.88} $::flow_corner]
+  set file [open ${base}_$::flow_corner.spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $file
+  foreach mode $modes {
+    read_spef -corner ${mode}_$::flow_corner ${base}_$::flow_corner.spef
   }
 }

@@ -62,6 +62,15 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 10,535 on derated tracks at global route, none after detailed routing
      - 0 router markers; kit DRC not finished
      - 1,243,000 (movable cells, 55.9% utilization)
+   * - routed, repaired one corner a session, NUM_GROUPS 2
+     - the commit adding this row
+     - GDS; sign-off slack, electrical and clocks
+     - +0.135 / +0.135 (setup and hold met in every mode and corner)
+     - 0
+     - +0.016 (func, fast corner)
+     - 9,978 on derated tracks at global route (all edges with free tracks), none after detailed routing
+     - 0 router markers
+     - 55.5% utilization after global routing
 
 Bench and mutant runs
 ---------------------
@@ -92,3 +101,4 @@ Records
 - `placement_trial.rst`: the placed trial netlist, its worst paths and what changed.
 - `bench_faults.rst`: the faults the chip bench found in the RTL and their fixes.
 - `first_full_signoff.rst`: the first whole sign-off run of the routed chip, its misses and the IR drop with its hot-spot maps.
+- `hold_closure.rst`: the shift and bscan hold misses, the one-corner sessions and the forwarded clock.

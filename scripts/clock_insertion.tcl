@@ -26,59 +26,61 @@ proc late_arrival {scene clock pin} {
   return [tcl::mathfunc::max {*}$late]
 }
 
+# the insertion limit holds at the slow corner; a session at the fast corner reads clock slew alone
 foreach mode $modes {
   set_mode $mode
-  set scene ${mode}_slow
-
-  # insertion delay at every register and macro clock pin of clk
-  set count 0
-  set worst 0.0
-  set least ""
-  set over {}
-  foreach pin [all_registers -clock_pins -clock clk] {
-    set late [late_arrival $scene clk $pin]
-    if {$late eq ""} continue
-    incr count
-    if {$least eq "" || $late < $least} {
-      set least $late
-    }
-    if {$late > $worst} {
-      set worst $late
-      set worst_pin [get_full_name $pin]
-    }
-    if {$late > $limit} {
-      lappend over [list $late [get_full_name $pin]]
-    }
-  }
-  if {!$count} {
-    puts "clock insertion: $mode: no clock pin of clk was timed"
-    incr failures
-    continue
-  }
-  puts [format "clock insertion: %s: %d clock pins of clk, %.3f to %.3f ns, worst at %s, limit %.1f ns" \
-    $mode $count $least $worst $worst_pin $limit]
-  foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-    puts [format "clock insertion: %s: over the limit: %.3f ns at %s" $mode {*}$item]
-  }
-  if {[llength $over]} {
-    puts "clock insertion: $mode: [llength $over] pins over the limit"
-    incr failures
-  }
-
-  # clocks generated from clk, shown for the record
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    if {$name eq "clk" || ![get_property $clock is_generated]} continue
-    set late {}
-    foreach pin [all_registers -clock_pins -clock $name] {
-      set value [late_arrival $scene $name $pin]
-      if {$value ne ""} {
-        lappend late $value
+  set scene ${mode}_$::flow_corner
+  if {$::flow_corner eq "slow"} {
+    # insertion delay at every register and macro clock pin of clk
+    set count 0
+    set worst 0.0
+    set least ""
+    set over {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+      set late [late_arrival $scene clk $pin]
+      if {$late eq ""} continue
+      incr count
+      if {$least eq "" || $late < $least} {
+        set least $late
+      }
+      if {$late > $worst} {
+        set worst $late
+        set worst_pin [get_full_name $pin]
+      }
+      if {$late > $limit} {
+        lappend over [list $late [get_full_name $pin]]
       }
     }
-    if {[llength $late]} {
-      puts [format "clock insertion: %s: generated clock %s reaches its %d pins from the clk pad in %.3f to %.3f ns" \
-        $mode $name [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    if {!$count} {
+      puts "clock insertion: $mode: no clock pin of clk was timed"
+      incr failures
+      continue
+    }
+    puts [format "clock insertion: %s: %d clock pins of clk, %.3f to %.3f ns, worst at %s, limit %.1f ns" \
+      $mode $count $least $worst $worst_pin $limit]
+    foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+      puts [format "clock insertion: %s: over the limit: %.3f ns at %s" $mode {*}$item]
+    }
+    if {[llength $over]} {
+      puts "clock insertion: $mode: [llength $over] pins over the limit"
+      incr failures
+    }
+
+    # clocks generated from clk, shown for the record
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      if {$name eq "clk" || ![get_property $clock is_generated]} continue
+      set late {}
+      foreach pin [all_registers -clock_pins -clock $name] {
+        set value [late_arrival $scene $name $pin]
+        if {$value ne ""} {
+          lappend late $value
+        }
+      }
+      if {[llength $late]} {
+        puts [format "clock insertion: %s: generated clock %s reaches its %d pins from the clk pad in %.3f to %.3f ns" \
+          $mode $name [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+      }
     }
   }
 
@@ -88,10 +90,10 @@ foreach mode $modes {
     append constraints [read [open [lindex $name 1]]]
   }
   if {![regexp {set_max_transition[^\n]*-clock_path} $constraints]} {
-    puts "clock insertion: $mode: the constraints set no slew limit on clock paths"
+    puts "clock insertion: $mode $::flow_corner: the constraints set no slew limit on clock paths"
     continue
   }
-  foreach corner {slow fast} {
+  foreach corner [list $::flow_corner] {
     with_output_to_variable text {report_check_types -scenes ${mode}_$corner -max_slew -violators}
     set clock_pins 0
     foreach {all name} [regexp -all -line -inline {^(\S+/\S+)\s.*\(VIOLATED\)} $text] {

@@ -89,6 +89,7 @@
   "plusargs": [
    "+test=workload",
    "+test=bist",
+   "+test=bist_stopped",
    "+test=bscan",
    "+test=links",
    "+test=delay",

@@ -143,8 +143,9 @@ Findings of the second review
      - Static selects are switched only while the domain is in reset, the
        multiplexers are plain mux cells, and their state is kept off the
        scan chains.
-     - scan and BIST with ``utp_clk`` stopped high and stopped low
-       (planned)
+     - ``+test=bist_stopped``; scan shift on the final netlist with
+       ``utp_clk`` held low and held high (``tests/scan/run.sh``). A port B
+       collar whose clock never runs reads as passed (open, below)
    * - S2
      - A skipped or aborted cell breaks the relation between delay-buffer
        slots and frame positions. A late cell is taken for a later
@@ -153,8 +154,8 @@ Findings of the second review
      - Word 0 of every cell carries its position tag, the merge compares it
        with the position it awaits, and a link rejoins only at new ICP frame
        synchronization.
-     - ``+test=links`` for a paused link that resumes; a leading link that
-       loses delineation is planned; merge model
+     - ``+test=links`` for a paused link that resumes and for a leading
+       link that loses delineation and rejoins; merge model
    * - S3
      - A group whose PHY address is no longer selected fills a shared cell
        buffer, receive or transmit, and stops the other groups.
@@ -162,7 +163,19 @@ Findings of the second review
      - Both cell buffers reserve slots per group. On a full receive share
        the merge drops and counts whole user cells and keeps reading the
        links in step.
-     - ``+test=delay``
+     - ``+test=delay`` for a receive side that is not read and a transmit
+       side that is not served
+
+The run for S1 showed a weakness that stays open. Port B of each two-port
+cell-buffer macro has a BIST collar that has no reset and is cleared on its
+own clock. If the ``utp_clk`` multiplexer stayed on a stopped ``utp_clk``,
+that collar would never run, and its fail bit in the 13-bit status would
+read 0, so the status cannot tell a passed port B from one that never ran.
+A copy of the RTL with the multiplexer's select held on ``utp_clk`` and a
+broken port B compare passes ``+test=bist_stopped``; the real RTL, with the
+broken compare alone, fails it. The fix would be a completion flag from each
+collar, returned to the controller through a synchronizer, so that a collar
+that never ran reads as failed.
 
 Findings of the protocol models
 ===============================

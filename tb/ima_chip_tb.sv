@@ -20,6 +20,7 @@ module ima_chip_tb;
   // counter kinds
   localparam int LINK_RX_CELL = 0;
   localparam int LINK_HEC_ERR = 1;
+  localparam int LINK_LCD = 2;
   localparam int LINK_ICP_RX = 3;
   localparam int LINK_ICP_CRC_ERR = 4;
   localparam int LINK_STUFF_RX = 6;
@@ -28,6 +29,7 @@ module ima_chip_tb;
   localparam int GROUP_UTOPIA_RX = 1;
   localparam int GROUP_UTOPIA_TX = 2;
   localparam int GROUP_TX_USER = 3;
+  localparam int GROUP_TX_FILLER = 4;
   localparam int GROUP_RX_DROP_FULL = 5;
   localparam int GROUP_RX_SKIP = 7;
 
@@ -276,6 +278,11 @@ module ima_chip_tb;
     clk_count++;
   end
 
+  int utp_edges;
+  always @(utp_clk) begin
+    utp_edges++;
+  end
+
   // checks and verdict
   function automatic void check(bit condition, string text);
     if (!condition) begin
@@ -363,7 +370,8 @@ module ima_chip_tb;
       "bscan": return 200_000;
       "registers": return 600_000;
       "bist": return 3_000_000;
-      "links": return 5_000_000;
+      "bist_stopped": return 2_000_000;
+      "links": return 7_000_000;
       "delay": return 7_000_000;
       "resets": return 3_000_000;
       "queue": return 3_000_000;
@@ -889,6 +897,76 @@ module ima_chip_tb;
     check(status[12] == 1'b0, $sformatf("memory test status %04x after rst_n", status[12:0]));
   endtask
 
+  // memory test with utp_clk stopped at one level, which the static clock multiplexers must ride through
+  task automatic bist_with_utp_stopped(logic level);
+    logic [3:0] captured;
+    logic [255:0] status;
+    logic [31:0] value;
+    int edges_before;
+    int start;
+    int elapsed;
+    bit running;
+    bit done;
+    utp_run = 1;
+    if (level) begin
+      @(posedge utp_clk_source);
+    end else begin
+      @(negedge utp_clk_source);
+    end
+    utp_run = 0;
+    cycles(20);
+    edges_before = utp_edges;
+
+    jtag.instruction(IR_MBIST, captured);
+    start = clk_count;
+    running = 0;
+    done = 0;
+    for (int poll = 0; poll < 400 && !done; poll++) begin
+      jtag.data('0, 13, status);
+      running |= !status[12];
+      done = running && status[12];
+    end
+    elapsed = clk_count - start;
+    $display("%0t memory test with utp_clk stopped at %b: done %b after %0d cycles, fail bits %03x", $time, level, done, elapsed,
+             status[11:0]);
+    check(running, $sformatf("utp_clk stopped at %b: memory test never seen running", level));
+    check(done, $sformatf("utp_clk stopped at %b: memory test not done within %0d cycles", level, elapsed));
+    check(status[11:0] == 12'h000, $sformatf("utp_clk stopped at %b: memory test fail bits %03x", level, status[11:0]));
+    // the march takes 12,800 cycles, so a shorter test did not reach every macro
+    check(!done || elapsed >= 12_800, $sformatf("utp_clk stopped at %b: memory test done after only %0d cycles", level, elapsed));
+
+    jtag.instruction(IR_BYPASS, captured);
+    cycles(100);
+    wait_counters_ready();
+    read_register(REG_STATUS, value);
+    check(value[1] == 1'b1 && value[27:16] == 12'h000,
+          $sformatf("utp_clk stopped at %b: status after the memory test %08x", level, value));
+    check(utp_edges == edges_before && utp_clk === level,
+          $sformatf("utp_clk moved during the memory test (%0d edges, now %b)", utp_edges - edges_before, utp_clk));
+  endtask
+
+  task automatic run_bist_stopped();
+    int min_links [MAX_GROUPS] = '{default: 1};
+    power_up();
+    bist_with_utp_stopped(1'b1);
+    bist_with_utp_stopped(1'b0);
+
+    // the utopia domain leaves reset once its clock runs again
+    utp_run = 1;
+    link_group[0] = 0;
+    framer.rotation = '{0};
+    framer.delay_bytes[0] = 40;
+    for (int l = 0; l < 8; l++) begin
+      framer.monitor[l].restart();
+    end
+    configure(4, min_links, 4096, 120);
+    wait_operational(0, 150_000);
+    offer_all(1);
+    wait_traffic(0, 20, 3 * frame_cycles(1));
+    drain(30_000);
+    check_group_counters(0);
+  endtask
+
   // boundary scan, table driven
   function automatic int forced_slot(string port, int position);
     case (port)
@@ -1181,6 +1259,8 @@ module ima_chip_tb;
     wait_operational(0, 200_000);
     wait_traffic(0, 20, 3 * frame_cycles(2));
 
+    lose_leading_delineation();
+
     // removal
     set_link(1, -1);
     cycles(frame_cycles(2) + 5_000);
@@ -1200,9 +1280,159 @@ module ima_chip_tb;
     check(int'(value) == stuffs, $sformatf("link 0 stuff counter %0d, %0d sent", value, stuffs));
   endtask
 
+  // link 1, whose cells reach the merge first, loses delineation in traffic and rejoins
+  task automatic lose_leading_delineation();
+    logic [31:0] value;
+    logic [31:0] leading;
+    logic [31:0] lcd_before;
+    logic [31:0] hec_before;
+    int lost_before;
+    int received_before;
+    int users_before;
+    int line_before;
+    int lost;
+    int outage_users;
+    int outage_cells;
+    int rx_cells;
+    wait_link_active(1, 200_000);
+    read_register(REG_LINK_STATUS, value);
+    read_register(REG_LINK_STATUS + 16'd1, leading);
+    $display("%0t differential delay: link 0 %0d cells, link 1 %0d cells", $time, value[31:24], leading[31:24]);
+    check(value[31:24] == 8'd0 && leading[31:24] >= 8'd1,
+          $sformatf("link 1 does not lead link 0 (delays %0d and %0d cells)", leading[31:24], value[31:24]));
+    read_counter(1 * 16 + LINK_LCD, lcd_before);
+    read_counter(1 * 16 + LINK_HEC_ERR, hec_before);
+
+    // the lost cells can only be those that link 1 carried until it rejoins, at most three of its frames
+    board.loss_allowed[0] += 3 * FRAME_LEN;
+    lost_before = board.lost[0];
+    received_before = board.received[0];
+    users_before = framer.monitor[1].count[KIND_USER];
+    line_before = framer.monitor[1].cells_in_sync;
+    framer.corrupt_hec[1] = ALPHA;
+    for (int wait_cycles = 0; wait_cycles < 4_000 && framer.corrupt_hec[1] > 0; wait_cycles += 100) begin
+      cycles(100);
+    end
+    read_register(REG_LINK_STATUS + 16'd1, value);
+    $display("%0t link 1 after %0d corrupted headers shows status %08x", $time, framer.hec_corrupted[1], value);
+    check(framer.corrupt_hec[1] == 0, "corrupted headers not all delivered");
+    check(value[5:3] != 3'(STATE_ACTIVE), $sformatf("link 1 stayed active through %0d corrupted headers (status %08x)", ALPHA, value));
+
+    // the receive side is usable again after delineation and two accepted icp cells
+    for (int wait_cycles = 0; wait_cycles < 150_000 && value[5:3] < 3'd2; wait_cycles += 1_000) begin
+      cycles(1_000);
+      read_register(REG_LINK_STATUS + 16'd1, value);
+    end
+    rx_cells = framer.monitor[1].cells_in_sync - line_before;
+    $display("%0t link 1 usable again after %0d of its cells (status %08x)", $time, rx_cells, value);
+    check(value[5:3] >= 3'd2 && rx_cells <= 2 * ALPHA + 2 * FRAME_LEN + 8,
+          $sformatf("link 1 took %0d of its cells to become usable (status %08x)", rx_cells, value));
+
+    wait_link_active(1, 300_000);
+    outage_users = framer.monitor[1].count[KIND_USER] - users_before;
+    outage_cells = framer.monitor[1].cells_in_sync - line_before;
+    check(board.received[0] >= received_before + 50,
+          $sformatf("group 0 passed only %0d cells while link 1 was out", board.received[0] - received_before));
+    wait_traffic(0, 60, 3 * frame_cycles(2));
+    lost = board.lost[0] - lost_before;
+    $display("%0t link 1 rejoined after %0d of its cells (%0d user cells), group 0 lost %0d cells", $time, outage_cells,
+             outage_users, lost);
+    // two reports then cross link 0, the reference link, each within a frame plus the lead of link 1. The far end
+    // sees link 1 usable and makes its tx state active, then reports that tx state. The polls add up to 20 cells.
+    check(outage_cells <= rx_cells + 2 * (FRAME_LEN + int'(leading[31:24])) + 20,
+          $sformatf("link 1 took %0d of its cells to rejoin, %0d to become usable", outage_cells, rx_cells));
+    check(lost <= outage_users + 1, $sformatf("group 0 lost %0d cells, link 1 carried %0d user cells while out", lost, outage_users));
+    check(lost <= 3 * FRAME_LEN, $sformatf("group 0 lost %0d cells at the loss of delineation", lost));
+    read_counter(1 * 16 + LINK_LCD, value);
+    check(value == lcd_before + 1, $sformatf("link 1 delineation loss counter went from %0d to %0d", lcd_before, value));
+    read_counter(1 * 16 + LINK_HEC_ERR, value);
+    check(value == hec_before + ALPHA, $sformatf("link 1 header error counter went from %0d to %0d, %0d corrupted",
+          hec_before, value, ALPHA));
+
+    // both links deliver again and no further cell is lost
+    received_before = framer.monitor[1].count[KIND_USER];
+    lost_before = board.lost[0];
+    wait_traffic(0, 60, 3 * frame_cycles(2));
+    check(framer.monitor[1].count[KIND_USER] > received_before + 20, "link 1 carries no user cells after it rejoined");
+    check(board.lost[0] == lost_before, $sformatf("group 0 lost %0d cells after link 1 rejoined", board.lost[0] - lost_before));
+  endtask
+
   // differential delay and stopped groups
   localparam int DIFF_CELLS = 138;
   localparam int LARGEST_DELAY = 144;
+  localparam int WINDOW = 20_000;
+
+  int group_1_lost;
+
+  // user and filler cells of a group's links, ICP and stuff cells left out
+  function automatic void line_counts(int group, output int users, output int fillers, output int cells);
+    users = 0;
+    fillers = 0;
+    cells = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (link_group[l] == group) begin
+        users += framer.monitor[l].count[KIND_USER];
+        fillers += framer.monitor[l].count[KIND_FILLER];
+        cells += framer.monitor[l].cells_in_sync - framer.monitor[l].count[KIND_ICP] - framer.monitor[l].count[KIND_STUFF];
+      end
+    end
+  endfunction
+
+  // group 1 gets no cells from the atm layer while group 0 is offered cells at the full rate
+  task automatic stop_group_1_transmit();
+    int users [2];
+    int fillers [2];
+    int cells [2];
+    int users_end [2];
+    int fillers_end [2];
+    int cells_end [2];
+    int reference;
+    int rate;
+    int lost_before;
+    logic [31:0] filler_counter;
+    logic [31:0] value;
+    atm.tx_gap = 0;
+    cycles(5_000);
+    line_counts(0, users[0], fillers[0], cells[0]);
+    cycles(WINDOW);
+    line_counts(0, users_end[0], fillers_end[0], cells_end[0]);
+    reference = users_end[0] - users[0];
+
+    lost_before = board.lost[0];
+    atm.offer[1] = 0;
+    // the cells already inside the chip for group 1 leave first
+    cycles(10_000);
+    read_counter(128 + 16 + GROUP_TX_FILLER, filler_counter);
+    for (int g = 0; g < 2; g++) begin
+      line_counts(g, users[g], fillers[g], cells[g]);
+    end
+    cycles(WINDOW);
+    for (int g = 0; g < 2; g++) begin
+      line_counts(g, users_end[g], fillers_end[g], cells_end[g]);
+    end
+    rate = users_end[0] - users[0];
+    $display("%0t group 0: %0d user cells in %0d cycles with group 1 served, %0d with group 1 not served, %0d fillers", $time,
+             reference, WINDOW, rate, fillers_end[0] - fillers[0]);
+    $display("%0t group 1 not served: %0d user cells, %0d fillers of %0d cells", $time, users_end[1] - users[1],
+             fillers_end[1] - fillers[1], cells_end[1] - cells[1]);
+    check(rate >= reference - 2, $sformatf("group 0 sent %0d user cells with group 1 not served, %0d before", rate, reference));
+    check(users_end[1] == users[1], $sformatf("group 1 sent %0d user cells with no cell offered", users_end[1] - users[1]));
+    check(fillers_end[1] - fillers[1] == cells_end[1] - cells[1] && cells_end[1] - cells[1] >= WINDOW / (6 * CELL_BYTES) - 2,
+          $sformatf("group 1 sent %0d fillers of %0d cells with no cell offered", fillers_end[1] - fillers[1], cells_end[1] - cells[1]));
+    read_counter(128 + 16 + GROUP_TX_FILLER, value);
+    check(int'(value - filler_counter) >= fillers_end[1] - fillers[1] - 2 && int'(value - filler_counter) <= fillers_end[1] - fillers[1] + 6,
+          $sformatf("group 1 filler counter rose by %0d, %0d fillers seen", value - filler_counter, fillers_end[1] - fillers[1]));
+    check(board.lost[0] == lost_before, $sformatf("group 0 lost %0d cells while group 1 was not served", board.lost[0] - lost_before));
+
+    // group 1 is served again
+    atm.tx_gap = 16;
+    atm.offer[1] = 1;
+    group_1_lost = board.lost[1];
+    line_counts(1, users[1], fillers[1], cells[1]);
+    wait_traffic(1, 30, frame_cycles(3));
+    line_counts(1, users_end[1], fillers_end[1], cells_end[1]);
+    check(users_end[1] - users[1] >= 30, $sformatf("group 1 sent %0d user cells after it was served again", users_end[1] - users[1]));
+  endtask
 
   task automatic run_delay();
     int min_links [MAX_GROUPS] = '{default: 1};
@@ -1239,6 +1469,7 @@ module ima_chip_tb;
     check(board.received[1] >= received_before + 50, $sformatf("group 1 took only %0d cells while group 0 had none", board.received[1] - received_before));
     atm.offer[0] = 1;
     cycles(10_000);
+    stop_group_1_transmit();
     read_register(REG_LINK_STATUS + 16'd0, value);
     check(int'(value[31:24]) >= DIFF_CELLS - 2 && int'(value[31:24]) <= DIFF_CELLS + 3,
           $sformatf("link 0 differential delay %0d cells, %0d set", value[31:24], DIFF_CELLS));
@@ -1248,6 +1479,8 @@ module ima_chip_tb;
     check(board.lost[1] > 0, "group 1 lost no cells with its receive port stopped");
     read_counter(128 + 16 + GROUP_RX_DROP_FULL, value);
     check(int'(value) == board.lost[1], $sformatf("group 1 drop counter %0d, %0d cells lost", value, board.lost[1]));
+    check(board.lost[1] == group_1_lost, $sformatf("group 1 lost %0d cells after its transmit side was served again",
+          board.lost[1] - group_1_lost));
     check_group_counters(0);
   endtask
 
@@ -1407,6 +1640,7 @@ module ima_chip_tb;
     bench_errors = 0;
     driven_matches = 0;
     clk_count = 0;
+    utp_edges = 0;
     clk_run = 0;
     utp_run = 0;
     rst_n_drive = 1'b0;
@@ -1428,6 +1662,7 @@ module ima_chip_tb;
       "workload": run_workload();
       "registers": run_registers();
       "bist": run_bist();
+      "bist_stopped": run_bist_stopped();
       "bscan": run_bscan();
       "links": run_links();
       "delay": run_delay();

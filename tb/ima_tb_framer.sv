@@ -34,6 +34,8 @@ module ima_tb_framer
   int stop_index [8];
   int corrupt_icp [8];
   int corrupted [8];
+  int corrupt_hec [8];
+  int hec_corrupted [8];
 
   // state and results
   line_monitor monitor [8];
@@ -59,6 +61,8 @@ module ima_tb_framer
       stop_index[l] = 26;
       corrupt_icp[l] = 0;
       corrupted[l] = 0;
+      corrupt_hec[l] = 0;
+      hec_corrupted[l] = 0;
       request_count[l] = 0;
       delivered_cells[l] = 0;
       request_valid[l] = 0;
@@ -159,6 +163,13 @@ module ima_tb_framer
           data = data ^ 8'h01;
           corrupt_icp[rx_link]--;
           corrupted[rx_link]++;
+        end
+
+        // a bit flipped in the hec of consecutive cells, seven of them lose delineation
+        if (corrupt_hec[rx_link] > 0 && int'(item.index) == 4) begin
+          data = data ^ 8'h01;
+          corrupt_hec[rx_link]--;
+          hec_corrupted[rx_link]++;
         end
         valid = 1;
         if (int'(item.index) == CELL_BYTES - 1) begin

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 netlist=${1:-build/flow/finish/finish.v}
-build=build/scan
+build=${SCAN_BUILD:-build/scan}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 verilator=${VERILATOR:-verilator}
 seeds="1 2 3 4"
@@ -44,16 +44,19 @@ compile() {
     $models $build/$1.v tests/scan/scan_tb.sv > $build/$1.build.log 2>&1
 }
 
-# every seed gives the flops another random start state
+# every seed gives the flops another random start state, with utp_clk stopped low and then high
 shift_chains() {
-  for seed in $seeds; do
-    $build/$1.obj/Vscan_tb +verilator+rand+reset+2 +verilator+seed+$seed $(cat $build/$1.lengths) > $build/$1.sim.log 2>&1
-    code=$?
-    if [ $code -ne 0 ] || ! grep -q "^SCAN PASS" $build/$1.sim.log || [ $seed = 1 ]; then
-      grep -E "^chain [0-9]+: (length|bit)" $build/$1.sim.log
-    fi
-    echo "seed $seed: $(grep -E "^SCAN|^%Error" $build/$1.sim.log | head -1)"
-    [ $code -eq 0 ] && grep -q "^SCAN PASS" $build/$1.sim.log || return 1
+  for level in 0 1; do
+    for seed in $seeds; do
+      $build/$1.obj/Vscan_tb +verilator+rand+reset+2 +verilator+seed+$seed +utp_clk=$level $(cat $build/$1.lengths) \
+        > $build/$1.sim.log 2>&1
+      code=$?
+      if [ $code -ne 0 ] || ! grep -q "^SCAN PASS" $build/$1.sim.log || [ $seed = 1 ]; then
+        grep -E "^chain [0-9]+: (length|bit)" $build/$1.sim.log
+      fi
+      echo "utp_clk $level, seed $seed: $(grep -E "^SCAN|^%Error" $build/$1.sim.log | head -1)"
+      [ $code -eq 0 ] && grep -q "^SCAN PASS" $build/$1.sim.log || return 1
+    done
   done
 }
 
@@ -93,17 +96,19 @@ if [ -z "${SIMULATE:-}" ]; then
   echo "SCAN FAIL"
   status=1
 else
-  $SIMULATE scan_tb $fourstate $build/netlist.v tests/scan/scan_tb.sv $(cat $build/netlist.lengths) \
-    > $build/fourstate.log 2>&1
-  code=$?
-  grep -E "^chain [0-9]+: (length|bit)|^SCAN" $build/fourstate.log
-  if [ $code -ne 0 ] || ! grep -q "^SCAN PASS" $build/fourstate.log; then
-    tail -5 $build/fourstate.log
-    status=1
-  fi
+  for level in 0 1; do
+    $SIMULATE scan_tb $fourstate $build/netlist.v tests/scan/scan_tb.sv $(cat $build/netlist.lengths) +utp_clk=$level \
+      > $build/fourstate.log 2>&1
+    code=$?
+    grep -E "^utp_clk|^chain [0-9]+: (length|bit)|^SCAN" $build/fourstate.log
+    if [ $code -ne 0 ] || ! grep -q "^SCAN PASS" $build/fourstate.log; then
+      tail -5 $build/fourstate.log
+      status=1
+    fi
+  done
 
   # without the tap reset the pad multiplexers stay unknown and every chain must fail on it
-  $SIMULATE scan_tb $fourstate $build/netlist.v tests/scan/scan_tb.sv $(cat $build/netlist.lengths) +no_tap_reset \
+  $SIMULATE scan_tb $fourstate $build/netlist.v tests/scan/scan_tb.sv $(cat $build/netlist.lengths) +utp_clk=0 +no_tap_reset \
     > $build/no_tap_reset.log 2>&1
   code=$?
   unknown=$(grep -c -E "^chain [0-9]+: length.* [1-9][0-9]* unknown: FAIL$" $build/no_tap_reset.log)
@@ -150,6 +155,6 @@ fi
 if [ $status -eq 0 ]; then
   echo "scan shift: every check passed"
 else
-  echo "scan shift: FAIL"
+  echo "SCAN FAIL"
 fi
 exit $status

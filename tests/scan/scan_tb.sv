@@ -10,6 +10,7 @@ module scan_tb;
   logic test_mode = 1'b1;
   logic rst_n = 1'b1;
   logic trst_n = 1'b1;
+  logic utp_clk = 1'b0;
   logic [7:0] utp_tx_data = '0;
   wire [7:0] utp_rx_data;
 
@@ -31,7 +32,7 @@ module scan_tb;
     .test_mode(test_mode),
     .tms(1'b0),
     .trst_n(trst_n),
-    .utp_clk(1'b0),
+    .utp_clk(utp_clk),
     .utp_rx_clav(),
     .utp_rx_enb_n(1'b1),
     .utp_rx_soc(),
@@ -69,6 +70,16 @@ module scan_tb;
   initial begin
     int clocks;
     int failed;
+    int level;
+
+    // the test-mode multiplexers must give the utopia domain clk whichever level the stopped utp_clk holds
+    if (!$value$plusargs("utp_clk=%d", level) || (level != 0 && level != 1)) begin
+      $display("no utp_clk level given");
+      $display("SCAN FAIL");
+      $fatal(1);
+    end
+    utp_clk = 1'(level);
+    $display("utp_clk held at %0d", level);
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin

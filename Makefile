@@ -37,7 +37,7 @@ synth: $(NETLIST)
 
 # layout stages, each on the database of the one before
 STAGES := floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk place \
-  cts repair_cts global_route detail_route eco_setup eco eco_fast finish
+  cts repair_cts global_route detail_route eco_setup eco_fast eco finish
 floorplan_in := $(NETLIST)
 pads_in := $(BUILD)/floorplan/floorplan.odb
 macros_in := $(BUILD)/pads/pads.odb
@@ -52,9 +52,9 @@ repair_cts_in := $(BUILD)/cts/cts.odb
 global_route_in := $(BUILD)/repair_cts/repair_cts.odb
 detail_route_in := $(BUILD)/global_route/global_route.odb
 eco_setup_in := $(BUILD)/detail_route/detail_route.odb
-eco_in := $(BUILD)/eco_setup/eco_setup.odb
-eco_fast_in := $(BUILD)/eco/eco.odb
-finish_in := $(BUILD)/eco_fast/eco_fast.odb
+eco_fast_in := $(BUILD)/eco_setup/eco_setup.odb
+eco_in := $(BUILD)/eco_fast/eco_fast.odb
+finish_in := $(BUILD)/eco/eco.odb
 
 # each session times one corner, the slow one unless the stage names the fast one
 eco_fast_corner := fast
@@ -93,7 +93,7 @@ eco_setup_parasitics := extracted
 eco_parasitics := extracted
 eco_fast_parasitics := extracted
 finish_parasitics := extracted
-PNR_STAGES := cts repair_cts global_route detail_route eco_setup eco eco_fast finish
+PNR_STAGES := cts repair_cts global_route detail_route eco_setup eco_fast eco finish
 CORNERS := slow fast
 stage-timing: $(BUILD)/finish/finish.odb
 	@status=0; \
@@ -149,11 +149,15 @@ views: $(GDS) $(BUILD)/finish/finish.odb
 	  [ -s $$file ] || { echo "views: $$file was not written"; status=1; }; \
 	done; [ $$status -eq 0 ] && echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"; exit $$status
 
-# picture of the placed layout
+# pictures of the placed and the finished layout
 runs/ima_chip_placed.png: $(BUILD)/place/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE=$@ \
 	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
-picture: runs/ima_chip_placed.png
+runs/ima_chip_finished.png: $(BUILD)/finish/finish.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish/finish.def PICTURE=$@ PICTURE_LAYERS="Metal4 Metal5" \
+	  openroad -exit flow/picture.tcl > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+picture: runs/ima_chip_placed.png runs/ima_chip_finished.png
 
 # ci: synthesis through the stitched global placement, then the checks on it
 CI_DB := $(BUILD)/scan_stitch/scan_stitch.odb
@@ -211,6 +215,6 @@ pin-list: $(BUILD)/finish/finish.odb
 # the whole sign-off from a clean checkout: every stage to the GDS, the command, and the own checks
 signoff: $(GDS)
 	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS); echo "signoff exit $$?" > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory clock-insertion scan-shift fourstate latency pin-list
+	$(MAKE) --no-print-directory clock-insertion scan-shift fourstate latency pin-list views
 	python3 scripts/check_floorplan.py $(BUILD)/finish/finish.def flow
 	@cat $(BUILD)/signoff.status; grep -q "signoff exit 0" $(BUILD)/signoff.status

@@ -46,7 +46,7 @@ repair_clock_nets
 set db [ord::get_db]
 set pad_iterm ""
 foreach iterm [[[$block findBTerm fr_clk] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "pad"} {
+  if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
     set pad_iterm $iterm
   }
 }

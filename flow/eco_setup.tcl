@@ -2,11 +2,9 @@ source flow/setup.tcl
 read_stage
 source flow/scenes.tcl
 
-# setup is repaired under the bist constraints alone: the same sram and reset paths run at 10 ns there,
-# while in func some boundary register paths from the framer inputs miss by far more than any repair
-# gives, and a repair that goes by the worst end stops on them; the margin is for the metal fill to come
-read_modes {bist}
-read_extraction {bist} [file rootname $::env(STAGE_OUT)]_routed
+# setup on the extracted routes in every mode, with a margin for the metal fill to come
+read_modes {func bist shift bscan}
+read_extraction {func bist shift bscan} [file rootname $::env(STAGE_OUT)]_routed
 report_scenes eco_setup_before
 
 global_route -start_incremental
@@ -21,5 +19,5 @@ check_placement -verbose
 
 write_stage
 
-read_extraction {bist} [file rootname $::env(STAGE_OUT)]
+read_extraction {func bist shift bscan} [file rootname $::env(STAGE_OUT)]
 report_scenes eco_setup

@@ -24,7 +24,7 @@ squares = {"TopMetal1": 126, "TopMetal2": 134}
 square, square_space, square_clearance = 10.0, 3.0, 3.0
 fill_datatype = 22
 
-# macros and the pad ring take no fill at all, and the seal ring with its keep-out takes the outer 60 um
+# macros, the pad ring and its bond pads take no fill at all, and the seal ring with its keep-out takes the outer 60 um
 die = top.bbox()
 inside = db.Region(die.enlarged(-um(60), -um(60)))
 blocked = []
@@ -32,7 +32,7 @@ for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
     if name.startswith("RM_IHPSG13_"):
         blocked.append(db.Box(instance.bbox()).enlarged(um(2.0), um(2.0)))
-    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")):
         blocked.append(db.Box(instance.bbox()).enlarged(um(5.0), um(5.0)))
 keepout = db.Region(blocked).merged()
 

@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_lef [kit_view sg13g2_stdcell lef sg13g2_tech.lef]
 read_lef [kit_view sg13g2_stdcell lef sg13g2_stdcell.lef]
 read_lef [kit_view sg13g2_io lef sg13g2_io.lef]
+read_lef [kit_view sg13g2_io lef bondpad_70x70.lef]
 foreach macro $macro_cells {
   read_lef [kit_view sg13g2_sram lef $macro.lef]
 }

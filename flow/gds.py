@@ -26,10 +26,12 @@ lefs = [
     kit_view("sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
     kit_view("sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     kit_view("sg13g2_io", "lef", "sg13g2_io.lef"),
+    kit_view("sg13g2_io", "lef", "bondpad_70x70.lef"),
 ] + [kit_view("sg13g2_sram", "lef", macro + ".lef") for macro in macros]
 cell_layouts = [
     kit_view("sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     kit_view("sg13g2_io", "gds", "sg13g2_io.gds"),
+    kit_view("sg13g2_io", "gds", "bondpad_70x70.gds"),
 ] + [kit_view("sg13g2_sram", "gds", macro + ".gds") for macro in macros]
 output = os.environ["GDS"]
 work = os.path.dirname(output)

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_stage
 source flow/scenes.tcl
-read_modes {func shift bscan}
+read_modes {func bist shift bscan}
 
 # each port's pin lies on its pad's own pin, so the nets between them need no wire; as special
 # nets the routers leave them alone instead of dropping a single via onto the wide pad pin

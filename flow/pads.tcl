@@ -56,20 +56,35 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
+
+# a 70 um bond pad outside every pad cell, on the cell's outer pin, in the ring between the pads
+# and the seal ring
+place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 remove_io_rows
 
-# each port's pin lies on the outer pin of its pad, where the bond pad will join it
+# the bond pads give each port its pin on the top metal; the supply nets get none, since the
+# netlist has no supply ports
 set block [ord::get_db_block]
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-foreach bterm [$block getBTerms] {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
-      set box [$iterm getBBox]
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      $pin setPlacementStatus FIRM
-    }
+foreach name {VDD VSS IOVDD IOVSS} {
+  foreach bterm [[$block findNet $name] getBTerms] {
+    odb::dbBTerm_destroy $bterm
   }
+}
+set faults 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  set bond_pads [lmap iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "bondpad_70x70"} continue
+    set iterm
+  }]
+  if {[llength $pins] != 1 || [llength $bond_pads] != 1} {
+    puts "pads: port [$bterm getName] has [llength $pins] pins and [llength $bond_pads] bond pads"
+    incr faults
+  }
+}
+puts "pads: [llength [$block getBTerms]] ports, each with one bond pad and one pin"
+if {$faults} {
+  error "pads: $faults ports without exactly one bond pad and pin"
 }
 
 write_stage

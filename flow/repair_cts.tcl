@@ -2,9 +2,7 @@ source flow/setup.tcl
 read_stage
 source flow/scenes.tcl
 
-# bist is timed in sessions of its own and not repaired here: some of its port exceptions set hold
-# targets tens of nanoseconds out of reach, and repair would pile buffers on them
-read_modes {func shift bscan}
+read_modes {func bist shift bscan}
 estimate_parasitics -placement
 
 repair_design

@@ -39,6 +39,45 @@ proc report_scenes {stage} {
   }
 }
 
+# the nets from the ports to their pads are special nets without wires, which sign-off times
+# with their pin loads alone; the extraction gave each about 1.5 pF through the bond pad's
+# abstract, so their sections leave the SPEF
+proc drop_port_nets {text} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    dict set ports [[$bterm getNet] getName] 1
+  }
+  set start [string first "\n*NAME_MAP" $text]
+  set end [string first "\n*PORTS" $text $start]
+  set ids {}
+  foreach {all id name} [regexp -all -inline -line {^(\*\d+) (\S+)$} [string range $text $start $end]] {
+    if {[dict exists $ports [string map {\\ {}} $name]]} {
+      dict set ids $id 1
+    }
+  }
+  if {[dict size $ids] != [dict size $ports]} {
+    error "drop_port_nets: [dict size $ids] of [dict size $ports] port nets found in the name map"
+  }
+  set kept {}
+  set position 0
+  set dropped 0
+  while {[set next [string first "\n*D_NET " $text $position]] >= 0} {
+    set close [string first "\n*END\n" $text $next]
+    set id [lindex [string range $text [expr {$next + 1}] [expr {$next + 40}]] 1]
+    if {[dict exists $ids $id]} {
+      lappend kept [string range $text $position $next]
+      set position [expr {$close + 6}]
+      incr dropped
+    } else {
+      lappend kept [string range $text $position [expr {$close + 5}]]
+      set position [expr {$close + 6}]
+    }
+  }
+  lappend kept [string range $text $position end]
+  puts "parasitics: [dict size $ports] port nets left to their pin loads, $dropped sections dropped"
+  return [join $kept ""]
+}
+
 # extracted parasitics in every scene of the given modes, with the capacitance 12% up at the slow
 # corner and 12% down at the fast one, as sign-off times them; the nets between pads and ports have
 # no wire, since each port's pin lies on its pad's pin, so the extraction keeps its result over them
@@ -50,7 +89,7 @@ proc read_extraction {modes base} {
   close $file
   set scale [dict get {slow 1.12 fast 0.88} $::flow_corner]
   set file [open ${base}_$::flow_corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  puts -nonewline $file [drop_port_nets [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]]
   close $file
   foreach mode $modes {
     read_spef -corner ${mode}_$::flow_corner ${base}_$::flow_corner.spef

@@ -52,5 +52,6 @@ proc write_stage {} {
   set base [file rootname $::env(STAGE_OUT)]
   write_db $base.odb
   write_def $base.def
-  write_verilog $base.v
+  # the bond pads are metal alone and have no cell model
+  write_verilog -remove_cells bondpad_70x70 $base.v
 }

@@ -24,5 +24,5 @@ if {$corner eq "slow"} {
 # physical views and netlist once
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ima_chip.lef
-  write_verilog $views/ima_chip.v
+  write_verilog -remove_cells bondpad_70x70 $views/ima_chip.v
 }

@@ -29,8 +29,14 @@ concurrent BIST of all twelve macros in mode ``bist`` (``+test=bist``, from
        marker, but the item gds/wires failed, because the database still
        carried the router's metal fill, which ``flow/fill.py`` replaces in
        the GDS
-   * - not finished in the session
-     - lvs, goals and record
+   * - fail
+     - lvs (58 minutes, finished after the first record was written): the
+       top compared clean (276,351 instances, 63,549 nets, 72 ports, no
+       open, short, port or device fault), and only the same gds/wires item
+       failed
+   * - pass, n/a
+     - goals (917 cells per 100,000 cycles, at least 850); record wrote 19
+       figures to ``runs/signoff.csv``
 
 Timing: setup and hold are met in func and bist at every corner. The misses:
 

@@ -91,8 +91,10 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = [inst for inst, (master, *_ ) in components.items() if master.startswith("RM_IHPSG13")]
     pads = {inst: value for inst, value in components.items() if value[0].startswith("sg13g2_IOPad")}
+    # fill cells of a finished layout take no part in the utilization
     cells = [inst for inst, (master, *_ ) in components.items()
-             if master.startswith("sg13g2_") and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner"))]
+             if master.startswith("sg13g2_")
+             and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "sg13g2_fill_"))]
     unplaced = [inst for inst in cells + macros if components[inst][1] is None]
     if unplaced:
         faults.append("%d instances are not placed, such as %s" % (len(unplaced), unplaced[0]))
@@ -196,6 +198,14 @@ def main():
                 if any(inst[6:].startswith(HALVES[edge][1]) for inst in south_half) or \
                    any(inst[6:].startswith(HALVES[edge][0]) for inst in north_half):
                     faults.append("%s edge mixes receive and transmit halves" % edge)
+
+    # bond pads: one on the outer pin of every pad cell
+    bonds = [inst for inst, value in components.items() if value[0] == "bondpad_70x70"]
+    for inst in pads:
+        if "IO_BOND_" + inst not in components:
+            faults.append("pad %s has no bond pad" % inst)
+    if len(bonds) != len(pads):
+        faults.append("%d bond pads for %d pads" % (len(bonds), len(pads)))
 
     # scan chains: from the utp_tx_data pads through SCD to the scan output buffers, across repair buffers
     pin_net = {}

@@ -212,9 +212,11 @@ model:
 pin-list: $(BUILD)/finish/finish.odb
 	python3 scripts/pin_list.py $(BUILD)/finish/finish.def runs/ima_chip_pins.csv
 
-# the whole sign-off from a clean checkout: every stage to the GDS, the command, and the own checks
+# the whole sign-off from a clean checkout: every stage to the GDS, the command, and the own checks;
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a change that moves them
+SIGNOFF_FLAGS ?=
 signoff: $(GDS)
-	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS); echo "signoff exit $$?" > $(BUILD)/signoff.status
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "signoff exit $$?" > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory clock-insertion scan-shift fourstate latency pin-list views
 	python3 scripts/check_floorplan.py $(BUILD)/finish/finish.def flow
 	@cat $(BUILD)/signoff.status; grep -q "signoff exit 0" $(BUILD)/signoff.status

@@ -62,12 +62,26 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 remove_io_rows
 
-# the bond pads give each port its pin on the top metal; the supply nets get none, since the
-# netlist has no supply ports
+# the bond pads give each port its pin, which moves from TopMetal2 to the bond pad's Metal5, since
+# signals keep to Metal5 and below; the supply nets get none, since the netlist has no supply ports
 set block [ord::get_db_block]
 foreach name {VDD VSS IOVDD IOVSS} {
   foreach bterm [[$block findNet $name] getBTerms] {
     odb::dbBTerm_destroy $bterm
+  }
+}
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set box [$iterm getBBox]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+    }
   }
 }
 set faults 0

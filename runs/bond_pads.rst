@@ -5,8 +5,10 @@ The pad ring had no bond pads: each pad cell's ``pad`` pin ends in a 70 by
 3 um strip on its outer edge, and the ports lay on that strip. The pads
 stage now places the flow platform's 70 um bond pad (``bondpad_70x70``) on
 the outer pin of each of the 92 pad cells, in the 70 um ring between the
-pads and the seal ring, and each port's pin lies on its bond pad on
-TopMetal2. Supply pads get their bond pads too, without ports, because the
+pads and the seal ring, and each port's pin lies on its bond pad's Metal5.
+A first build left the pins on TopMetal2, where the bond pad placement puts
+them, and sign-off's routing check failed all 72 port nets for a signal
+above Metal5. Supply pads get their bond pads too, without ports, because the
 netlist has no supply ports. The GDS takes the bond pads' own layout, with
 its passivation opening, the metal fill keeps clear of them, and the
 netlists leave them out, since they have no cell model.

@@ -218,5 +218,5 @@ SIGNOFF_FLAGS ?=
 signoff: $(GDS)
 	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "signoff exit $$?" > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory clock-insertion scan-shift fourstate latency pin-list views
-	python3 scripts/check_floorplan.py $(BUILD)/finish/finish.def flow
+	python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
 	@cat $(BUILD)/signoff.status; grep -q "signoff exit 0" $(BUILD)/signoff.status

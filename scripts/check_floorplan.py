@@ -4,6 +4,9 @@ import re
 import sys
 
 UTILIZATION = (0.48, 0.56)
+# the clock tree, hold cells and repairs of a finished layout add about four points to the placed
+# design's figure, so a finished layout (--finished) is held four points higher
+FINISHED_UTILIZATION = (0.48, 0.60)
 HALO_UM = 10.0
 STRIP_UM = 50.0
 CENTRE_CHANNEL_UM = 190.0
@@ -80,7 +83,10 @@ def box(components, sizes, inst):
 
 
 def main():
-    def_name, flow = sys.argv[1], sys.argv[2]
+    arguments = sys.argv[1:]
+    finished = "--finished" in arguments
+    def_name, flow = [argument for argument in arguments if argument != "--finished"]
+    bounds = FINISHED_UTILIZATION if finished else UTILIZATION
     faults = []
     sizes = read_sizes()
     die, rows, components, nets = read_def(def_name)
@@ -104,8 +110,8 @@ def main():
     area = sum(sizes[components[inst][0]][0] * sizes[components[inst][0]][1] for inst in cells + macros)
     utilization = area / core_area
     print("check: utilization %.1f%% of a %.0f x %.0f um core" % (100 * utilization, core[2] - core[0], core[3] - core[1]))
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        faults.append("utilization %.1f%% outside %.0f-%.0f%%" % (100 * utilization, 100 * UTILIZATION[0], 100 * UTILIZATION[1]))
+    if not bounds[0] <= utilization <= bounds[1]:
+        faults.append("utilization %.1f%% outside %.0f-%.0f%%" % (100 * utilization, 100 * bounds[0], 100 * bounds[1]))
 
     # keep-outs: halo round every macro, edge strips, centre channel
     macro_boxes = {inst: box(components, sizes, inst) for inst in macros}

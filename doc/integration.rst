@@ -37,10 +37,16 @@ which is not committed. ``NUM_GROUPS`` is passed to make and is 2 unless set.
      - ``build/flow/gds/ima_chip.gds``
    * - timing of every stage from the clock tree on
      - ``make stage-timing``
-     - ``build/flow/<stage>/timing_<mode>.log``, all modes at both corners
+     - ``build/flow/<stage>/timing_<mode>_<corner>.log``, one session for
+       each mode and corner
    * - clock insertion delay
      - ``make clock-insertion``
-     - ``build/flow/finish/clock_insertion.log``
+     - ``build/flow/finish/clock_insertion_<corner>.log``
+   * - hand-off views
+     - ``make views``
+     - ``build/views/``: GDS, abstract LEF, netlist, SPEF at the slow and
+       fast corners, a Liberty model of every mode at both corners, and the
+       constraints of every mode as written by the timer
    * - picture of the placed layout
      - ``make picture``
      - ``runs/ima_chip_placed.png``
@@ -55,12 +61,24 @@ equivalence check and the early sign-off run.
 
 The layout stages run in the order floorplan, pads, macros, scan swap, power
 grid, global placement, scan stitch, clock trunk, placement, clock tree, clock
-repair, global route, detailed route, ECO set-up, ECO and finish, each on the
-database of the one before. Each stage has a make target of the same name and
-is rebuilt only when its inputs change.
+repair, global route, detailed route, ECO set-up, fast-corner ECO, ECO and
+finish, each on the database of the one before. Each stage has a make target
+of the same name and is rebuilt only when its inputs change. Every timing
+session loads one corner, the slow one unless the stage is the fast-corner
+ECO, because the timer gave the slow scenes about 1 ns too little clock
+latency behind the clock multiplexers with both corners loaded.
+
+The Liberty models time the chip from its pins with the pad cells included,
+so they serve board-level timing. They are written from the same extracted
+parasitics as the SPEF and carry the clock tree's delays.
 
 Supplies and pads
 =================
+
+Each of the 92 pad cells has a 70 µm bond pad on its outer pin, in the ring
+between the pads and the seal ring. ``runs/ima_chip_pins.csv``, written from
+the final DEF, gives each pad's signal, cell, place and bond pad centre, in
+the order of the ring.
 
 The ring has 92 pads. VDD is the core supply (1.2 V, 1.08 V at the slow corner)
 and IOVDD the pad supply (3.3 V, 3.0 V at the slow corner). The six VDD and six
@@ -144,6 +162,11 @@ from it. ``fr_clk`` stops low while the chip is in reset and carries ``clk`` in
 test mode and during a BIST run. The framer must therefore accept a stopped or
 fast clock while the chip is not in functional use.
 
+The framer bus is timed against ``fr_clk`` at its pin, which follows the
+rising edge of ``clk`` at its pin by at most 9.0 ns at the slow corner. The
+chip takes framer inputs up to 10 ns after that edge, and its framer outputs
+change no earlier than the edge, as the interface manual gives.
+
 Board connections
 =================
 
@@ -180,19 +203,22 @@ Test modes
      - ``test_mode`` = 0, TAP instructions SAMPLE/PRELOAD then EXTEST, with
        the cell order of the interface manual.
 
-Not delivered yet
-=================
+Open items
+==========
 
-``make gds`` builds the layout through routing, the ECO stages, fill and the
-GDS with seal ring. The following parts of the hand-off are not complete, and
-these notes give no figure for them:
+``make signoff`` builds the whole layout, runs the sign-off and the project's
+own checks, and ``make views`` writes the hand-off views. Three items are
+open. The first two stand in ``signoff/pending`` with their figures, and the
+third in the review table:
 
-- hold in the ``bist`` mode at the UTOPIA outputs, and the metal density of
-  the fill,
-- DRC and LVS of the GDS with the kit's rule decks,
-- the static IR-drop results of the power virus and the hot-spot work,
-- LEF and Liberty views of the chip,
-- BIST and boundary scan simulated on the final netlist.
+- the twelve tri-state pads (``utp_rx_data``, ``utp_rx_soc``,
+  ``utp_rx_clav``, ``utp_tx_clav`` and ``tdo``) see 10.25 pF, the 10 pF board
+  load and their own pin, while the kit characterizes its tri-state pads up
+  to 10 pF,
+- the global Activ density of the GDS is 34.2% against the kit's 35%,
+  because the bond pads took part of the ring that the Activ fill covered,
+- a port B BIST collar of the two-port macros that never ran reads as
+  passed (the review table, row S1).
 
 The run records in ``runs/`` give the figures of each layout run. The design
 is not signed off.

@@ -9,8 +9,8 @@ Ajaccio-IMA is an eight-link ATM inverse multiplexer for an access
 concentrator. Cells from an 8-bit UTOPIA Level 2 port are striped over the
 links of an IMA group, carried over E1 lines by an external framer, and merged
 back into one cell stream at the far end. The chip is one flat level,
-``ima_chip``, in IHP SG13G2 with a 92-pad ring, seal ring and fill. The core
-clock is 100 MHz.
+``ima_chip``, in IHP SG13G2 with a 92-pad ring and its bond pads, seal ring
+and fill. The core clock is 100 MHz.
 
 The protocol follows the ATM Forum's Inverse Multiplexing for ATM (IMA)
 Specification, Version 1.1, with a frame length M of 128 cells. Cell
@@ -1127,7 +1127,7 @@ With the 5% late derate the north band comes to 3.10 ns, which leaves 0.40 ns
 for the hot-spot work. The segment lengths come from the floorplan of the
 delivered build, and the budgets are estimates.
 
-.. list-table:: Measured insertion delay, slow corner, routed layout before the hot-spot work
+.. list-table:: Measured insertion delay, slow corner, finished layout (``make clock-insertion``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -1136,10 +1136,10 @@ delivered build, and the budgets are estimates.
      - Insertion delay from the ``clk`` pad
    * - ``clk``
      - 10,852
-     - 2.563 ns to 3.366 ns, the same in every mode
+     - 2.721 ns to 3.215 ns, the same in every mode
    * - ``fr_clk_int``
      - 27
-     - 4.952 ns to 5.041 ns in ``func``
+     - 4.888 ns to 4.940 ns in ``func``
 
 ``fr_clk_int`` arrives later because it passes the divider register, and the
 framer-bus budgets absorb this because they are taken against ``fr_clk``, which

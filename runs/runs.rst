@@ -63,14 +63,23 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 0 router markers; kit DRC not finished
      - 1,243,000 (movable cells, 55.9% utilization)
    * - routed, repaired one corner a session, NUM_GROUPS 2
-     - the commit adding this row
-     - GDS; sign-off slack, electrical and clocks
+     - 02d2dec
+     - GDS, full sign-off from a clean checkout
      - +0.135 / +0.135 (setup and hold met in every mode and corner)
      - 0
      - +0.016 (func, fast corner)
      - 9,978 on derated tracks at global route (all edges with free tracks), none after detailed routing
-     - 0 router markers
-     - 55.5% utilization after global routing
+     - 0 router markers; kit DRC and LVS clean
+     - 1,246,925 (55.4% utilization, finished)
+   * - bond pads, every mode in each repair, NUM_GROUPS 2
+     - 7f8ec68
+     - GDS, full sign-off from a clean checkout
+     - +0.068 / +0.068 (setup and hold met in every mode and corner)
+     - 0
+     - +0.055 (func, fast corner)
+     - 9,168 on derated tracks at global route (all edges with free tracks), none after detailed routing
+     - 0 router markers; LVS clean; kit DRC one marker (AFil.g, global Activ density 34.2%)
+     - 1,303,060 (56.3% utilization, finished)
 
 Bench and mutant runs
 ---------------------
@@ -102,3 +111,5 @@ Records
 - `bench_faults.rst`: the faults the chip bench found in the RTL and their fixes.
 - `first_full_signoff.rst`: the first whole sign-off run of the routed chip, its misses and the IR drop with its hot-spot maps.
 - `hold_closure.rst`: the shift and bscan hold misses, the one-corner sessions and the forwarded clock.
+- `bond_pads.rst`: the bond pads, the flow's view of the pad nets and the repairs in every mode.
+- `full_signoff.rst`: the whole sign-off, run by ``make signoff`` from clean checkouts.

@@ -1,0 +1,213 @@
+Full sign-off from a clean checkout
+===================================
+
+Each run below is ``make signoff FLOW_THREADS=8`` in a fresh clone of the
+named commit, with an empty ``build/``: synthesis, every layout stage, the
+GDS with seal ring and fill, ``signoff run signoff/ima_chip.toml`` in all
+four modes at the slow, typical and fast corners, and then the project's own
+checks. The power workload is the concurrent BIST of all twelve macros in
+mode ``bist``. In a clone outside the project's own checkout the sign-off
+has no lock to compare and reports ``lock`` as not applicable; ``make
+function`` in the checkout compares it and passes. The clones gave the same
+final DEF, byte for byte, as the working build of the same commit.
+
+Run 1: commit 02d2dec, before the bond pads
+-------------------------------------------
+
+1 hour 23 minutes in all, 14 GB at most; DRC took 64 minutes and LVS 74,
+side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - design, size, structure, bench (13 items), equiv, crossings (21),
+       placement, antenna, coverage (97.5% of lines, 95.2% of branches),
+       parasitics, grid, slack (81), corners, constrained, clocks (35),
+       exceptions, sdc, power, routing, macros, ir, gatesim (16), rtl,
+       mutants (26 of 30, 15 of 20), drc (no marker of the kit's rules or
+       density, GDS and database alike), lvs (276,240 instances, 62,120 nets
+       and 72 ports compared, no open, short, port or device fault), goals
+   * - open
+     - electrical: the 12 tri-state pads' 10.25 pF, in ``signoff/pending``
+   * - fail
+     - record: three figures had moved from ``runs/signoff.csv``, which the
+       first full sign-off wrote (hold -1.225 to +0.016 ns, cell area
+       1,275,803 to 1,246,925 um2, excepted endpoints 21,368 to 21,360); the
+       run did not record
+   * - n/a
+     - lock (no lock beside the clone), frozen, rebuilt, levels, faults
+
+Setup +0.135 ns and hold +0.016 ns at worst; static IR drop 0.35% on VDD and
+0.43% on VSS at 101 mW. Of the own checks, clock insertion, the scan shift
+through all eight chains, the four-state reset, the receive latency and the
+pin list passed, and the floorplan check failed: it counted the finished
+layout's fill cells into the utilization (94.9%). The check now leaves fill
+cells out (55.4% on the same DEF).
+
+Run 2: commit 7f8ec68, with bond pads
+-------------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record``, 1 hour 17 minutes in
+all, 15 GB at most. The run wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - design, size, structure, bench (14 items, nine runs), equiv, crossings
+       (21), placement, antenna, coverage (97.7% of lines, 95.3% of
+       branches), parasitics, grid, slack (81), corners, constrained, clocks
+       (35), exceptions, sdc, power, routing, macros, ir, gatesim (18), rtl,
+       mutants (26 of 30, 16 of 20), lvs (280,159 instances, 66,646 nets and
+       72 ports compared, no open, short, port or device fault), goals
+   * - open
+     - electrical: the 12 tri-state pads' 10.25 pF, in ``signoff/pending``
+   * - fail
+     - drc: one marker, AFil.g, the global Activ density below 35%; the
+       front-end and back-end rules found no marker, and the 1,052 Pad.fR
+       markers where each bond pad meets its pad cell were noted and not
+       counted
+   * - n/a
+     - lock (no lock beside the clone), frozen, rebuilt, levels, faults, record
+       (it recorded)
+
+The Activ density of the GDS, merged drawn Activ and Activ fill over the die
+(own KLayout estimate, not the kit's deck):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - drawn Activ
+     - Activ fill
+     - density
+   * - 02d2dec, no bond pads
+     - 3.589 mm2
+     - 0.584 mm2
+     - 35.76%
+   * - 7f8ec68, bond pads
+     - 3.595 mm2
+     - 0.392 mm2
+     - 34.17%
+
+The fill loses the area under the 92 bond pads (0.45 mm2) and their
+keep-out. The 4.2 um squares at a 5 um pitch leave 0.8 um to the next fill
+square, so larger squares gain at most 17%, which would not reach 35%. The
+miss stands in ``signoff/pending``.
+
+Static IR drop 0.35% on VDD and 0.43% on VSS at 101.6 mW. Of the own
+checks, clock insertion (2.72 to 3.22 ns), the scan shift through all eight
+chains with ``utp_clk`` held low and high, the four-state reset, the receive
+latency, the pin list and the views passed. The floorplan check failed on
+the placement bound (56.3% against 48 to 56%); with the finished-layout bound
+of da84640 the same DEF passes.
+
+.. list-table:: Worst paths by mode and corner
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - mode
+     - corner
+     - check
+     - worst slack and path
+   * - func
+     - slow
+     - setup
+     - 0.068315 ns, fr_rx_data[1] to u_core.u_framer_if.pad_rx_data[1]$_DFF_PN0_/D
+   * - func
+     - slow
+     - hold
+     - 0.3926 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - func
+     - typ
+     - setup
+     - 3.7391 ns, fr_rx_data[1] to u_core.u_framer_if.pad_rx_data[1]$_DFF_PN0_/D
+   * - func
+     - typ
+     - hold
+     - 0.24117 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - func
+     - fast
+     - setup
+     - 5.6536 ns, fr_rx_data[1] to u_core.u_framer_if.pad_rx_data[1]$_DFF_PN0_/D
+   * - func
+     - fast
+     - hold
+     - 0.05467 ns, utp_rx_enb_n to u_core.u_utopia_rx.head_valid[1]$_DFFE_PN0P_/D
+   * - bist
+     - slow
+     - setup
+     - 0.068315 ns, fr_rx_data[1] to u_core.u_framer_if.pad_rx_data[1]$_DFF_PN0_/D
+   * - bist
+     - slow
+     - hold
+     - 0.3926 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - bist
+     - typ
+     - setup
+     - 3.7391 ns, fr_rx_data[1] to u_core.u_framer_if.pad_rx_data[1]$_DFF_PN0_/D
+   * - bist
+     - typ
+     - hold
+     - 0.24117 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - bist
+     - fast
+     - setup
+     - 5.6536 ns, fr_rx_data[1] to u_core.u_framer_if.pad_rx_data[1]$_DFF_PN0_/D
+   * - bist
+     - fast
+     - hold
+     - 0.11455 ns, u_core.u_delay_buffer.u_delay_buffer[3].write_data[46]$_DFFE_PN0P_/Q to u_core.u_tx_link.g_context[1].link_cell_q[127]$_DFF_PN0_/SCD
+   * - shift
+     - slow
+     - setup
+     - 7.6587 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - slow
+     - hold
+     - 0.39259 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - shift
+     - typ
+     - setup
+     - 8.5767 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - typ
+     - hold
+     - 0.23736 ns, fr_tx_link[2] to u_core.u_framer_if.pad_tx_link[2]$_DFF_PN0_/D
+   * - shift
+     - fast
+     - setup
+     - 9.1119 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - fast
+     - hold
+     - 0.11454 ns, u_core.u_delay_buffer.u_delay_buffer[3].write_data[46]$_DFFE_PN0P_/Q to u_core.u_tx_link.g_context[1].link_cell_q[127]$_DFF_PN0_/SCD
+   * - bscan
+     - slow
+     - setup
+     - 0.48261 ns, u_bsr.u_utp_rx_addr_2.hold$_DFFE_NN0P_/Q to u_core.u_utopia_rx.utp_rx_clav$_DFF_PN0_/D
+   * - bscan
+     - slow
+     - hold
+     - 0.3926 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - bscan
+     - typ
+     - setup
+     - 4.1259 ns, u_bsr.u_utp_rx_addr_2.hold$_DFFE_NN0P_/Q to u_core.u_utopia_rx.utp_rx_clav$_DFF_PN0_/D
+   * - bscan
+     - typ
+     - hold
+     - 0.24117 ns, u_core.u_tx_queue.q_din[62]$_DFFE_PP_/Q to u_core.u_tx_queue.u_tx_queue.u_macro/A_DIN[62]
+   * - bscan
+     - fast
+     - setup
+     - 6.0949 ns, u_bsr.u_utp_rx_addr_2.hold$_DFFE_NN0P_/Q to u_core.u_utopia_rx.utp_rx_clav$_DFF_PN0_/D
+   * - bscan
+     - fast
+     - hold
+     - 0.11455 ns, u_core.u_delay_buffer.u_delay_buffer[3].write_data[46]$_DFFE_PN0P_/Q to u_core.u_tx_link.g_context[1].link_cell_q[127]$_DFF_PN0_/SCD

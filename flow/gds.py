@@ -100,17 +100,21 @@ for instance in top.each_inst():
 cells = db.Region(boxes)
 # the keep-out covers the kit's spacing from filler to the devices, wells and blocks inside the cells
 keepout = cells.merged().sized(um(1.5))
-# the seal ring and its own keep-out take the outer 60 um of the die
-inside = db.Region(die.enlarged(-um(60), -um(60)))
+# the seal ring's Activ ends 36.4 um inside the die edge and needs 4.9 um to the next Activ, so the
+# fill starts 45 um in; the bond pads took 0.45 mm2 of the fill ring, and the global Activ density
+# fell under its 35% minimum until the squares grew to 4.55 um (0.45 um apart at their corners,
+# against 0.42) with the poly squares centred between them, 1 um from each
+inside = db.Region(die.enlarged(-um(45), -um(45)))
 room = inside - keepout
 fill = layout.create_cell(top.name + "_fill")
 pitch = um(5.0)
-activ_size = um(4.2)
+activ_size = um(4.55)
 poly_size = um(3.0)
+poly_offset = (pitch - poly_size) // 2
 for x, y in ((0, 0), (pitch, pitch)):
     fill.shapes(activ_filler).insert(db.Box(x, y, x + activ_size, y + activ_size))
 for x, y in ((pitch, 0), (0, pitch)):
-    fill.shapes(poly_filler).insert(db.Box(x, y, x + poly_size, y + poly_size))
+    fill.shapes(poly_filler).insert(db.Box(x + poly_offset, y + poly_offset, x + poly_offset + poly_size, y + poly_offset + poly_size))
 tile = db.Box(0, 0, 2 * pitch, 2 * pitch)
 top.fill_region(room, fill.cell_index(), tile, db.Point(0, 0))
 filled = sum(1 for _ in top.each_inst() if _.cell_index == fill.cell_index())

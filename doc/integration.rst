@@ -207,16 +207,14 @@ Open items
 ==========
 
 ``make signoff`` builds the whole layout, runs the sign-off and the project's
-own checks, and ``make views`` writes the hand-off views. Three items are
-open. The first two stand in ``signoff/pending`` with their figures, and the
-third in the review table:
+own checks, and ``make views`` writes the hand-off views. Two items are open.
+The first stands in ``signoff/pending`` with its figure, and the second in
+the review table:
 
 - the twelve tri-state pads (``utp_rx_data``, ``utp_rx_soc``,
   ``utp_rx_clav``, ``utp_tx_clav`` and ``tdo``) see 10.25 pF, the 10 pF board
   load and their own pin, while the kit characterizes its tri-state pads up
   to 10 pF,
-- the global Activ density of the GDS is 34.2% against the kit's 35%,
-  because the bond pads took part of the ring that the Activ fill covered,
 - a port B BIST collar of the two-port macros that never ran reads as
   passed (the review table, row S1).
 

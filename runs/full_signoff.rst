@@ -211,3 +211,32 @@ of da84640 the same DEF passes.
      - fast
      - hold
      - 0.11455 ns, u_core.u_delay_buffer.u_delay_buffer[3].write_data[46]$_DFFE_PN0P_/Q to u_core.u_tx_link.g_context[1].link_cell_q[127]$_DFF_PN0_/SCD
+
+Activ fill after run 2
+----------------------
+
+``flow/gds.py`` now starts the Activ and poly fill 45 um inside the die edge
+instead of 60 (the seal ring's Activ ends 36.4 um in, and the kit asks 4.9
+um from it), grows the Activ squares from 4.2 to 4.55 um, 0.45 um apart at
+their corners against the kit's 0.42, and centres the poly squares between
+them, at least 1 um from each. The layout database and the netlist are
+unchanged; only the GDS's fill moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Activ fill
+     - density (own estimate)
+     - sign-off drc
+   * - 7f8ec68
+     - 0.392 mm2
+     - 34.17%
+     - AFil.g fails
+   * - bd46548
+     - 0.517 mm2
+     - 35.24%
+     - passes (no marker counted)
+
+``signoff run --only drc`` ran on the new GDS; LVS was not run again, since
+the fill is on the fill datatypes alone.

@@ -78,7 +78,7 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 0
      - +0.055 (func, fast corner)
      - 9,168 on derated tracks at global route (all edges with free tracks), none after detailed routing
-     - 0 router markers; LVS clean; kit DRC one marker (AFil.g, global Activ density 34.2%)
+     - 0 router markers; LVS clean; kit DRC one marker (AFil.g, global Activ density 34.2%), none with the fill of bd46548
      - 1,303,060 (56.3% utilization, finished)
 
 Bench and mutant runs

@@ -259,3 +259,15 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory clock-insertion scan-shift bist-escape-netlist fourstate latency pin-list views tristate-load
 	python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
 	@cat $(BUILD)/signoff.status; grep -q "signoff exit 0" $(BUILD)/signoff.status
+
+# release 1.1: the functional ECO on the routed database of release 1.0; its RTL and bench changes
+# are the patches in eco/, applied in order to a copy of the sources
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/* doc/*.rst doc/*.bsdl))
+$(eval $(call stamp,$(ECO_SRC).sum,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_sources.py,))
+$(ECO_SRC)/design.json: $(ECO_SRC).sum
+	python3 scripts/eco_sources.py $(ECO_SRC) $(ECO_PATCHES)
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json

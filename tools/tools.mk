@@ -8,3 +8,4 @@ EQUIVALENCE = tools/equivalence.sh
 # what the layout tool prints for a constraint whose object list is empty
 UNMATCHED = STA-03(4[0-9]|5[0-9]|6[0-9]).*not found|does nothing: one of its lists is empty
 SIMULATE = tools/simulate.sh
+ECO_NETLIST_HOOK = tools/eco_netlist.tcl

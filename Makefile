@@ -271,3 +271,42 @@ $(ECO_SRC)/design.json: $(ECO_SRC).sum
 	python3 scripts/eco_sources.py $(ECO_SRC) $(ECO_PATCHES)
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
+
+# synthesis of the patched RTL with the release's script
+ECO_NETLIST := $(ECO)/synth/ima_chip.v
+$(eval $(call stamp,$(ECO)/synth/inputs.sum,$(ECO_SRC).sum $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,NUM_GROUPS=$(NUM_GROUPS),$(ECO_SRC)/design.json))
+$(ECO_NETLIST): $(ECO)/synth/inputs.sum
+	rm -rf $(@D)/stages
+	$(SYNTHESIZE) $(@D) $(NUM_GROUPS) $(SDC_FILE) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))') \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^synthesis:" $(@D)/synth.log
+
+# layout stages of the ECO, from the release's finished database: the release's scan chains laid
+# onto the new netlist, the netlist taken on, timing repaired where the new cones miss, fill
+define eco_stage
+$(eval $(call stamp,$(ECO)/$(1)/inputs.sum,$(2) flow/setup.tcl flow/scenes.tcl $(CONSTRAINTS) $(3) $(5),,$(3) $(5)))
+$(ECO)/$(1)/$(1).$(6): $(ECO)/$(1)/inputs.sum
+	@echo "eco: $(1)"
+	@NETLIST=$(ECO_NETLIST) ECO_NETLIST=$(ECO)/scan/scan.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
+	  CHAIN_ORDER=$(ECO)/chains/chains.txt SCAN_NETLIST=$(ECO)/scan/scan.v \
+	  STAGE_IN=$(3) STAGE_OUT=$(ECO)/$(1)/$(1).odb FLOW_CORNER=$(4) \
+	  $(LAYOUT) $(2) > $(ECO)/$(1)/$(1).log 2>&1 || { tail -30 $(ECO)/$(1)/$(1).log; exit 1; }
+endef
+$(eval $(call eco_stage,chains,eco/chain_order.tcl,$(BUILD)/scan_stitch/scan_stitch.odb,,,txt))
+$(eval $(call eco_stage,scan,eco/scan_netlist.tcl,$(ECO_NETLIST),,$(ECO)/chains/chains.txt,v))
+$(eval $(call eco_stage,eco,eco/eco.tcl,$(BUILD)/finish/finish.odb,,$(ECO)/scan/scan.v $(ECO_NETLIST_HOOK),odb))
+$(eval $(call eco_stage,eco_slow,eco/eco_repair.tcl,$(ECO)/eco/eco.odb,slow,,odb))
+$(eval $(call eco_stage,eco_fast,eco/eco_repair.tcl,$(ECO)/eco_slow/eco_slow.odb,fast,,odb))
+$(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO)/eco_fast/eco_fast.odb,,,odb))
+
+ECO_GDS := $(ECO)/gds/ima_chip.gds
+$(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
+$(ECO_GDS): $(ECO)/gds/inputs.sum
+	@echo "eco: gds"
+	@DEF=$(ECO)/finish/finish.def GDS=$@ \
+	  klayout -b -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@GDS=$@ klayout -b -r flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
+	@grep -h "^fill:" $(@D)/fill.log
+.PHONY: eco eco-synth
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_GDS)

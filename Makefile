@@ -1,6 +1,13 @@
 NUM_GROUPS ?= 2
 FLOW_THREADS ?= 8
 BUILD := build/flow
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+
+# the layout and sources that the own checks and views read: release 1.1's, unless CHECK_DIR and
+# CHECK_RTL name release 1.0's (build/flow and design.json)
+CHECK_DIR ?= $(ECO)
+CHECK_RTL ?= $(ECO_SRC)/design.json
 
 include tools/tools.mk
 
@@ -115,10 +122,10 @@ stage-timing: $(BUILD)/finish/finish.odb
 	exit $$status
 
 # insertion delay of clk at every clock pin, every mode, slow corner; clock slew at both corners
-clock-insertion: $(BUILD)/finish/finish.odb
+clock-insertion: $(CHECK_DIR)/finish/finish.odb
 	@status=0; for corner in $(CORNERS); do \
-	  STAGE_IN=$< FLOW_CORNER=$$corner $(LAYOUT) scripts/clock_insertion.tcl > $(BUILD)/finish/clock_insertion_$$corner.log 2>&1 || status=1; \
-	  grep -h "^clock insertion" $(BUILD)/finish/clock_insertion_$$corner.log; \
+	  STAGE_IN=$< FLOW_CORNER=$$corner $(LAYOUT) scripts/clock_insertion.tcl > $(CHECK_DIR)/finish/clock_insertion_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock insertion" $(CHECK_DIR)/finish/clock_insertion_$$corner.log; \
 	done; exit $$status
 
 # worst setup slack at placement in func and bist
@@ -133,21 +140,22 @@ timing: $(BUILD)/timing/summary.txt
 	@cat $<
 
 # hand-off views: GDS, abstract LEF, netlist, SPEF and a Liberty model at each corner, and the
-# constraints of every mode; each session times one mode at one corner
-VIEWS := build/views
+# constraints of every mode, from release 1.1's layout unless CHECK_DIR names another; each session
+# times one mode at one corner
+VIEWS ?= build/views
 VIEW_FILES := $(VIEWS)/ima_chip.gds $(VIEWS)/ima_chip.lef $(VIEWS)/ima_chip.v \
   $(foreach corner,$(CORNERS),$(VIEWS)/ima_chip_$(corner).spef $(foreach mode,$(MODES),$(VIEWS)/ima_chip_$(mode)_$(corner).lib)) \
   $(foreach mode,$(MODES),$(VIEWS)/ima_chip_$(mode).sdc)
 .PHONY: views
-views: $(GDS) $(BUILD)/finish/finish.odb
+views: $(CHECK_DIR)/gds/ima_chip.gds $(CHECK_DIR)/finish/finish.odb
 	@rm -rf $(VIEWS); mkdir -p $(VIEWS)
 	@for corner in $(CORNERS); do \
 	  for mode in $(MODES); do \
-	    STAGE_IN=$(BUILD)/finish/finish.odb VIEWS=$(VIEWS) MODE=$$mode FLOW_CORNER=$$corner FLOW_THREADS=2 \
+	    STAGE_IN=$(CHECK_DIR)/finish/finish.odb VIEWS=$(VIEWS) MODE=$$mode FLOW_CORNER=$$corner FLOW_THREADS=2 \
 	      $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$${mode}_$$corner.log 2>&1 & \
 	  done; wait; \
 	done
-	@cp $(GDS) $(VIEWS)/ima_chip.gds
+	@cp $(CHECK_DIR)/gds/ima_chip.gds $(VIEWS)/ima_chip.gds
 	@status=0; for file in $(VIEW_FILES); do \
 	  [ -s $$file ] || { echo "views: $$file was not written"; status=1; }; \
 	done; [ $$status -eq 0 ] && echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"; exit $$status
@@ -197,7 +205,7 @@ ci: ci-checks check-floorplan equivalence early
 
 # load and clock-to-out of the tri-state pads at the slow corner, on the layout and parasitics that
 # sign-off read
-SIGNOFF_OUT := build/signoff/ima_chip
+SIGNOFF_OUT ?= build/signoff/ima_chip_eco1
 .PHONY: tristate-load
 tristate-load:
 	@for mode in func bscan; do \
@@ -210,16 +218,16 @@ tristate-load:
 
 # own checks
 .PHONY: latency fourstate scan-shift bist-escape bist-escape-netlist
-latency:
-	tests/latency/run.sh
-fourstate:
-	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh
-scan-shift: $(BUILD)/finish/finish.odb
-	SIMULATE="$(SIMULATE)" tests/scan/run.sh $(BUILD)/finish/finish.v
+latency: $(CHECK_RTL)
+	RTL_DIR=$(dir $(CHECK_RTL))rtl tests/latency/run.sh
+fourstate: $(CHECK_RTL)
+	RTL_DIR=$(dir $(CHECK_RTL))rtl SIMULATE="$(SIMULATE)" tests/fourstate/run.sh
+scan-shift: $(CHECK_DIR)/finish/finish.odb
+	SIMULATE="$(SIMULATE)" SCAN_BUILD=$(CHECK_DIR)/scan_shift tests/scan/run.sh $(CHECK_DIR)/finish/finish.v
 bist-escape:
 	tests/bist_escape/run.sh
-bist-escape-netlist: $(BUILD)/finish/finish.odb
-	tests/bist_escape/run.sh $(BUILD)/finish/finish.v
+bist-escape-netlist: $(CHECK_DIR)/finish/finish.odb
+	BIST_ESCAPE_BUILD=$(CHECK_DIR)/bist_escape tests/bist_escape/run.sh $(CHECK_DIR)/finish/finish.v
 
 # sign-off checks of the sources: lock, design description, bench, mutants and coverage
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -246,31 +254,43 @@ model:
 
 # pin list of the finished chip, committed under runs/
 .PHONY: pin-list signoff
-pin-list: $(BUILD)/finish/finish.odb
-	python3 scripts/pin_list.py $(BUILD)/finish/finish.def runs/ima_chip_pins.csv
+pin-list: $(CHECK_DIR)/finish/finish.odb
+	python3 scripts/pin_list.py $(CHECK_DIR)/finish/finish.def $(CHECK_DIR)/finish/pins.csv
+	cmp $(CHECK_DIR)/finish/pins.csv runs/ima_chip_pins.csv && echo "pin list: equal to runs/ima_chip_pins.csv"
 
-# the whole sign-off from a clean checkout: every stage to the GDS, the command, and the own checks;
-# the drop analysis' feed points must lie on the finished layout's own feed before the command runs;
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a change that moves them
+# the whole sign-off from a clean checkout: every stage of release 1.0 and of release 1.1's ECO to
+# the GDS, the command on each, and the own checks on each layout; the drop analysis' feed points
+# must lie on the finished layout's own feed before the command runs; release 1.0's own checks are
+# run and reported, release 1.1's must pass; SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv after a change that moves them
 SIGNOFF_FLAGS ?=
-signoff: $(GDS)
-	python3 scripts/check_feed.py $(BUILD)/finish/finish.def $(SIGNOFF_CONFIG)
-	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "signoff exit $$?" > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory clock-insertion scan-shift bist-escape-netlist fourstate latency pin-list views tristate-load
-	python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
-	@cat $(BUILD)/signoff.status; grep -q "signoff exit 0" $(BUILD)/signoff.status
+OWN_CHECKS := clock-insertion scan-shift bist-escape-netlist fourstate latency pin-list views tristate-load
+signoff: $(GDS) $(ECO_GDS)
+	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
+	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DIR=$(BUILD) CHECK_RTL=design.json VIEWS=$(BUILD)/views \
+	  SIGNOFF_OUT=build/signoff/ima_chip; echo "ima_chip: own checks exit $$?" >> $(BUILD)/signoff.status
+	-python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
+	python3 scripts/check_feed.py $(ECO)/finish/finish.def signoff/ima_chip_eco1.toml
+	-signoff run signoff/ima_chip_eco1.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	python3 scripts/check_floorplan.py --finished $(ECO)/finish/finish.def flow
+	@cat $(BUILD)/signoff.status $(ECO)/signoff.status
+	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status
 
 # release 1.1: the functional ECO on the routed database of release 1.0; its RTL and bench changes
 # are the patches in eco/, applied in order to a copy of the sources
-ECO := build/eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/* doc/*.rst doc/*.bsdl))
 $(eval $(call stamp,$(ECO_SRC).sum,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_sources.py,))
 $(ECO_SRC)/design.json: $(ECO_SRC).sum
 	python3 scripts/eco_sources.py $(ECO_SRC) $(ECO_PATCHES)
-.PHONY: eco-src
+.PHONY: eco-src function-eco
 eco-src: $(ECO_SRC)/design.json
+
+# sign-off checks of the patched sources
+function-eco: $(ECO_SRC)/design.json
+	signoff run signoff/ima_chip_eco1.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/function_eco1
 
 # synthesis of the patched RTL with the release's script
 ECO_NETLIST := $(ECO)/synth/ima_chip.v
@@ -307,6 +327,14 @@ $(ECO_GDS): $(ECO)/gds/inputs.sum
 	  klayout -b -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	@GDS=$@ klayout -b -r flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
 	@grep -h "^fill:" $(@D)/fill.log
-.PHONY: eco eco-synth
+.PHONY: eco eco-synth eco-cones
 eco-synth: $(ECO_NETLIST)
+
+# the size of the patch's fan-in cones on the release's database, which the ECO's goals come from
+eco-cones: $(ECO)/scan/scan.v $(BUILD)/finish/finish.odb
+	@mkdir -p $(ECO)/cones
+	@ECO_NETLIST=$(ECO)/scan/scan.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_CONES=$(ECO)/cones/cones.txt \
+	  STAGE_IN=$(BUILD)/finish/finish.odb STAGE_OUT=$(ECO)/cones/cones.odb \
+	  $(LAYOUT) eco/eco.tcl > $(ECO)/cones/cones.log 2>&1 || { tail -30 $(ECO)/cones/cones.log; exit 1; }
+	@cat $(ECO)/cones/cones.txt
 eco: $(ECO_GDS)

@@ -96,6 +96,16 @@ dict for {name status} $start_status {
 }
 puts "eco: $changed_nets nets with other pins, [llength $added] cells added, $removed removed, $swept of them swept"
 
+# the size of the patch's cones alone, before placement, routing and repair
+if {[info exists ::env(ECO_CONES)]} {
+  set cones [open $::env(ECO_CONES) w]
+  puts $cones "cone_cells_added [llength $added]"
+  puts $cones "cone_cells_removed $removed"
+  puts $cones "cone_nets_changed $changed_nets"
+  close $cones
+  exit
+}
+
 # only the new cells are placed; the release's cells are locked where they stand
 proc place_new_cells {} {
   set block [ord::get_db_block]

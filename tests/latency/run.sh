@@ -5,7 +5,8 @@ build=build/lat
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
-rtl="rtl/ima_pkg.sv $(ls rtl/*.sv | grep -v ima_pkg.sv)"
+rtl_dir=${RTL_DIR:-rtl}
+rtl="$rtl_dir/ima_pkg.sv $(ls $rtl_dir/*.sv | grep -v ima_pkg.sv)"
 models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v

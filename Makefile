@@ -16,7 +16,7 @@ export SDC_FILE
 
 .PHONY: all synth floorplan pads macros scan_swap power_grid global_place scan_stitch clock_trunk \
   place timing picture ci ci-checks equivalence early check-floorplan check-feed power-sources FORCE \
-  cts repair_cts global_route detail_route eco_setup eco eco_fast eco_hold finish gds clock-insertion stage-timing
+  cts repair_cts global_route detail_route eco_setup eco eco_fast eco_hold finish gds clock-insertion exception-endpoints stage-timing
 all: place timing
 
 # content stamps: a target is redone only when the checksums of its inputs change
@@ -120,6 +120,12 @@ clock-insertion: $(BUILD)/finish/finish.odb
 	  STAGE_IN=$< FLOW_CORNER=$$corner $(LAYOUT) scripts/clock_insertion.tcl > $(BUILD)/finish/clock_insertion_$$corner.log 2>&1 || status=1; \
 	  grep -h "^clock insertion" $(BUILD)/finish/clock_insertion_$$corner.log; \
 	done; exit $$status
+
+# endpoints reached by each timing exception of every mode, and their total in each mode
+exception-endpoints: $(CHECK_DIR)/finish/finish.odb
+	@STAGE_IN=$< FLOW_CORNER=slow $(LAYOUT) scripts/exception_endpoints.tcl > $(CHECK_DIR)/finish/exception_endpoints.log 2>&1; \
+	  status=$$?; grep -h "^exception endpoints" $(CHECK_DIR)/finish/exception_endpoints.log || \
+	  tail -5 $(CHECK_DIR)/finish/exception_endpoints.log; exit $$status
 
 # worst setup slack at placement in func and bist
 $(eval $(call stamp,$(BUILD)/timing/inputs.sum,flow/report_timing.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/place/place.odb,,$(BUILD)/place/place.odb))

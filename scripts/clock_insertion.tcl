@@ -66,10 +66,31 @@ foreach mode $modes {
       incr failures
     }
 
-    # clocks generated from clk, shown for the record
+    # fr_clk_int leaves the framer clock mux in u_core.u_framer_if, behind the divider except in
+    # bist; its budget is the framer's port timing against fr_clk, so it is shown and never fails
+    if {![llength [get_clocks -quiet fr_clk_int]]} {
+      puts "clock insertion: $mode: fr_clk_int is not defined in this mode, where the framer clock mux passes clk"
+    } else {
+      set late {}
+      foreach pin [all_registers -clock_pins -clock fr_clk_int] {
+        set value [late_arrival $scene fr_clk_int $pin]
+        if {$value ne ""} {
+          lappend late $value
+        }
+      }
+      if {[llength $late]} {
+        puts [format "clock insertion: %s: fr_clk_int: %d clock pins, %.3f to %.3f ns from the clk pad, for information" \
+          $mode [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+      } else {
+        puts "clock insertion: $mode: fr_clk_int: no clock pin was timed, for information"
+      }
+      puts "clock insertion: $mode: fr_clk_int is not held to the $limit ns limit, because it is the framer's own clock, whose budget is the port timing against fr_clk"
+    }
+
+    # other clocks generated from clk, shown for the record
     foreach clock [all_clocks] {
       set name [get_name $clock]
-      if {$name eq "clk" || ![get_property $clock is_generated]} continue
+      if {$name in {clk fr_clk_int} || ![get_property $clock is_generated]} continue
       set late {}
       foreach pin [all_registers -clock_pins -clock $name] {
         set value [late_arrival $scene $name $pin]

@@ -3,8 +3,8 @@ Timing exceptions of release 1.0
 
 The constraints of the four modes hold 20 path exceptions (``set_max_delay``,
 ``set_false_path`` and ``set_multicycle_path``) and 23 lines of case
-analysis. These 43 lines are the sign-off's exception count for release 1.0
-(1199be7), whose exceptions check passed and recorded
+analysis, 43 lines in all, which is also the sign-off's exception count for
+release 1.0 (1199be7). Its exceptions check passed and recorded
 ``excepted_endpoints`` = 40,520 in ``runs/signoff.csv``, against 21,352 for
 the layout of d5bf3c9. ``make exception-endpoints`` breaks that figure down
 by exception and mode. The figures below are from its script at 40a98e2, run

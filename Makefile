@@ -270,7 +270,7 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 # run and reported, release 1.1's must pass; SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv after a change that moves them
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := clock-insertion scan-shift bist-escape-netlist fourstate latency pin-list views tristate-load
+OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate latency pin-list views tristate-load
 signoff: $(GDS) $(ECO_GDS)
 	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
 	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
@@ -314,7 +314,7 @@ $(eval $(call stamp,$(ECO)/$(1)/inputs.sum,$(2) flow/setup.tcl flow/scenes.tcl $
 $(ECO)/$(1)/$(1).$(6): $(ECO)/$(1)/inputs.sum
 	@echo "eco: $(1)"
 	@NETLIST=$(ECO_NETLIST) ECO_NETLIST=$(ECO)/scan/scan.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
-	  CHAIN_ORDER=$(ECO)/chains/chains.txt SCAN_NETLIST=$(ECO)/scan/scan.v \
+	  CHAIN_ORDER=$(ECO)/chains/chains.txt SCAN_NETLIST=$(ECO)/scan/scan.v ECO_ADDED=$(ECO)/eco/added.txt \
 	  STAGE_IN=$(3) STAGE_OUT=$(ECO)/$(1)/$(1).odb FLOW_CORNER=$(4) \
 	  $(LAYOUT) $(2) > $(ECO)/$(1)/$(1).log 2>&1 || { tail -30 $(ECO)/$(1)/$(1).log; exit 1; }
 endef

@@ -79,13 +79,14 @@ while {$sweeping} {
 }
 
 # a new cell may bear the name of a release cell that went, so new cells are told by name,
-# kind and place, and renamed apart
+# kind and place, and such a one is renamed apart
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_place $name] &&
-      [dict get $start_place $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  $inst rename eco1_$name
+  if {[dict exists $start_place $name]} {
+    if {[dict get $start_place $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    $inst rename eco1_$name
+  }
   lappend added $inst
 }
 set removed 0
@@ -105,6 +106,13 @@ if {[info exists ::env(ECO_CONES)]} {
   close $cones
   exit
 }
+
+# the new cells, for the repair stages
+set names [open [file dirname $::env(STAGE_OUT)]/added.txt w]
+foreach inst $added {
+  puts $names [$inst getName]
+}
+close $names
 
 # only the new cells are placed; the release's cells are locked where they stand
 proc place_new_cells {} {

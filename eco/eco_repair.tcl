@@ -20,12 +20,31 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
 
+  # the repair sizes and buffers the new cells and their nets; the release's cells keep their size
+  set added [dict create]
+  set names [open $::env(ECO_ADDED)]
+  while {[gets $names name] >= 0} {
+    dict set added $name 1
+  }
+  close $names
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+
   global_route -start_incremental
   if {$worst_setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
+
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
 
   # new buffers and resized cells are placed, every other cell stays locked

@@ -221,6 +221,13 @@ bist-escape:
 bist-escape-netlist: $(BUILD)/finish/finish.odb
 	tests/bist_escape/run.sh $(BUILD)/finish/finish.v
 
+# the four-state reset check on the patched rtl and on a netlist (NETLIST=path)
+.PHONY: fourstate-eco fourstate-netlist
+fourstate-eco: eco-src
+	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(ECO_SRC)/rtl
+fourstate-netlist:
+	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(NETLIST)
+
 # sign-off checks of the sources: lock, design description, bench, mutants and coverage
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: function test

@@ -61,21 +61,38 @@ module fourstate_tb;
     .scan_en      (1'b0)
   );
 
-  // clocks
+  // clocks, held low through the reset with +clocks_stopped
+  bit clocks_run;
+
   initial begin
     clk = 1'b0;
-    forever #(CLK_PERIOD_NS / 2) clk = !clk;
+    forever begin
+      #(CLK_PERIOD_NS / 2);
+      if (clocks_run) begin
+        clk = !clk;
+      end
+    end
   end
 
   initial begin
     utp_clk = 1'b0;
     #3.7;
-    forever #(UTP_PERIOD_NS / 2) utp_clk = !utp_clk;
+    forever begin
+      #(UTP_PERIOD_NS / 2);
+      if (clocks_run) begin
+        utp_clk = !utp_clk;
+      end
+    end
   end
 
   initial begin
     tck = 1'b0;
-    forever #(TCK_PERIOD_NS / 2) tck = !tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2);
+      if (clocks_run) begin
+        tck = !tck;
+      end
+    end
   end
 
   // every utopia address polled in turn, with enb high
@@ -92,40 +109,37 @@ module fourstate_tb;
   // control outputs
   int faults;
 
+  task automatic report(string text);
+    faults++;
+    if (faults <= REPORT_LIMIT) begin
+      $display("%0.1f ns %s", $realtime, text);
+    end
+  endtask
+
   task automatic expect_known(string name, logic value);
     if ($isunknown(value)) begin
-      faults++;
-      if (faults <= REPORT_LIMIT) begin
-        $display("%0.1f ns %s is %b", $realtime, name, value);
-      end
+      report($sformatf("%s is %b", name, value));
     end
   endtask
 
-  task automatic expect_tristate(string name, logic value, logic enable);
+  // in reset every tri-state pad must be released, afterwards its enable must be known
+  task automatic expect_tristate(string name, logic value, logic enable, bit in_reset);
     expect_known({name, " enable"}, enable);
-    if (enable === 1'b1) begin
+    if (enable === 1'b1 && in_reset) begin
+      report($sformatf("%s is driven in reset", name));
+    end else if (enable === 1'b1) begin
       expect_known(name, value);
     end else if (enable === 1'b0 && value !== 1'bz) begin
-      faults++;
-      if (faults <= REPORT_LIMIT) begin
-        $display("%0.1f ns %s is %b while released", $realtime, name, value);
-      end
+      report($sformatf("%s is %b while released", name, value));
     end
   endtask
 
-  task automatic check_outputs();
-    expect_known("fr_clk", fr_clk);
-    for (int i = 0; i < 8; i++) begin
-      expect_known($sformatf("fr_tx_data[%0d]", i), fr_tx_data[i]);
-    end
-    expect_known("spi_miso", spi_miso);
-    expect_tristate("utp_rx_clav", utp_rx_clav, dut.utp_rx_clav_oe_pad);
-    expect_tristate("utp_tx_clav", utp_tx_clav, dut.utp_tx_clav_oe_pad);
-    expect_tristate("utp_rx_soc", utp_rx_soc, dut.utp_rx_soc_oe_pad);
-    for (int i = 0; i < 8; i++) begin
-      expect_tristate($sformatf("utp_rx_data[%0d]", i), utp_rx_data[i], dut.utp_rx_data_oe_pad[i]);
-    end
-    expect_tristate("tdo", tdo, dut.tdo_en);
+  // every output pad of the design, listed by tests/fourstate/run.sh
+  int checks;
+
+  task automatic check_outputs(bit in_reset);
+    checks++;
+    `include "output_pads.svh"
   endtask
 
   int fr_clk_edges;
@@ -141,12 +155,27 @@ module fourstate_tb;
   // sequence
   initial begin
     bit no_reset;
+    bit clocks_stopped;
     no_reset = $test$plusargs("no_reset");
+    clocks_stopped = $test$plusargs("clocks_stopped");
     faults = 0;
+    checks = 0;
+    clocks_run = !clocks_stopped;
     rst_n = no_reset;
     trst_n = no_reset;
     #(TCK_PERIOD_NS);
     trst_n = 1'b1;
+
+    // with every clock stopped the reset level alone must release the pads
+    if (clocks_stopped) begin
+      #1.5;
+      repeat (CHECK_CYCLES) begin
+        check_outputs(!no_reset);
+        #(CLK_PERIOD_NS);
+      end
+      clocks_run = 1;
+    end
+
     repeat (RESET_CYCLES) @(posedge clk);
     #1;
     rst_n = 1'b1;
@@ -155,7 +184,7 @@ module fourstate_tb;
     #1.5;
     fr_clk_edges = 0;
     repeat (CHECK_CYCLES) begin
-      check_outputs();
+      check_outputs(0);
       #(CLK_PERIOD_NS);
     end
 
@@ -164,12 +193,17 @@ module fourstate_tb;
       $display("fr_clk does not run after reset");
     end
     if (faults > 0) begin
-      $display("%0d unknown or undriven control outputs in %0d cycles after reset", faults, CHECK_CYCLES);
+      $display("%0d unknown or undriven outputs in %0d checks", faults, checks);
       $display("FOURSTATE FAIL");
       $fatal(1, "four-state reset check failed");
     end
-    $display("FOURSTATE PASS (%0d cycles after reset, rst_n %0d cycles, trst_n one tck cycle)", CHECK_CYCLES,
-             RESET_CYCLES);
+    if (clocks_stopped) begin
+      $display("FOURSTATE PASS (%0d cycles in reset with every clock stopped, then %0d cycles after reset)", CHECK_CYCLES,
+               CHECK_CYCLES);
+    end else begin
+      $display("FOURSTATE PASS (%0d cycles after reset, rst_n %0d cycles, trst_n one tck cycle)", CHECK_CYCLES,
+               RESET_CYCLES);
+    end
     $finish;
   end
 

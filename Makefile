@@ -221,6 +221,13 @@ bist-escape:
 bist-escape-netlist: $(BUILD)/finish/finish.odb
 	tests/bist_escape/run.sh $(BUILD)/finish/finish.v
 
+# boundary scan from random start states on the patched sources, 32 on the rtl and 4 on a netlist (NETLIST=path)
+.PHONY: bscan-random bscan-random-netlist
+bscan-random: eco-src
+	tests/bscan_random/run.sh
+bscan-random-netlist: eco-src
+	tests/bscan_random/run.sh $(NETLIST)
+
 # the four-state reset check on the patched rtl and on a netlist (NETLIST=path)
 .PHONY: fourstate-eco fourstate-netlist
 fourstate-eco: eco-src

@@ -111,3 +111,142 @@ Open
   ``runs/closure.rst``). The hold miss on the scan hop into ``fr_clk_int``
   that a 280 µm trial had shown is not in it, and ``make bist-escape-netlist``
   passes on its final netlist.
+
+Release 1.1
+-----------
+
+Fix 1: boundary scan from a random start state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bscan run fails on release 1.0 when the simulator draws random start
+values. Built as the sign-off builds the bench (``signoff run
+signoff/ima_chip.toml --only bench``, commit 11e23d7) and started with
+``+verilator+rand+reset+2 +verilator+seed+7``, the first SAMPLE capture finds
+the idle UTOPIA side driven::
+
+   33151.0 ns CHECK FAILED round 0: cell 31 (utp_tx_clav[0]) captured 1 from the idle receive side
+   33151.0 ns CHECK FAILED round 0: control cell 54 captured 1 from the idle receive side
+   33151.0 ns CHECK FAILED round 0: cell 55 (utp_rx_clav[0]) captured 1 from the idle receive side
+   33151.0 ns CHECK FAILED round 0: cell 59 (utp_rx_data[0]) captured 1 from the idle receive side
+
+Four more data cells (``utp_rx_data`` bits 1, 5, 6 and 7) follow, and the
+same eight fail rounds 1 and 2 (24 errors in all). Seeds 1 to 40 of that build
+fail 20 times.
+
+The run holds ``rst_n`` low from time zero with every clock stopped. In
+silicon the asynchronous clear of the UTOPIA output registers acts on the
+level of ``rst_utp_n``. The two-state simulator acts only on an event, a
+falling edge of the reset or a clock edge while it is low. ``rst_utp_n`` is
+the output register of its reset synchronizer, and where that register starts
+at 0 the reset is low from the first instant, never falls, and no ``utp_clk``
+edge comes. ``utp_rx_clav_oe``, ``utp_rx_clav``, ``utp_tx_clav`` and
+``utp_rx_data`` then keep their start values until the capture (1, 1, 1 and
+0xE3 at seed 7, read by a probe in a copy of the bench). No pad enable is
+driven or unknown in reset: the four-state check below finds all twelve
+released in a reset with every clock stopped, on the RTL and on both netlists
+of release 1.0. The fault is in the bench, which resets the chip without the
+running clock that the specification asks of ``rst_n`` (40 ns with ``clk``
+running, section Resets).
+
+Two patches fix it, with no change to the logic:
+
+- ``eco/11-bscan-reset-clocks.patch``: the bscan run lets ``clk`` and
+  ``utp_clk`` run for eight ``clk`` cycles after the ``trst_n`` pulse, with
+  ``rst_n`` still low, and then stops them as before.
+- ``eco/10-reset-assertion.patch``: with the clocks running in reset, the
+  assertion ``bist_holds_functional_domains`` of ``ima_clock_reset`` failed
+  at the first ``clk`` edge (105 ns) at 10 of 100 seeds, because it sampled
+  the start value of ``bist_clk_sel`` before that edge cleared it. It now
+  skips the cycles in which ``rst_n`` is low. The same assertion failed the
+  registers and resets runs of release 1.0 at 5 ns at seeds 6 and 12, and
+  these pass with the patch.
+
+Synthesis of the patched RTL gives a netlist equal to release 1.0's apart
+from its header (42,410 cells, 11,925 registers), so the fix adds no register
+and no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - bscan run from random start states
+     - release 1.0 (11e23d7)
+     - with eco/10 and eco/11 (df93897)
+   * - sign-off's build, seeds 1 to 40
+     - 20 failed
+     - 0 failed
+   * - ``make bscan-random``, RTL, seeds 1 to 32
+     - 18 passed, 14 failed
+     - 32 passed, 0 failed
+   * - ``make bscan-random-netlist``, release 1.0's final netlist, seeds 4
+       to 7
+     - 3 passed, seed 6 failed (cell 31, ``utp_tx_clav``, captured 1)
+     - 4 passed, 0 failed
+   * - ``signoff run signoff/ima_chip_eco1.toml --only design,bench``
+     - 17 of 17 items (without random start)
+     - 17 of 17 items, runs 50 s in all
+
+The release 1.0 column of the script was run with
+``BSCAN_SOURCES=.`` on the unpatched checkout.
+
+Four-state reset check on every pad
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/fourstate`` read the twelve enables by the RTL's net names, so it
+ran on the RTL alone, and it ran the clocks through the reset. It now lists
+every output pad instance of the design (22, of which 12 are tri-state) and
+reads each pin and enable at its pad, so it runs on a netlist as well
+(``make fourstate-netlist NETLIST=FILE``) and on the patched RTL (``make
+fourstate-eco``). A second run holds every clock stopped for 1,000 checks in
+reset, in which every tri-state pad must be released, and then releases the
+reset with the clocks running and checks as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 22 20
+
+   * - design
+     - clocks running
+     - clocks stopped in reset
+     - without reset
+   * - release 1.0 RTL and patched RTL
+     - pass
+     - pass
+     - fail, 18,971 faults
+   * - release 1.0 synthesized and final netlists
+     - pass
+     - pass
+     - fail, 22,001 faults
+   * - final netlist with ``RESET_B`` of ``utp_rx_clav_oe`` tied high
+     - pass
+     - fail, 1,000 faults in 1,000 checks
+     - fail
+   * - RTL with ``utp_rx_clav_oe`` cleared on the clock only
+     - pass
+     - fail, 1,000 faults in 1,000 checks
+     - fail
+
+The two faulty copies were made for this record and are not kept. The run
+with the clocks running passes on both, so the stopped run is what catches an
+enable that needs a clock to clear.
+
+Open
+~~~~
+
+- The ECO's final netlist does not exist yet, so ``make
+  bscan-random-netlist`` and ``make fourstate-netlist`` have run only on
+  release 1.0's netlists.
+- Other runs fail from random start states on release 1.0 and with the
+  patches alike, with causes not yet found: links at seeds 3 and 7 (``link 1
+  does not lead link 0 (delays 38 and 1 cells)`` at 4,268,848 ns) and resets
+  at seed 11 (``group 0 passed 0 cells within 40704 cycles`` at
+  1,064,365 ns). With the patches the runs other than bscan were tried at
+  seeds 1 to 8 (sign-off's build), and registers and resets also at 11 and
+  12. On release 1.0 registers and resets were tried at seeds 1 to 12.
+- Every run but bscan still starts with ``rst_n`` and ``trst_n`` low from
+  time zero, and ``trst_n`` for 53 ns against its minimum of 100 ns. In the
+  two-state simulator a TAP that starts in EXTEST then keeps it until the
+  first falling ``tck`` edge, because its clear never sees an edge. At links
+  seeds 3 and 7 (probe in a copy of the patched bench) the core sees the
+  update stage of ``rst_n`` until about 110 ns and leaves reset there, not at
+  55 ns. Whether that causes the failure of those seeds is not known.

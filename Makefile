@@ -227,13 +227,31 @@ tristate-load:
 latency: $(CHECK_RTL)
 	RTL_DIR=$(dir $(CHECK_RTL))rtl tests/latency/run.sh
 fourstate: $(CHECK_RTL)
-	RTL_DIR=$(dir $(CHECK_RTL))rtl SIMULATE="$(SIMULATE)" tests/fourstate/run.sh
+	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(dir $(CHECK_RTL))rtl
+fourstate-final: $(CHECK_DIR)/finish/finish.odb
+	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(CHECK_DIR)/finish/finish.v
 scan-shift: $(CHECK_DIR)/finish/finish.odb
 	SIMULATE="$(SIMULATE)" SCAN_BUILD=$(CHECK_DIR)/scan_shift tests/scan/run.sh $(CHECK_DIR)/finish/finish.v
 bist-escape:
 	tests/bist_escape/run.sh
 bist-escape-netlist: $(CHECK_DIR)/finish/finish.odb
 	BIST_ESCAPE_BUILD=$(CHECK_DIR)/bist_escape tests/bist_escape/run.sh $(CHECK_DIR)/finish/finish.v
+
+# boundary scan from random start states on the patched sources, 32 on the rtl and 4 on a netlist (NETLIST=path)
+.PHONY: bscan-random bscan-random-netlist
+bscan-random: eco-src
+	tests/bscan_random/run.sh
+bscan-random-netlist: eco-src
+	tests/bscan_random/run.sh $(NETLIST)
+
+# boundary scan from four random start states on the final netlist
+.PHONY: bscan-random-final fourstate-netlist
+bscan-random-final: eco-src $(CHECK_DIR)/finish/finish.odb
+	BSCAN_BUILD=$(CHECK_DIR)/bscan_random tests/bscan_random/run.sh $(CHECK_DIR)/finish/finish.v
+
+# the four-state reset check on a netlist (NETLIST=path)
+fourstate-netlist:
+	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(NETLIST)
 
 # sign-off checks of the sources: lock, design description, bench, mutants and coverage
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -270,7 +288,8 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 # run and reported, release 1.1's must pass; SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv after a change that moves them
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate latency pin-list views tristate-load
+OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate fourstate-final bscan-random bscan-random-final \
+  latency pin-list views tristate-load
 signoff: $(GDS) $(ECO_GDS)
 	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
 	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index a47ae7d..bd72d92 100644
+index a47ae7d..d514c4b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,14 +21,18 @@ Models
@@ -144,6 +144,18 @@ index a47ae7d..bd72d92 100644
       - 2.9 s
     * - ``+test=rejoin``
       - Group 0 on links 0 and 1, link 1 141 cells late, MAX_DELAY at 142.
+@@ -236,7 +269,10 @@ The CPU times are those of one sign-off bench run in Verilator on the RTL
+ merged in 6d3526c, 53 s for all twelve runs, above the 40 s that sign-off aims
+ at, on a shared machine whose load changes them by up to half. Since 2668381
+ ``bist_stopped`` simulates 127,182 cycles, 12% more, for the removal of
+-link 6.
++link 6. The checks of release 1.1 add about 130,000 cycles, 3.5% of the
++bench. ``stuff`` simulates about 340,000 cycles instead of 232,321, for its
++second stuff event and the removal of link 1, and ``lods`` 380,057 instead of
++354,921, for the hold at MAX_DELAY.
+ 
+ The RTL of revision 4090a2a, before the fixes that these runs check, failed
+ four of them and the check of ``tests/bist_escape/``. ``queue`` failed at
 diff --git a/tb/ima_bench_pkg.sv b/tb/ima_bench_pkg.sv
 index 1a4e42c..021173e 100644
 --- a/tb/ima_bench_pkg.sv

@@ -171,3 +171,147 @@ and the bench does not test it.
 CI on a clean clone of bd37616, with this bench and the RTL of release 1.0,
 caught 28 of 30 mutants over all modules and 17 of 20 in control logic.
 Mutants 1 and 18 are caught, and 5, 7, 91, 92 and 96 survive.
+
+Checks of release 1.1
+---------------------
+
+The bench of release 1.1 (``eco/80-bench.patch``, commit 615c28b) checks
+the weaknesses that the integration notes list for release 1.0 and adds a
+case for mutant 92. The checks sit in existing runs, so the bench keeps its
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - check
+     - run
+     - case
+   * - a removed link is held in HUNT
+     - ``bist_stopped``
+     - LINK_STATUS of link 6 read after its removal, while its line is
+       stopped, must show bits 8 and 9 at 0
+   * - every short cell is counted
+     - ``queue``
+     - a burst of 40 one-byte cells to each group in 40 ``utp_clk`` cycles,
+       then group counter 8 against the short cells sent
+   * - transmit order with a lagging link
+     - ``workload``, ``links``, ``stuff``
+     - user cells by position and LID against the order sent, with link 4
+       of group 1 held 2.5 cells behind six others, and with link 1 held two
+       cells behind link 0
+   * - a stuff event whose first ICP cell has a bad IFSN
+     - ``stuff``
+     - bit 0 of the IFSN of the second event's first ICP cell flipped on
+       link 0, then no cell lost or out of order, no LIF, two stuff cells
+       and two CRC-10 errors counted
+   * - a link at exactly MAX_DELAY
+     - ``lods``
+     - link 2 exactly 4 cells (212 bytes) behind link 0 with MAX_DELAY 4,
+       for about 21,000 cycles: never out of the set in 24 reads, the SCCI
+       unchanged and no cell lost
+   * - mutant 92
+     - ``stuff``, which now uses group 1
+     - link 1 stops at the start of a cell that follows a user cell, while
+       link 0 leads it by 73 bytes, and is removed 1,000 cycles later; group
+       counter 7 must not move
+
+All were run on release 1.0's RTL first, with the patched copy of
+``make eco-src`` holding this patch alone, in the bench step of the ECO's
+sign-off (seed 1). Four runs fail and eight pass. The first failing line of
+each check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - first failing line on release 1.0
+   * - ``bist_stopped``
+     - ``862857.0 ns CHECK FAILED link 6 keeps delineation or IMA frame
+       synchronization after it left (status 00000300)``
+   * - ``queue``
+     - ``2311482.0 ns CHECK FAILED group 0 short cell counter 23, 47 short
+       cells sent`` (group 1: 32 of 48)
+   * - ``stuff``
+     - ``2789485.0 ns BOARD ERROR group 1: cell 1030 again or out of order,
+       1032 expected``, then ``3107765.0 ns CHECK FAILED group 1 lost 76
+       cells after a stuff event with a bad ifsn`` and LIF on link 0
+       (status 00000189)
+   * - ``lods``
+     - ``2034526.0 ns CHECK FAILED link 2 at MAX_DELAY changed state: 0 of
+       24 reads out of the set, scci 42 to 46 in 21137 cycles``
+
+Each failing run ends with ``BENCH FAIL`` and
+``%Error: ima_chip_tb.sv:332: Assertion failed in ima_chip_tb.finish_run:
+N errors``, with N at 1 in ``bist_stopped`` and ``lods``, 2 in ``queue`` and
+64 in ``stuff``, whose later checks fail from the shifted link.
+
+On release 1.0 the counter engine keeps a pending count of four bits per
+event bit, so a burst undercounts. The stuff cell that follows an ICP cell
+with a changed IFSN is accepted at the next position, and cells of link 0
+come out one position late until its next ICP cell takes it out with LIF.
+Link 2 at MAX_DELAY stays out of the set for single rounds, which 24 reads
+never catch, and the SCCI shows them: it moved by 4 in 21,137 cycles, where
+it stays put with link 2 at 2 or 3 cells, or 10 bytes short of 4 cells, in
+the same run.
+
+The transmit order passes on release 1.0 in all three runs. With three
+links and link 1 held four cells (212 requests) in a scratch run of the
+bench, which is not part of it, the scheduler drops a position of link 1,
+whose queue of four positions is full, and the order check, the line
+monitor and the cell board fail::
+
+    1810060.0 ns BOARD ERROR group 0: cell 61 again or out of order, 63 expected
+    frame 4 position 31 link 1 carried cell 62, 61 expected
+    2161645.0 ns LINE ERROR link 1: icp 127 cells after the last one
+
+With 3.77 cells (200 requests) no position was dropped. The specification
+does not bound the lag on transmit.
+
+Mutant 92 was run on the mutated netlist of the sign-off's mutant check of
+release 1.0's RTL, with ``+signoff_mutant=92`` and with no mutant, and with
+this bench in a scratch copy whose second stuff event is not corrupted,
+because that check fails on release 1.0 in the same run. Without the mutant
+the removal passes, with no skip and 4 cells lost, all carried by link 1.
+With it the cursor waits in READ until the watchdog fires::
+
+    4312606.0 ns CHECK FAILED group 1 skipped 1 positions when its paused link 1 left
+
+The case needs the pause after a user cell. After a filler or ICP cell the
+cursor has moved on to link 1 before the link finished that cell, and
+meets link 1's cell in LOCATE, where the mutant loads the right flag.
+
+With the RTL patches ``eco/20``, ``eco/30`` and ``eco/50`` of commit 4e802ee
+and this bench in a scratch copy, eleven runs pass and ``lods`` fails as on
+release 1.0, because no patch yet covers a link at MAX_DELAY. The same copy
+with mutant 92 made by hand in every merge cursor fails ``stuff`` with the
+skip line above at 3,250,446 ns. With mutant 1 made by hand in
+``ima_link_ctrl``, ``bist_stopped`` passes: once a disabled link reads
+HUNT it has a physical defect, so the mutant no longer makes it a clean
+link, and mutant 1 is expected to survive the mutant check again or to be
+shown to change no output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and RTL
+     - cycles, all runs
+     - ``stuff``
+     - ``lods``
+     - CPU, all runs
+   * - release 1.0
+     - 3,725,502
+     - 232,321
+     - 354,921
+     - 67 s
+   * - 615c28b, eco/20, 30, 50
+     - 3,854,506
+     - 340,225
+     - 380,057
+     - 56 s
+
+The CPU times are user time of the twelve runs, four at a time, on a
+machine with a load of 13 to 16, which moves them more than the 3.5% of
+cycles that the checks add. The mutant check of the sign-off, the gate-level
+runs and other seeds were not run with this bench.

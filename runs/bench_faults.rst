@@ -252,9 +252,9 @@ event bit, so a burst undercounts. The stuff cell that follows an ICP cell
 with a changed IFSN is accepted at the next position, and cells of link 0
 come out one position late until its next ICP cell takes it out with LIF.
 Link 2 at MAX_DELAY stays out of the set for single rounds, which 24 reads
-never catch, and the SCCI shows them: it moved by 4 in 21,137 cycles, where
-it stays put with link 2 at 2 or 3 cells, or 10 bytes short of 4 cells, in
-the same run.
+never catch, and the SCCI shows them: it moved by 4 in 21,137 cycles. In scratch runs of an
+earlier form of the check it stayed put with link 2 at 2 or 3 cells, or 10
+bytes short of 4 cells, and moved by 31 with link 2 5 bytes beyond 4 cells.
 
 The transmit order passes on release 1.0 in all three runs. With three
 links and link 1 held four cells (212 requests) in a scratch run of the
@@ -313,5 +313,9 @@ shown to change no output.
 
 The CPU times are user time of the twelve runs, four at a time, on a
 machine with a load of 13 to 16, which moves them more than the 3.5% of
-cycles that the checks add. The mutant check of the sign-off, the gate-level
-runs and other seeds were not run with this bench.
+cycles that the checks add. With the RTL patches, ``stuff``, ``queue``,
+``bist_stopped``, ``links`` and ``workload`` also pass with ``+seed=2`` and
+from a random start (``+verilator+rand+reset+2 +verilator+seed+7``), and
+``stuff`` with ``+seed=3``. The hand-made mutant 92 fails ``stuff`` in both
+of those variants as well. The mutant check of the sign-off and the
+gate-level runs were not run with this bench.

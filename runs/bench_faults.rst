@@ -313,7 +313,10 @@ shown to change no output.
 
 The CPU times are user time of the twelve runs, four at a time, on a
 machine with a load of 13 to 16, which moves them more than the 3.5% of
-cycles that the checks add. With the RTL patches, ``stuff``, ``queue``,
+cycles that the checks add. The bench step of the ECO's sign-off, on a
+patched copy with the three RTL patches and this bench, passes 16 of 17
+items, ``lods`` failing, and reports 58 s for the runs, where release 1.0's
+bench on release 1.0 reported 66 s about an hour before. With the RTL patches, ``stuff``, ``queue``,
 ``bist_stopped``, ``links`` and ``workload`` also pass with ``+seed=2`` and
 from a random start (``+verilator+rand+reset+2 +verilator+seed+7``), and
 ``stuff`` with ``+seed=3``. The hand-made mutant 92 fails ``stuff`` in both

@@ -107,29 +107,137 @@ if {[info exists ::env(ECO_CONES)]} {
   exit
 }
 
-# the new cells, for the repair stages
-set names [open [file dirname $::env(STAGE_OUT)]/added.txt w]
-foreach inst $added {
-  puts $names [$inst getName]
-}
-close $names
-
-# only the new cells are placed; the release's cells are locked where they stand
-proc place_new_cells {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
+# only the new cells are placed; the release's cells are locked where they stand, also while the
+# repairs size their neighbours
+proc lock_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::start_status [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
+}
+proc unlock_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::start_status [$inst getName]]} {
       $inst setPlacementStatus [dict get $::start_status [$inst getName]]
     }
   }
 }
+proc place_new_cells {} {
+  lock_start_cells
+  detailed_placement
+  unlock_start_cells
+}
 place_new_cells
+
+# a new register that the take-over hung on a full leaf of the clock tree moves to the nearest
+# leaf of the same clock that has room, so that no leaf drives more than the library's fanout
+# of eight and the tree's cells stay as built
+proc leaf_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+set max_leaf_fanout 8
+set rehung 0
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regsub {^clkbuf_leaf_[0-9]+_} [$inst getName] {} tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+foreach inst $added {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf [$clock_pin getNet]
+  if {[leaf_loads $leaf] <= $max_leaf_fanout} continue
+  set driver [leaf_driver $leaf]
+  if {$driver eq "NULL"} continue
+  # leaves of the same tree carry the root net's name after their index
+  if {![regsub {^clkbuf_leaf_[0-9]+_} [$driver getName] {} tree]} continue
+  lassign [$inst getLocation] x y
+  set best "NULL"
+  set best_distance 0
+  foreach sibling [dict get $leaves $tree] {
+    if {$sibling eq $driver} continue
+    if {[[$sibling getMaster] getName] ne [[$driver getMaster] getName]} continue
+    foreach out [$sibling getITerms] {
+      if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+      if {[leaf_loads [$out getNet]] >= $max_leaf_fanout} continue
+      lassign [$sibling getLocation] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best [$out getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    puts "eco: no leaf with room beside [$leaf getName] for [$inst getName]"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr rehung
+}
+puts "eco: $rehung new registers moved to a leaf of their clock with room"
+
+# nets that now drive more than the library's fanout of eight get buffer trees; every other net is
+# held, because the new cells' wires are judged by the timing repair that follows the routing
+source flow/scenes.tcl
+read_modes {func bist shift bscan}
+estimate_parasitics -placement
+set held {}
+set crowded 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[$net getSigType] eq "SIGNAL" && [leaf_loads $net] > $max_leaf_fanout} {
+    incr crowded
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held $net
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "eco: $crowded nets over the fanout limit"
+lock_start_cells
+repair_design
+unlock_start_cells
+foreach object $held {
+  $object setDoNotTouch 0
+}
+place_new_cells
+
+# the new cells, the repair's buffers among them, for the routing and the repair stages
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set names [open [file dirname $::env(STAGE_OUT)]/added.txt w]
+foreach inst $added {
+  puts $names [$inst getName]
+}
+close $names
+puts "eco: [llength $added] new cells after the repair of slew, capacitance and fanout"
 
 # every net of a new cell is routed again
 set touched [dict create]
@@ -154,15 +262,15 @@ detailed_route -output_drc $reports/violations.rpt -bottom_routing_layer Metal2 
 
 # diodes where the new wires break the antenna rule, and those nets routed again
 if {[check_antennas] > 0} {
+  lock_start_cells
   repair_antennas sg13g2_antennanp -ratio_margin 30
-  place_new_cells
+  detailed_placement
+  unlock_start_cells
   detailed_route -output_drc $reports/violations.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
   check_antennas
 }
 
 write_stage
 
-source flow/scenes.tcl
-read_modes {func bist shift bscan}
 read_extraction {func bist shift bscan} [file rootname $::env(STAGE_OUT)]
 report_scenes eco_slow

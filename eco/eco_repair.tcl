@@ -14,22 +14,22 @@ set worst_hold [sta::worst_slack -min]
 puts [format "eco repair: worst setup %.3f ns, worst hold %.3f ns at the %s corner" $worst_setup $worst_hold $flow_corner]
 
 if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
-  set block [ord::get_db_block]
-  set start [dict create]
-  foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-
   # the repair sizes and buffers the new cells and their nets; the release's cells keep their size
+  # and stay locked where they stand
+  set block [ord::get_db_block]
   set added [dict create]
   set names [open $::env(ECO_ADDED)]
   while {[gets $names name] >= 0} {
     dict set added $name 1
   }
   close $names
+  set start [dict create]
   set held {}
   foreach inst [$block getInsts] {
-    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+    if {[dict exists $added [$inst getName]]} continue
+    dict set start [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+    if {![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -42,24 +42,13 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
   if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   }
+  detailed_placement
 
   foreach inst $held {
     $inst setDoNotTouch 0
   }
-
-  # new buffers and resized cells are placed, every other cell stays locked
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name]} {
-      $inst setPlacementStatus [lindex [dict get $start $name] 1]
-    }
+  dict for {name status} $start {
+    [$block findInst $name] setPlacementStatus $status
   }
   global_route -end_incremental
   set reports [file dirname $::env(STAGE_OUT)]

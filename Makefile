@@ -345,13 +345,14 @@ $(eval $(call eco_stage,eco_fast,eco/eco_repair.tcl,$(ECO)/eco_slow/eco_slow.odb
 $(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO)/eco_fast/eco_fast.odb,,,odb))
 
 ECO_GDS := $(ECO)/gds/ima_chip.gds
-$(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
+$(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py eco/fill_rules.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
 $(ECO_GDS): $(ECO)/gds/inputs.sum
 	@echo "eco: gds"
 	@DEF=$(ECO)/finish/finish.def GDS=$@ \
 	  klayout -b -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	@GDS=$@ klayout -b -r flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
-	@grep -h "^fill:" $(@D)/fill.log
+	@GDS=$@ klayout -b -r eco/fill_rules.py >> $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
+	@grep -h "^fill" $(@D)/fill.log
 .PHONY: eco eco-synth eco-cones
 eco-synth: $(ECO_NETLIST)
 

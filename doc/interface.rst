@@ -488,7 +488,8 @@ writes, and GROUP_STATUS reads 0x0000000F.
      - 7:0
      - largest distance in cells between the links of a group's aligned set,
        no more than the largest tolerated differential delay. A link outside
-       the set has LODS.
+       the set has LODS. From release 1.1 a link leaves the set after two
+       rounds outside it and rejoins only within MAX_DELAY − 2 cells.
 
 .. list-table:: GROUP_CFG
    :header-rows: 1
@@ -536,9 +537,11 @@ writes, and GROUP_STATUS reads 0x0000000F.
    * - 7:6
      - Rx defect
    * - 8
-     - cell delineation in SYNC
+     - cell delineation in SYNC, 0 from the cycle after the link enable is
+       cleared (release 1.1)
    * - 9
-     - IMA frame synchronization in SYNC
+     - IMA frame synchronization in SYNC, 0 from the cycle after the link
+       enable is cleared (release 1.1)
    * - 10
      - framer alarm
    * - 11
@@ -624,16 +627,20 @@ stay at zero.
    * - 8
      - short cell dropped by the UTOPIA transmit side
 
-Each event bit has a pending count of four bits. The counter engine visits the
-64 + 9 × ``NUM_GROUPS`` event bits in turn (82 with two groups) and adds a
-pending count with one read-modify-write of four cycles. A count is lost only
-when one event bit collects more than 15 events before its turn. The longest
-wait is four cycles for each event bit, 328 cycles with two groups and 544
-with eight, plus the register reads served in between, and after a reset the
-256-cycle clear sweep comes first. Per-cell events, which come at most once
+Each event bit has a pending count of four bits, except the short-cell event
+of kind 8, whose count has nine bits. The counter engine visits the 64 + 9 ×
+``NUM_GROUPS`` event bits in turn (82 with two groups) and adds a pending count
+with one read-modify-write of four cycles. A count is lost only when one event
+bit collects more events before its turn than its pending count holds. The
+longest wait is four cycles for each event bit, 328 cycles with two groups and
+544 with eight, plus the register reads served in between, and after a reset
+the 256-cycle clear sweep comes first. Per-cell events, which come at most once
 per 106 cycles, are therefore not lost. Short cells can come as often as once
-per ``utp_clk`` cycle, so a group that sends more than 15 short cells between
-two visits of its counter of kind 8 is undercounted.
+per ``utp_clk`` cycle, and the sweep, a full visit with eight groups and two
+register reads take 816 ``clk`` cycles, in which at most 408 short cells
+arrive, so none is lost. The nine-bit count is from release 1.1. Release 1.0
+had four bits there too and undercounted a group that sent more than 15 short
+cells between two visits of its counter of kind 8.
 
 JTAG
 ====

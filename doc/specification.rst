@@ -415,6 +415,12 @@ delay buffer. A link that is not enabled, or whose framer alarm is set, is held
 in HUNT. The OAM label and the LID of a received ICP or filler cell are not
 checked.
 
+A link's receive state changes only with a byte of that link, so a link whose
+enable is cleared keeps its state until its next byte arrives. From release
+1.1 the link reads as HUNT at once, in both cell delineation and IMA frame
+synchronization, and its next byte takes it to HUNT even if the link has been
+enabled again meanwhile. Release 1.0 kept both states until that byte.
+
 IMA OAM cells
 -------------
 
@@ -510,7 +516,8 @@ link's turn. At its end the candidate is released without taking a slot in two
 cases:
 
 * it has a good CRC-10, is an ICP cell with LSI = 0 and carries the IFSN and
-  offset of the cell before,
+  offset of the cell before, or, while the link's positions are valid, the
+  position that the link gave the cell before,
 * it follows an accepted ICP cell with LSI = 0 and its CRC-10 is bad.
 
 Otherwise it is kept as an ordinary OAM cell at the next position.
@@ -524,12 +531,15 @@ and as an ICP cell with a CRC-10 error.
 When the first ICP cell of the event has the bad CRC-10, it is not accepted and
 keeps its position as an OAM cell. The stuff cell that follows is recognized by
 the IFSN and offset that it repeats and is released, so neither cell is an
-accepted ICP cell and the positions stay aligned. Only when the error has
-changed the IFSN or offset of the first cell is the stuff cell accepted as an
-ICP cell at the next position. The link's positions are then one ahead of the
-far end's, and its cells are merged one position late until the next ICP cell,
-which disagrees as well, takes the link out with LIF. It rejoins at new IMA
-frame synchronization.
+accepted ICP cell and the positions stay aligned. When the error has changed
+the IFSN or offset of the first cell, the stuff cell still carries the
+position that the link gave the first cell, and it is released as well. This
+second rule is from release 1.1. In release 1.0 such a stuff cell was accepted
+as an ICP cell at the next position, the link ran one position ahead of the
+far end until its next ICP cell took it out with LIF, and its cells were
+merged one position late meanwhile. A stuff cell whose first ICP cell arrived
+while the link's positions were not valid is still recognized only by the
+IFSN and offset.
 
 On transmit, a link that runs a whole cell ahead of a slower link of its group
 starts a stuff count-down. Its next ICP cells carry LSI 4, 3, 2, 1 and 0, and
@@ -602,14 +612,30 @@ the other links of the set and the lag for a link that has fallen behind. It
 can read one cell high, because the slow end is sampled up to a round before
 the link.
 
+From release 1.1 the aligned set has hysteresis. A candidate leaves the set only
+when it lies outside the counted window in two rounds in a row, and a link with
+LODS from the alignment rejoins only within MAX_DELAY − 2 cells (0 for a
+MAX_DELAY below 2). The lower limit applies to every distance that involves
+that link, from the slow end of a window to the link inside it and from the
+link as slow end to each other link. A distance read in a round can be one
+cell off in either direction, because the links start their cells at
+different times and the aligner samples them some cycles apart. A link held
+at exactly MAX_DELAY therefore reads MAX_DELAY + 1 for single rounds, which the
+second round ignores, and never reads MAX_DELAY − 2, so it neither leaves nor
+rejoins. This follows the usual practice for a delay defect of a threshold
+with persistence to enter it and a lower threshold to clear it. The second
+round delays a leave by 144 cycles (1.44 µs), which is under a hundredth of a
+cell time at E1.
+
 A link that leaves the set becomes unusable. The merge cursor, which waits on
 the slowest usable link, then skips it at the position it waited at and reads
 the other links from there. Their cells at that position are at most MAX_DELAY
 + 1 positions old, within the largest tolerated differential delay (see `Merge
 lag and differential delay`_), so none of them is lost. The user cells that the
-far end sends on the late link until it sees the link's Rx state are lost. A
-link whose distance stays at MAX_DELAY can leave and rejoin the set from one
-round to the next as the positions move by a cell. When a link rejoins behind
+far end sends on the late link until it sees the link's Rx state are lost. In
+release 1.0, which had no hysteresis, a link whose distance stayed at
+MAX_DELAY could leave and rejoin the set from one round to the next as the
+positions moved by a cell. When a link rejoins behind
 the cursor's position, the cursor waits for it as for any usable link, for up
 to MAX_DELAY cell times, and loses no cell.
 

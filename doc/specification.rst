@@ -620,8 +620,8 @@ that link, from the slow end of a window to the link inside it and from the
 link as slow end to each other link. A distance read in a round can be one
 cell off in either direction, because the links start their cells at
 different times and the aligner samples them some cycles apart. A link held
-at exactly MAX_DELAY therefore reads MAX_DELAY + 1 for single rounds, which the
-second round ignores, and never reads MAX_DELAY − 2, so it neither leaves nor
+at exactly MAX_DELAY therefore reads MAX_DELAY + 1 only in single rounds, which
+do not take it out, and never reads MAX_DELAY − 2, so it neither leaves nor
 rejoins. This follows the usual practice for a delay defect of a threshold
 with persistence to enter it and a lower threshold to clear it. The second
 round delays a leave by 144 cycles (1.44 µs), which is under a hundredth of a

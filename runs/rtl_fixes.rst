@@ -111,3 +111,145 @@ Open
   ``runs/closure.rst``). The hold miss on the scan hop into ``fr_clk_int``
   that a 280 µm trial had shown is not in it, and ``make bist-escape-netlist``
   passes on its final netlist.
+
+Release 1.1
+===========
+
+The RTL of release 1.0 stays as it is, and each change of release 1.1 is a
+patch in ``eco/`` that ``make eco-src`` applies to a copy. Four patches were
+made, one for each weakness that the integration notes list, and each was
+checked first by a bench check of release 1.1 (``eco/80-bench.patch``, bench
+commit 615c28b) that fails on release 1.0. The failing lines below come from
+that bench on release 1.0's RTL (``runs/bench_faults.rst``), and the passing
+lines from the bench step of ``signoff/ima_chip_eco1.toml`` on the copy with
+the four patches of e0dcc74 and that bench.
+
+Disabled link held in HUNT (``eco/20-link-hunt.patch``)
+   Cause: the receive engine updates a link's context only in a cycle that
+   carries a byte of that link, so a link whose enable was cleared kept
+   delineation and IMA frame synchronization until its next byte, and a link
+   enabled again before that byte went on from its old state. Fix: a
+   register per link (``u_rx_link.link_off``) is set while the enable is
+   clear and cleared by the link's next byte. Until then the link's
+   delineation and frame sync outputs read 0, and that byte returns the
+   context to HUNT with an abort, as the kill does for a disabled link.
+   Release 1.0: ``862857.0 ns CHECK FAILED link 6 keeps delineation or IMA
+   frame synchronization after it left (status 00000300)``. Release 1.1:
+   ``bist_stopped`` passes. A scratch run that enables the link again before
+   its next byte read status 00000311 on release 1.0 and 00000049 with the
+   patch.
+
+Short cells counted (``eco/30-short-cells.patch``)
+   Cause: the short-cell event of each group had a pending count of four
+   bits like every event bit, while short cells can come once per
+   ``utp_clk`` cycle. Fix: that event gets a count of nine bits
+   (``u_counters.short_pending``), which holds the 408 short cells that can
+   come during the clear sweep and one full visit with eight groups, and the
+   count taken by the engine widens to nine bits. The toggle and its
+   synchronizer into ``clk`` are unchanged, so the crossing stays as listed.
+   Release 1.0: ``2311482.0 ns CHECK FAILED group 0 short cell counter 23, 47
+   short cells sent``. Release 1.1: ``group 0: 47 short cells sent, short
+   cell counter 47`` (group 1: 48 of 48). A scratch burst of 1,992 one-byte
+   cells counted 613 on release 1.0 and 1,992 with the patch.
+
+Stuff cell after a bad IFSN or offset (``eco/50-stuff-crc.patch``)
+   Cause: the stuff cell was recognized only by repeating the IFSN and offset
+   of the cell before, which the CRC-10 error of that cell could have
+   changed. Fix: while the link's positions are valid, a held cell also
+   repeats the cell before when its IFSN and offset equal the link's position
+   less one. The comparison is registered at the offset byte into the
+   context's existing ``repeat_pos`` bit, so no register is added and the
+   end-of-cell logic is unchanged. Release 1.0: ``2789485.0 ns BOARD ERROR
+   group 1: cell 1030 again or out of order, 1032 expected``, then ``CHECK
+   FAILED group 1 lost 76 cells after a stuff event with a bad ifsn`` and LIF
+   on link 0. Release 1.1: ``stuff`` passes with no cell lost, no LIF, two
+   stuff cells and two CRC-10 errors counted.
+
+Hysteresis at MAX_DELAY (``eco/55-lods-hysteresis.patch``)
+   Cause: a link at exactly MAX_DELAY reads MAX_DELAY + 1 in single rounds,
+   whenever a cell starts between the samples of its window, and the aligner
+   took every round on its own. Fix: a link leaves the set only after two
+   rounds in a row outside it (``u_align.was_outside``), and a link with LODS
+   rejoins only within MAX_DELAY − 2 cells (specification, Alignment).
+   Release 1.0: ``2034526.0 ns CHECK FAILED link 2 at MAX_DELAY changed
+   state: 0 of 24 reads out of the set, scci 42 to 46 in 21137 cycles``.
+   Release 1.1: ``link 2 at MAX_DELAY for 21137 cycles: 0 of 24 reads out of
+   the set, scci 16 to 16, 0 cells lost``. In scratch runs of a group of
+   three links with MAX_DELAY 4 and 150 status reads each, release 1.0
+   changed state 6 times at 212 bytes behind and 61 times at 222, and the
+   patch none at 212, 222, 240 and 280 bytes. With the link 280 bytes
+   behind and out, raising MAX_DELAY to 5 or 6 kept it out and 7 or 8 took
+   it back.
+
+Not made: the transmit scheduler. The bench check of the transmit order
+passes on release 1.0 with one link 2 and 2.5 cells behind, so no patch was
+made. In a scratch run of the bench with a lag of four cells (212 requests) a
+position of the late link was dropped, because its queue of four assigned
+positions was full, while 3.77 cells dropped none. The specification does
+not bound the transmit lag.
+
+With the four patches, the twelve bench runs pass with the bench of release
+1.0 (106 s, 61 s of CPU) and with ``eco/80-bench.patch`` (122 s, 50 s of
+CPU).
+
+Sizes
+-----
+
+Standalone synthesis of each changed module at the slow corner with a 10 ns
+clock and no port constraints gives the cells that each patch adds (estimates,
+made outside the repository with the synthesis tool's default flow). The
+registers whose fan-in changes are named for the ECO's cone copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - patch
+     - cells
+     - registers
+     - registers with a changed fan-in
+   * - ``20``
+     - +64
+     - +8
+     - ``link_off`` (new); the state, count and write fields of the eight
+       delineation contexts (48 bits) and five byte-stage registers; the
+       link state registers of ``u_link_ctrl`` and the read register of
+       ``u_spi`` through the masked status
+   * - ``30``
+     - +165
+     - +15
+     - ``short_pending`` (18, new), ``take_count`` (9, five new), ``bank_din``
+       and the engine's state, address and scan registers; eight bits of
+       ``pending`` are removed
+   * - ``50``
+     - +40
+     - 0
+     - the ``repeat_pos`` bit of the eight assembly contexts
+   * - ``55``
+     - +132
+     - +16
+     - ``was_outside`` (8 per group, new); ``lods``, ``count``, ``rank`` and
+       ``outside`` of both groups
+
+The whole chip, synthesized with the project's script at two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - logic cells
+     - registers
+     - slack estimated by synthesis
+   * - release 1.0 (1199be7)
+     - 40,289
+     - 11,925
+     - 0.010 ns
+   * - release 1.1 patches (e0dcc74)
+     - 40,660
+     - 11,964
+     - 0.12 ns
+
+The latest path is the same in both, inside the transmit engine. The
+receive engine's end-of-cell path, which the first form of ``eco/50`` had
+lengthened by a 15-bit comparison (slack 1.70 ns standalone on release 1.0,
+−0.34 ns with that form), keeps 1.17 ns with the registered comparison.

@@ -318,9 +318,9 @@ Hysteresis at MAX_DELAY (``eco/55-lods-hysteresis.patch``)
    behind and out, raising MAX_DELAY to 5 or 6 kept it out and 7 or 8 took
    it back.
 
-Fix 4, the transmit scheduler, was not made. The bench check of the transmit
-order passes on release 1.0 with one link 2 and 2.5 cells behind, so no patch
-was made. In a scratch run of the bench with a lag of four cells (212
+Fix 4, the transmit scheduler, has no patch. The bench check of the transmit
+order passes on release 1.0 with one link 2 and 2.5 cells behind, so the
+scheduler is left as it is. In a scratch run of the bench with a lag of four cells (212
 requests) a position of the late link was dropped, because its queue of four
 assigned positions was full, while 3.77 cells dropped none. The specification
 does not bound the transmit lag.

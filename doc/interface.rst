@@ -537,11 +537,12 @@ writes, and GROUP_STATUS reads 0x0000000F.
    * - 7:6
      - Rx defect
    * - 8
-     - cell delineation in SYNC, 0 from the cycle after the link enable is
-       cleared (release 1.1)
+     - cell delineation in SYNC. From release 1.1 it reads 0 from the write
+       that clears the link enable until the link is delineated again.
    * - 9
-     - IMA frame synchronization in SYNC, 0 from the cycle after the link
-       enable is cleared (release 1.1)
+     - IMA frame synchronization in SYNC. From release 1.1 it reads 0 from
+       the write that clears the link enable until the link is synchronized
+       again.
    * - 10
      - framer alarm
    * - 11

@@ -327,7 +327,20 @@ does not bound the transmit lag.
 
 With the four patches, the twelve bench runs pass with the bench of release
 1.0 (106 s, 61 s of CPU) and with ``eco/80-bench.patch`` (122 s, 50 s of
-CPU).
+CPU). With every patch of c18281e (``eco/10`` to ``eco/80``) they pass in
+109 s (61 s of CPU).
+
+The mutant and coverage checks (``signoff run signoff/ima_chip_eco1.toml
+--only mutants,coverage -j 4``) ran once on the copy with ``eco/20`` to
+``eco/55`` and ``eco/80``, before ``eco/10`` and ``eco/11`` were in it. Both
+pass. Of the draw over all modules 27 of 30 are caught (one proved equal and
+one set aside), and of the control draw 18 of 20. Four survivors are those of
+release 1.0 (5, 8, 91 and 96 by their numbers in this draw). The fifth,
+mutant 28, is new logic of ``eco/20``: ``rx_link_en[2]`` stuck at 1, which
+leaves the status of link 2 unmasked while it is disabled. No run reads a
+disabled link 2, since the HUNT check reads link 6. Coverage now misses the
+branch of ``ima_rx_assembly`` in which a second disagreeing ICP cell takes a
+link out with LIF, which only the fault of ``eco/50`` reached in the bench.
 
 Sizes of the RTL patches
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -332,10 +332,11 @@ CPU). With every patch of c18281e (``eco/10`` to ``eco/80``) they pass in
 
 The mutant and coverage checks (``signoff run signoff/ima_chip_eco1.toml
 --only mutants,coverage -j 4``) ran once on the copy with ``eco/20`` to
-``eco/55`` and ``eco/80``, before ``eco/10`` and ``eco/11`` were in it. Both
+``eco/55`` and ``eco/80``, without ``eco/10`` and ``eco/11``. Both
 pass. Of the draw over all modules 27 of 30 are caught (one proved equal and
 one set aside), and of the control draw 18 of 20. Four survivors are those of
-release 1.0 (5, 8, 91 and 96 by their numbers in this draw). The fifth,
+release 1.0 (5, 8, 91 and 96 in this draw, which ``runs/bench_faults.rst``
+numbers 5, 7, 91 and 96). The fifth,
 mutant 28, is new logic of ``eco/20``: ``rx_link_en[2]`` stuck at 1, which
 leaves the status of link 2 unmasked while it is disabled. No run reads a
 disabled link 2, since the HUNT check reads link 6. Coverage now misses the

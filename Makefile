@@ -221,6 +221,14 @@ bist-escape:
 bist-escape-netlist: $(BUILD)/finish/finish.odb
 	tests/bist_escape/run.sh $(BUILD)/finish/finish.v
 
+# surviving mutants: equivalence with the sources at the ports of their block, and the chip's pins
+# in every bench run against those of the sources
+.PHONY: mutant-proofs mutant-traces
+mutant-proofs:
+	MUTANT_PROOF="$(MUTANT_PROOF)" tests/mutant_proofs/run.sh
+mutant-traces:
+	tests/mutant_proofs/port_trace.sh
+
 # sign-off checks of the sources: lock, design description, bench, mutants and coverage
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: function test

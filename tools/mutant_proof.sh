@@ -28,7 +28,7 @@ echo "wall 0 s, exit 5" > "$work/result.txt"
 (cd "$original" && gatesyn ref --top "$top" $lib_flags $parameter_flags \
   -o "$work/golden/$top.v" --findings "$work/golden/findings.txt" "$@") > "$work/reference.log" 2>&1 \
   || { echo "Verdict: no reference (see reference.log)" >> "$work/result.txt"; exit 5; }
-(cd "$mutated" && gatesyn --top "$top" $lib_flags $parameter_flags --threads 2 --same-polarity \
+(cd "$mutated" && gatesyn --top "$top" $lib_flags $parameter_flags --threads 2 --same-polarity --registers keep \
   --stages "$work/mutant/stages" -o "$work/mutant/$top.v" "$@") > "$work/synthesis.log" 2>&1 \
   || { echo "Verdict: no netlist of the mutant (see synthesis.log)" >> "$work/result.txt"; exit 5; }
 
@@ -56,7 +56,7 @@ done
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(echo $libs | sed "s/ /', '/g; s/^/'/; s/$/'/")]"
-  echo "mode: reset"
+  echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [$clocks]"

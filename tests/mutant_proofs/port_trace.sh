@@ -42,30 +42,41 @@ run_tests() {
   work=$1
   for test in $tests; do
     $work/obj/bench +verilator+seed+$seed +verilator+rand+reset+1 +test=$test +seed=$seed +period_ns=10 \
-      +port_trace=$work/$test.ports > $work/$test.log 2>&1
-    grep -q "^BENCH PASS" $work/$test.log || echo "$(basename $work): $test does not pass"
+      +port_trace=$work/$test-$seed.ports > $work/$test-$seed.log 2>&1
+    grep -q "^BENCH PASS" $work/$test-$seed.log || { echo "$(basename $work): $test does not pass at seed $seed"; status=1; }
   done
+}
+
+# TRACE_REUSE=1 keeps the benches of an earlier call, for another seed
+built() {
+  [ "${TRACE_REUSE:-0}" = 1 ] && [ -x $1/obj/bench ]
 }
 
 status=0
 mkdir -p $build/original
-build_bench . $build/original || { tail -20 $build/original/build.log; echo "PORT TRACE FAIL (build)"; exit 1; }
+if ! built $build/original; then
+  build_bench . $build/original || { tail -20 $build/original/build.log; echo "PORT TRACE FAIL (build)"; exit 1; }
+fi
 run_tests $build/original
 
 for mutant in "$@"; do
   work=$build/$mutant
-  rm -rf $work
-  mkdir -p $work/src
-  cp -r rtl $work/src/
-  patch -s -p1 -F0 -d $work/src < $cases/mutant_$mutant.patch || { echo "mutant $mutant: the patch does not apply"; status=1; continue; }
-  build_bench $work/src $work || { tail -20 $work/build.log; echo "mutant $mutant: build failed"; status=1; continue; }
+  if ! built $work; then
+    rm -rf $work
+    mkdir -p $work/src
+    cp -r rtl $work/src/
+    patch -s -p1 -F0 -d $work/src < $cases/mutant_$mutant.patch || { echo "mutant $mutant: the patch does not apply"; status=1; continue; }
+    build_bench $work/src $work || { tail -20 $work/build.log; echo "mutant $mutant: build failed"; status=1; continue; }
+  fi
   run_tests $work
   for test in $tests; do
-    if cmp -s $build/original/$test.ports $work/$test.ports; then
-      echo "mutant $mutant, $test: pins alike, $(wc -l < $work/$test.ports) changes"
+    original=$build/original/$test-$seed.ports
+    traced=$work/$test-$seed.ports
+    if cmp -s $original $traced; then
+      echo "mutant $mutant, $test, seed $seed: pins alike, $(wc -l < $traced) changes"
     else
-      first=$(diff $build/original/$test.ports $work/$test.ports | sed -n 's/^< \([0-9.]* ns\).*/\1/p' | head -1)
-      echo "mutant $mutant, $test: pins differ from $first"
+      first=$(diff $original $traced | sed -n 's/^< \([0-9.]* ns\).*/\1/p' | head -1)
+      echo "mutant $mutant, $test, seed $seed: pins differ from $first"
     fi
   done
 done

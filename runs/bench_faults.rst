@@ -171,3 +171,164 @@ and the bench does not test it.
 CI on a clean clone of bd37616, with this bench and the RTL of release 1.0,
 caught 28 of 30 mutants over all modules and 17 of 20 in control logic.
 Mutants 1 and 18 are caught, and 5, 7, 91, 92 and 96 survive.
+
+Proofs and pin traces of mutants 5, 7, 91 and 96
+------------------------------------------------
+
+Each of the four mutants is written as a patch of the sources in
+``tests/cases/mutants/``, with the change that the sign-off's
+``mutants.csv`` gives for it. Mutant 7 changes only the cursor of group 1,
+through a parameter that ``ima_merge`` sets for that group. Two checks were
+run on each, on commit c0300c2 with the RTL and bench of release 1.0.
+
+- ``make mutant-proofs`` proves the mutated copy against the sources with the
+  equivalence checker, from reset and with registers free, at the ports of the
+  mutant's block and at the chip's ports (``tools/mutant_proof.sh``, with
+  ``PROOF_BUDGET_S=600`` in place of the default 900 s).
+- ``make mutant-traces`` binds a monitor to the output pins of ``ima_chip``
+  (``fr_tx_data``, ``utp_rx_data``, ``utp_rx_soc``, both clav pins,
+  ``spi_miso`` and ``tdo``), runs all twelve bench runs on the sources and on
+  each mutated copy at seed 1, and compares every change of those pins with
+  its time.
+
+.. list-table:: Equivalence with the sources
+   :header-rows: 1
+
+   * - mutant
+     - ports of
+     - verdict
+     - wall time
+     - first difference
+   * - 5
+     - ``ima_tx_link``
+     - not equivalent
+     - 22 s
+     - ``tq_rd_addr[0]``
+   * - 5
+     - ``ima_chip``
+     - no answer
+     - 602 s
+     -
+   * - 7
+     - ``ima_merge``
+     - not equivalent
+     - 11 s
+     - ``rq_discard``
+   * - 7
+     - ``ima_chip``
+     - no answer
+     - 571 s
+     -
+   * - 91
+     - ``ima_tx_link``
+     - not equivalent
+     - 43 s
+     - ``tq_rd_addr[0]``
+   * - 91
+     - ``ima_chip``
+     - no answer
+     - 602 s
+     -
+   * - 96
+     - ``ima_tx_link``
+     - not equivalent
+     - 20 s
+     - ``tq_rd_addr[0]``
+   * - 96
+     - ``ima_chip``
+     - no answer
+     - 590 s
+     -
+
+The make target fails, as it must while a survivor is not proved. The
+control runs show that both verdicts can be reached. The unchanged
+sources are proved equal to themselves at the ports of ``ima_tx_link`` and
+of the chip, and mutant 18, which ``stuff`` and ``queue`` catch, is found not
+equivalent at the ports of ``ima_counters``:
+
+::
+
+  mutant unchanged at the ports of ima_tx_link: equivalent in 6 s, equivalence 5 s
+  mutant unchanged at the ports of ima_chip: equivalent in 28 s, equivalence 17 s
+  mutant 18 at the ports of ima_counters: not equivalent in 12 s, equivalence 11 s, first difference at u_counter_bank.u_macro.A_ADDR[7]
+  MUTANT PROOFS FAIL
+
+.. list-table:: Output pins of the chip in the bench runs, seed 1
+   :header-rows: 1
+
+   * - mutant
+     - pins alike
+     - pins differ
+   * - 5
+     - all 12
+     - none
+   * - 7
+     - all 12
+     - none
+   * - 91
+     - 11
+     - ``bist_stopped``, from 1,216,975 ns
+   * - 96
+     - all 12
+     - none
+   * - 18 (caught)
+     - 8
+     - ``links``, ``queue``, ``stuff`` and ``workload``, each of which fails
+
+At seeds 2, 3 and 4 (commit 28015db, with ``TRACE_REUSE=1``) the eight runs
+that carry traffic (``bist_stopped``, ``links``, ``workload``, ``queue``,
+``delay``, ``stuff``, ``rejoin`` and ``lods``) were traced again. The pins of
+mutants 5, 7 and 96 stayed alike in all 72 runs. Those of mutant 91 differed
+in ``bist_stopped`` at every seed and in ``links`` at seed 3 (from
+4,593,315 ns), and every run passed.
+
+No survivor is proved. At the block's ports each differs, as expected,
+because the mutant changes what the block asks of its neighbours: the order
+of reads of the transmit queue (5, 91, 96) and the cycle of the discard
+(7). At the chip's ports the checker found neither a difference nor a proof
+within 600 s. A proof at that level can't succeed for these mutants while
+the macros are black boxes compared at their pins, because each mutant
+moves reads of a macro in time: the transmit queue for 5, 91 and 96, and a
+delay buffer for 7, whose cursor goes on to its next cell up to three
+cycles earlier after an early discard. The four mutants therefore stay
+listed survivors.
+
+Mutant 91 is not silent at the pins, which corrects the argument above. A
+trace of ``bist_stopped`` that also logged ``fr_tx_link``, made the same way
+on the sign-off's mutant netlist of release 1.0, shows the difference: cell
+589 of line 7 (at 1,216,995 ns) goes out as a filler cell (header 00 00 00
+0B) where the sources send a user cell, and that user cell follows one cell
+later. Every cell still arrives in order and byte for byte, so the run
+passes, and the word refetched at the cell start met its byte in every run.
+The cause, read from the RTL and not traced, is the prefetch of word 0 in
+place of word 1. It adds one read of the transmit queue for each user cell,
+and the mover's write waits behind the engine's read, so a cell enters the
+queue a cycle later and the scheduler assigns a filler cell in that cycle.
+
+Traced the same way on the sign-off's mutant netlist, the four mutants give
+the same pin changes in all twelve runs at seed 1 as the patches, so the
+patches make the drawn changes.
+
+No bench check written from the specification kills mutant 91. The
+specification lets the scheduler send a filler cell whenever the group's
+queue is empty and gives no cycle for a cell to reach the queue, so only a
+comparison with a cycle-exact trace of the sources would see the shifted
+cell. For mutants 5, 7 and 96 no run changed a pin at all, so no check
+added to the present runs can catch them. A run that could would need the
+transmit queue full while two links ask for words in one cycle (5, 96), or a
+link of group 1 aborted while a read of its cell is in flight and the next
+link's cell already written (7). Even then, by the reading of the RTL, the
+outputs only move in time, by a cycle of the mover or a few cycles of the
+cursor, and the specification gives neither to the cycle. The one
+difference in count is a watchdog of mutant 7: its cursor starts waiting on
+the next link up to three cycles earlier, so a WATCHDOG that runs out within
+those cycles skips a link that the sources keep. The specification counts
+WATCHDOG cycles of waiting on a link but not the cycle in which the waiting
+starts, so a check of that case would again rest on the sources' timing.
+
+Each proof at the chip's ports ended on its budget without finding a
+relation between the registers of the two designs. Not run: the four runs
+without traffic at seeds 2 to 4, and the proofs at the chip's ports with a
+budget beyond 600 s. An earlier attempt at the chip's ports with 900 s, which
+compared both designs from reset and did not keep registers by name, also
+ended without an answer for mutants 7 and 91.

@@ -230,23 +230,122 @@ The two faulty copies were made for this record and are not kept. The run
 with the clocks running passes on both, so the stopped run is what catches an
 enable that needs a clock to clear.
 
+Power-up of the other runs from random start states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Built as the sign-off builds the bench and started with
+``+verilator+rand+reset+2 +verilator+seed+N``, seeds 1 to 16 of every run
+fail 17 times apart from ``lods`` on the patched copy with ``eco/20``,
+``eco/30`` and ``eco/50`` of commit 4e802ee. Release 1.0 fails links at seeds
+3 and 7 and resets at seeds 11 and 14 with the same lines::
+
+   4268848.0 ns CHECK FAILED link 1 does not lead link 0 (delays 38 and 1 cells)
+   1064365.0 ns CHECK FAILED group 0 passed 0 cells within 40704 cycles, 20 expected
+   1606926.0 ns CHECK FAILED group 0 not operational within 150000 cycles (group status 00000300)
+
+Every run but bscan held ``rst_n`` and ``trst_n`` low from time zero and
+released both after 53 ns, against the 100 ns that the specification asks of
+``trst_n`` (section Resets). As in fix 1, the two-state simulator clears a
+register only on a falling edge of its reset or on a clock edge while the
+reset is low, and a reset that is low from the first instant never falls.
+The causes below were read in copies of the patched bench that dump
+waveforms.
+
+At seed 11 the output register of the synchronizer of ``rst_func_n`` starts
+at 0. The transmit contexts of ``ima_tx_link`` are clocked through clock
+gates that open only for a request or a fetch of their link, and none comes in
+reset, so link 0's keep their start values, among them ``word_inflight_q`` 1,
+``word_one_issued_q`` 1 and ``word_next_q`` 0x76AF9009446E3689. With a word
+fetch marked in flight and none issued, link 0 never fetches from the
+transmit queue. Each of its user cells carries the start word in all six
+payload words, and no queue slot is freed, because the fetch of a cell's last
+word frees it. Group 0 receives 15 unknown cells from 745,435 ns on, the ten
+printed all alike, and then nothing. The UTOPIA interface reset does not reach
+the transmit engine, so in the resets run traffic comes back only after the
+run's own ``rst_n`` pulse. Seven runs fail at seed 11 with the same unknown
+cell.
+
+At seed 14 ``rst_func_n`` also starts at 0, link 0's transmit context starts
+with a descriptor and a request marked pending (``next_valid_q`` and
+``requested_q`` 1), and the receive side of link 0 reaches cell delineation
+but passes no byte to the cell assembly in the first 500 µs, so the link
+never reaches IMA frame synchronization and LINK_STATUS reads 0x189. Seven
+runs fail. Which register holds the receive side was not found.
+
+At links seed 3 the TAP's ``extest`` register starts at 1 and keeps it until
+the first falling ``tck`` edge at 101.3 ns, so the core takes ``rst_n`` from
+the update stage of its cell, which starts at 0, and leaves reset at 115 ns,
+not at 65 ns. The bench then needs one more STATUS read before the counters read
+ready, and that read moves every later step of the run by 5,360 ns against
+the framer. At the delay read link 0 shows 1 cell and link 1 38,
+where seed 1 shows 0 and 39. The specification allows the slowest link to
+read one cell high (section Alignment), so the check asked for more than the
+specification gives. Seed 7 fails at the same instant with the same readings,
+and seed 12 with 1 and 39 cells. Their start states were not read.
+
+In silicon all of these registers have their clear pin on a reset that is low
+from power-up, and the level clears them. The faults are in the bench, and
+``eco/81-bench-power-up.patch`` fixes them with no change to the logic:
+
+- ``trst_n`` starts high and every run pulses it for 100 ns, so the TAP is
+  cleared on its falling edge.
+- ``rst_n`` is low from time zero as before, is released after 53 ns and is
+  asserted again for 53 ns after 16 ``clk`` cycles, when every domain has
+  left reset. The second pulse gives each reset net a falling edge.
+- The links run accepts 0 or 1 cells for link 0 and needs 2 or more for
+  link 1. With the two readings swapped in a scratch copy the check fails
+  (``link 1 does not lead link 0 (delays 0 and 38 cells)``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - seeds 1 to 16, random start, patched copy
+     - eco/20, 30, 50, 80
+     - with eco/81
+   * - workload, bist, delay, queue, stuff
+     - 2 failed each (11, 14)
+     - 0 failed
+   * - resets
+     - 2 failed (11, 14)
+     - 0 failed
+   * - links
+     - 5 failed (3, 7, 11, 12, 14)
+     - 0 failed
+   * - registers, bist_stopped, bscan, rejoin
+     - 0 failed
+     - 0 failed
+   * - lods
+     - 14 failed (all but 3 and 7)
+     - 16 failed
+   * - ``clk`` cycles of the twelve runs, seed 1
+     - 3,854,514
+     - 3,854,733
+   * - CPU of the twelve runs, seed 1
+     - 64.0 s
+     - 65.1 s
+
+``lods`` fails at every seed with the line of the release 1.0 record
+(``link 2 at MAX_DELAY changed state: 0 of 24 reads out of the set``), which
+no RTL patch covers yet. It passed at seeds 3 and 7 without ``eco/81``, where
+the core left reset 50 ns late, which was not looked into further. With
+``eco/81`` the delay read gives 0 and 38 cells at all 16 seeds. The CPU times
+are user time, four runs at a time on a machine with a load of 9 to 21.
+Release 1.0 with ``eco/10``, ``eco/11``, ``eco/80`` and ``eco/81`` passes
+links at seeds 3 and 7 and resets at seeds 11 and 14.
+
+The bench step of the ECO's sign-off (seed 1, no random start) passes 16 of
+17 items with the three RTL patches and ``eco/81`` in a scratch copy, ``lods``
+failing, and reports 55 s for the runs. On release 1.0's RTL with ``eco/80``
+and ``eco/81`` it passes 13 of 17, with ``bist_stopped``, ``queue``, ``lods``
+and ``stuff`` failing as in the record of ``eco/80``.
+
 Open
 ~~~~
 
 - The ECO's final netlist does not exist yet, so ``make
   bscan-random-netlist`` and ``make fourstate-netlist`` have run only on
   release 1.0's netlists.
-- Other runs fail from random start states on release 1.0 and with the
-  patches alike, with causes not yet found: links at seeds 3 and 7 (``link 1
-  does not lead link 0 (delays 38 and 1 cells)`` at 4,268,848 ns) and resets
-  at seed 11 (``group 0 passed 0 cells within 40704 cycles`` at
-  1,064,365 ns). With the patches the runs other than bscan were tried at
-  seeds 1 to 8 (sign-off's build), and registers and resets also at 11 and
-  12. On release 1.0 registers and resets were tried at seeds 1 to 12.
-- Every run but bscan still starts with ``rst_n`` and ``trst_n`` low from
-  time zero, and ``trst_n`` for 53 ns against its minimum of 100 ns. In the
-  two-state simulator a TAP that starts in EXTEST then keeps it until the
-  first falling ``tck`` edge, because its clear never sees an edge. At links
-  seeds 3 and 7 (probe in a copy of the patched bench) the core sees the
-  update stage of ``rst_n`` until about 110 ns and leaves reset there, not at
-  55 ns. Whether that causes the failure of those seeds is not known.
+- Seed 14's receive fault was followed to the cell assembly of link 0 and
+  not to a register. The sign-off's gate-level runs and mutant check were
+  not run with ``eco/81``.

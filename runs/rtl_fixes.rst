@@ -265,12 +265,13 @@ the transmit engine, so in the resets run traffic comes back only after the
 run's own ``rst_n`` pulse. Seven runs fail at seed 11 with the same unknown
 cell.
 
-At seed 14 ``rst_func_n`` also starts at 0, link 0's transmit context starts
-with a descriptor and a request marked pending (``next_valid_q`` and
-``requested_q`` 1), and the receive side of link 0 reaches cell delineation
-but passes no byte to the cell assembly in the first 500 µs, so the link
-never reaches IMA frame synchronization and LINK_STATUS reads 0x189. Seven
-runs fail. Which register holds the receive side was not found.
+At seed 14 ``rst_func_n`` also starts at 0, and link 0's transmit context
+starts with a descriptor request marked pending (``requested_q`` 1). The
+link waits for the scheduler's answer to a request that was never made, so it
+asks for no descriptor (no request in the first 500 µs) and sends idle cells
+only. Its receive side reaches cell delineation and drops the idle cells, so
+no ICP cell arrives, the link never reaches IMA frame synchronization
+(LINK_STATUS 0x189) and group 0 never becomes operational. Seven runs fail.
 
 At links seed 3 the TAP's ``extest`` register starts at 1 and keeps it until
 the first falling ``tck`` edge at 101.3 ns, so the core takes ``rst_n`` from
@@ -346,6 +347,8 @@ Open
 - The ECO's final netlist does not exist yet, so ``make
   bscan-random-netlist`` and ``make fourstate-netlist`` have run only on
   release 1.0's netlists.
-- Seed 14's receive fault was followed to the cell assembly of link 0 and
-  not to a register. The sign-off's gate-level runs and mutant check were
-  not run with ``eco/81``.
+- The sign-off's gate-level runs and mutant check were not run with
+  ``eco/81``.
+- Both lock-ups above end only with ``rst_n``. They need a start state that
+  the clear pins of these registers rule out in silicon, so the RTL is left
+  as it is.

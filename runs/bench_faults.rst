@@ -498,7 +498,7 @@ only pauses it), so those reads cannot see a stuck enable.
 
 The mutants were made by hand in a scratch copy of ``make eco-src`` outside
 the repository and built and run with the bench step's own commands, seed 1.
-The patched copy holds ``eco/10`` to ``eco/85`` of commit 11f920d.
+The patched copy holds ``eco/10`` to ``eco/85`` of commit 2b8c4e4.
 
 .. list-table::
    :header-rows: 1

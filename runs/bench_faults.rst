@@ -323,6 +323,57 @@ from a random start (``+verilator+rand+reset+2 +verilator+seed+7``), and
 of those variants as well. The mutant check of the sign-off and the
 gate-level runs were not run with this bench.
 
+Mutant 28 of the draw on the release 1.1 RTL (``runs/rtl_fixes.rst``) holds
+``rx_link_en[2]`` of ``ima_rx_link`` at 1, so the status of link 2 is not
+masked while the link is disabled. It survived because the HUNT check read
+link 6 alone. ``eco/85-removed-link-hunt.patch`` reads LINK_STATUS right after
+every removal of a link, in every run, and ``workload`` now ends by removing
+all eight links while the framer does not present them. A cycle that
+presents a disabled link takes it to HUNT even without a byte, and an empty
+rotation presents link 0. Link 7 therefore runs on alone while links 0 to 6
+leave, and link 0, held on transmit, is presented while link 7 leaves. In
+``links`` and ``stuff`` the framer still presents the removed link (``stuff``
+only pauses it), so those reads cannot see a stuck enable.
+
+The mutants were made by hand in a scratch copy of ``make eco-src`` outside
+the repository and built and run with the bench step's own commands, seed 1.
+The patched copy holds ``eco/10`` to ``eco/85`` of commit 2b8c4e4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - result
+   * - patched copy
+     - bench step of the ECO's sign-off, 17 of 17 items, every run ends with
+       ``BENCH PASS``
+   * - ``rx_link_en[2]`` stuck at 1
+     - ``workload`` fails with ``7510932.0 ns CHECK FAILED link 2 keeps
+       delineation or IMA frame synchronization after it left (status
+       00000300)`` and ``BENCH FAIL`` (1 error), ``bist_stopped`` passes
+   * - all eight bits of ``rx_link_en`` stuck at 1, copy without ``eco/81``
+     - ``workload`` fails the same line for each of links 0 to 7 (8 errors),
+       ``bist_stopped`` fails for link 6 at 862,857 ns, ``stuff`` passes
+
+A first form of the check emptied the rotation before the removals. With all
+eight bits stuck it caught links 1 to 7 but not link 0, which the empty
+rotation presents.
+
+The eight removals add about 8,100 cycles to ``workload`` (756,144 cycles in
+all), about 1,008 cycles for each write and read of the SPI port. In the
+bench step of the patched copy the twelve runs took 62 s of CPU at four at a
+time, ``workload`` 10.6 s, on a machine with a load of 13. The same step on
+the copy without ``eco/81``, with the first form of the check, took 51 s at
+three at a time.
+
+The mutant check of the ECO's sign-off (``--only mutants -j 4``, 670 s) ran
+once on the same patched copy and passes. Mutant 28 is caught by
+``workload`` with the line above, at the same time. Of the draw over all
+modules 28 of 30 are caught (one proved equal and one set aside), and of the
+control draw 18 of 20. The survivors are 5, 8, 91 and 96 of this draw, those
+of release 1.0 that this file numbers 5, 7, 91 and 96. Coverage and the gate-level runs were not run with this bench.
+
 Proofs and pin traces of mutants 5, 7, 91 and 96
 ------------------------------------------------
 
@@ -483,54 +534,3 @@ without traffic at seeds 2 to 4, and the proofs at the chip's ports with a
 budget beyond 600 s. An earlier attempt at the chip's ports with 900 s, which
 compared both designs from reset and did not keep registers by name, also
 ended without an answer for mutants 7 and 91.
-
-Mutant 28 of the draw on the release 1.1 RTL (``runs/rtl_fixes.rst``) holds
-``rx_link_en[2]`` of ``ima_rx_link`` at 1, so the status of link 2 is not
-masked while the link is disabled. It survived because the HUNT check read
-link 6 alone. ``eco/85-removed-link-hunt.patch`` reads LINK_STATUS right after
-every removal of a link, in every run, and ``workload`` now ends by removing
-all eight links while the framer does not present them. A cycle that
-presents a disabled link takes it to HUNT even without a byte, and an empty
-rotation presents link 0. Link 7 therefore runs on alone while links 0 to 6
-leave, and link 0, held on transmit, is presented while link 7 leaves. In
-``links`` and ``stuff`` the framer still presents the removed link (``stuff``
-only pauses it), so those reads cannot see a stuck enable.
-
-The mutants were made by hand in a scratch copy of ``make eco-src`` outside
-the repository and built and run with the bench step's own commands, seed 1.
-The patched copy holds ``eco/10`` to ``eco/85`` of commit 2b8c4e4.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - RTL
-     - result
-   * - patched copy
-     - bench step of the ECO's sign-off, 17 of 17 items, every run ends with
-       ``BENCH PASS``
-   * - ``rx_link_en[2]`` stuck at 1
-     - ``workload`` fails with ``7510932.0 ns CHECK FAILED link 2 keeps
-       delineation or IMA frame synchronization after it left (status
-       00000300)`` and ``BENCH FAIL`` (1 error), ``bist_stopped`` passes
-   * - all eight bits of ``rx_link_en`` stuck at 1, copy without ``eco/81``
-     - ``workload`` fails the same line for each of links 0 to 7 (8 errors),
-       ``bist_stopped`` fails for link 6 at 862,857 ns, ``stuff`` passes
-
-A first form of the check emptied the rotation before the removals. With all
-eight bits stuck it caught links 1 to 7 but not link 0, which the empty
-rotation presents.
-
-The eight removals add about 8,100 cycles to ``workload`` (756,144 cycles in
-all), about 1,008 cycles for each write and read of the SPI port. In the
-bench step of the patched copy the twelve runs took 62 s of CPU at four at a
-time, ``workload`` 10.6 s, on a machine with a load of 13. The same step on
-the copy without ``eco/81``, with the first form of the check, took 51 s at
-three at a time.
-
-The mutant check of the ECO's sign-off (``--only mutants -j 4``, 670 s) ran
-once on the same patched copy and passes. Mutant 28 is caught by
-``workload`` with the line above, at the same time. Of the draw over all
-modules 28 of 30 are caught (one proved equal and one set aside), and of the
-control draw 18 of 20. The survivors are 5, 8, 91 and 96, those of release
-1.0. Coverage and the gate-level runs were not run with this bench.

@@ -166,13 +166,13 @@ views: $(CHECK_DIR)/gds/ima_chip.gds $(CHECK_DIR)/finish/finish.odb
 	  [ -s $$file ] || { echo "views: $$file was not written"; status=1; }; \
 	done; [ $$status -eq 0 ] && echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"; exit $$status
 
-# pictures of the placed and the finished layout
+# pictures of the placed layout and of release 1.1's finished one
 runs/ima_chip_placed.png: $(BUILD)/place/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE=$@ \
 	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
-runs/ima_chip_finished.png: $(BUILD)/finish/finish.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish/finish.def PICTURE=$@ PICTURE_LAYERS="Metal4 Metal5" \
-	  openroad -exit flow/picture.tcl > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+runs/ima_chip_finished.png: $(CHECK_DIR)/finish/finish.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DIR)/finish/finish.def PICTURE=$@ PICTURE_LAYERS="Metal4 Metal5" \
+	  openroad -exit flow/picture.tcl > $(CHECK_DIR)/finish/picture.log 2>&1 || { tail -20 $(CHECK_DIR)/finish/picture.log; exit 1; }
 	convert $@ -colors 64 PNG8:$@
 picture: runs/ima_chip_placed.png runs/ima_chip_finished.png
 

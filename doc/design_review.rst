@@ -175,13 +175,16 @@ Findings of the second review
      - high
      - The aligner keeps the largest set of links within MAX_DELAY of each
        other, a tie going to the set whose slowest link is later, and only
-       the links outside it take LODS (specification, Alignment). There is
-       no hysteresis: a link whose distance stays at MAX_DELAY can leave and
-       rejoin the set from one round to the next, and the far end's cells
-       sent on it meanwhile are lost.
+       the links outside it take LODS (specification, Alignment). Release
+       1.0 has no hysteresis, so a link whose distance stays at MAX_DELAY
+       can leave and rejoin the set from one round to the next. From release
+       1.1 (``eco/55``) a link leaves only after two rounds in a row outside
+       the set and rejoins only within MAX_DELAY - 2.
      - ``+test=lods`` on a group of three links: link 2 alone takes LODS and
-       no cell of links 0 and 1 is lost; no run holds a link at exactly
-       MAX_DELAY
+       no cell of links 0 and 1 is lost. With the checks of release 1.1 the
+       run also holds link 2 at exactly MAX_DELAY for about 140 rounds: on
+       release 1.0 the group's SCCI moves from 42 to 46, with ``eco/55`` it
+       stays at 16 and no cell is lost (``runs/rtl_fixes.rst``)
 
 The run for S1 showed a weakness in the first fix. Port B of each two-port
 cell-buffer macro has a BIST collar that has no reset and is cleared on its

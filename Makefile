@@ -3,6 +3,7 @@ FLOW_THREADS ?= 8
 BUILD := build/flow
 ECO := build/eco
 ECO_SRC := $(ECO)/src
+ECO_GDS := $(ECO)/gds/ima_chip.gds
 
 # the layout and sources that the own checks and views read: release 1.1's, unless CHECK_DIR and
 # CHECK_RTL name release 1.0's (build/flow and design.json)
@@ -294,22 +295,26 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 # the GDS, the command on each, and the own checks on each layout; the drop analysis' feed points
 # must lie on the finished layout's own feed before the command runs; release 1.0's own checks are
 # run and reported, release 1.1's must pass; SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv after a change that moves them
+# runs/signoff.csv after a change that moves them; signoff-release and signoff-eco are its two halves
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate fourstate-final bscan-random bscan-random-final \
   latency pin-list views tristate-load
-signoff: $(GDS) $(ECO_GDS)
+.PHONY: signoff-release signoff-eco
+signoff: signoff-release signoff-eco
+	@cat $(BUILD)/signoff.status $(ECO)/signoff.status
+	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status
+signoff-release: $(GDS)
 	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
 	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DIR=$(BUILD) CHECK_RTL=design.json VIEWS=$(BUILD)/views \
 	  SIGNOFF_OUT=build/signoff/ima_chip; echo "ima_chip: own checks exit $$?" >> $(BUILD)/signoff.status
 	-python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
+signoff-eco: $(ECO_GDS)
 	python3 scripts/check_feed.py $(ECO)/finish/finish.def signoff/ima_chip_eco1.toml
 	-signoff run signoff/ima_chip_eco1.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 	python3 scripts/check_floorplan.py --finished $(ECO)/finish/finish.def flow
-	@cat $(BUILD)/signoff.status $(ECO)/signoff.status
-	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status
+	@cat $(ECO)/signoff.status; grep -q "signoff exit 0" $(ECO)/signoff.status
 
 # release 1.1: the functional ECO on the routed database of release 1.0; its RTL and bench changes
 # are the patches in eco/, applied in order to a copy of the sources
@@ -352,7 +357,6 @@ $(eval $(call eco_stage,eco_slow,eco/eco_repair.tcl,$(ECO)/eco/eco.odb,slow,,odb
 $(eval $(call eco_stage,eco_fast,eco/eco_repair.tcl,$(ECO)/eco_slow/eco_slow.odb,fast,,odb))
 $(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO)/eco_fast/eco_fast.odb,,,odb))
 
-ECO_GDS := $(ECO)/gds/ima_chip.gds
 $(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py eco/fill_rules.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
 $(ECO_GDS): $(ECO)/gds/inputs.sum
 	@echo "eco: gds"

@@ -28,25 +28,36 @@ which is not committed. ``NUM_GROUPS`` is passed to make and is 2 unless set.
    * - placed database and DEF
      - ``make place``
      - ``build/flow/place/place.odb`` and ``place.def``
-   * - routed netlist, DEF and SPEF
+   * - routed netlist, DEF and SPEF of release 1.0
      - ``make finish``
      - ``build/flow/finish/``, from the layout after routing, the ECO stage,
        fill cells and metal fill
-   * - GDS with seal ring and fill
+   * - GDS of release 1.0 with seal ring and fill
      - ``make gds``
      - ``build/flow/gds/ima_chip.gds``
+   * - patched sources of release 1.1
+     - ``make eco-src``
+     - ``build/eco/src/``: the RTL, bench and documents with the patches of
+       ``eco/`` applied, and a design description that names them
+   * - routed netlist, DEF, SPEF and GDS of release 1.1
+     - ``make eco``
+     - ``build/eco/finish/`` and ``build/eco/gds/ima_chip.gds``, the functional
+       ECO on release 1.0's finished database (``runs/eco1.rst``)
    * - timing of every stage from the clock tree on
      - ``make stage-timing``
      - ``build/flow/<stage>/timing_<mode>_<corner>.log``, one session for
        each mode and corner
    * - clock insertion delay
      - ``make clock-insertion``
-     - ``build/flow/finish/clock_insertion_<corner>.log``
+     - ``build/eco/finish/clock_insertion_<corner>.log``, of release 1.1
+       (``CHECK_DIR=build/flow`` for release 1.0, as for the other own
+       checks)
    * - hand-off views
      - ``make views``
-     - ``build/views/``: GDS, abstract LEF, netlist, SPEF at the slow and
-       fast corners, a Liberty model of every mode at both corners, and the
-       constraints of every mode as written by the timer
+     - ``build/views/``, from release 1.1's finished database: GDS, abstract
+       LEF, netlist, SPEF at the slow and fast corners, a Liberty model of
+       every mode at both corners, and the constraints of every mode as
+       written by the timer
    * - picture of the placed layout
      - ``make picture``
      - ``runs/ima_chip_placed.png``
@@ -68,15 +79,16 @@ session loads one corner, the slow one unless the stage is a fast-corner
 ECO, because the timer gave the slow scenes about 1 ns too little clock
 latency behind the clock multiplexers with both corners loaded.
 
-The views of release 1.0 are those that ``make signoff`` wrote from the
-finished database of its full sign-off run on commit 1199be7
-(``runs/full_signoff.rst``, run 4). The GDS is the sign-off's own, with pad
-ring, bond pads, seal ring and fill. The LEF is the abstract for package
-and board views, the netlist serves gate-level simulation and formal
-checks, the SPEF of each corner serves timing with the netlist, and the SDC
-of each mode gives the constraints as the timer read them. Each Liberty
-model is written in a session of its own mode and corner, so the fast
-model carries the fast corner's delays (clock to ``utp_rx_soc`` 2.02 ns fast,
+The views of release 1.1 are those that ``make signoff-eco``, the second
+half of ``make signoff``, wrote from the ECO's finished database in its full sign-off run on commit 4eeed6a
+(``runs/full_signoff.rst``, run 5); those of release 1.0 came from its own
+run on 1199be7 (run 4). The GDS is the sign-off's own, with pad ring, bond
+pads, seal ring and fill. The LEF is the abstract for package and board
+views, the netlist serves gate-level simulation and formal checks, the SPEF
+of each corner serves timing with the netlist, and the SDC of each mode
+gives the constraints as the timer read them. Each Liberty model is written
+in a session of its own mode and corner, so the fast model carries the fast
+corner's delays (on release 1.0, clock to ``utp_rx_soc`` 2.02 ns fast and
 4.90 ns slow).
 
 The Liberty models time the chip from its pins with the pad cells included,
@@ -360,41 +372,52 @@ the ``rst_n`` cell is preloaded with 1.
 Open items
 ==========
 
-Release 1.0 is not signed off. Its full sign-off (``runs/full_signoff.rst``)
-passes every check but electrical, whose one row stands in
-``signoff/pending`` with its figure:
+Release 1.1 is not signed off. Its full sign-off (``runs/full_signoff.rst``,
+run 5) passes every check of release 1.0 and of release 1.1 but
+electrical, whose one row for each stands in ``signoff/pending`` with its
+figure:
 
 - the twelve tri-state pads (``utp_rx_data``, ``utp_rx_soc``,
   ``utp_rx_clav``, ``utp_tx_clav`` and ``tdo``) see 10.25 pF, the 10 pF board
   load and their own pin, while the kit characterizes its tri-state pads up
-  to 10 pF. Their clock-to-out into 10 pF at the slow corner is in
-  ``runs/tristate_pads.rst``.
+  to 10 pF. Their clock-to-out into 10 pF at the slow corner is 7.71 to
+  9.46 ns after ``utp_clk`` (limit 12 ns) and 8.24 to 8.50 ns after ``tck``
+  falls, alike in both releases (``runs/tristate_pads.rst``).
 
-Known weaknesses of the RTL and the bench, none of which the sign-off
-reports:
+Release 1.1 fixes the weaknesses that release 1.0 listed here: boundary
+scan from a random start state (a fault of the bench, no pad is driven in
+reset), a link taken out of its group, the short-cell count, a stuff event
+with a bad IFSN or offset and the aligned set at exactly MAX_DELAY
+(``runs/rtl_fixes.rst``). Known weaknesses of release 1.1, none of which
+the sign-off reports:
 
-- A link whose differential delay stays at exactly MAX_DELAY can leave and
-  rejoin its group's aligned set from one round to the next (review row S4).
-- A stuff event whose first ICP cell carries a CRC-10 error in its IFSN or
-  offset moves the link one position ahead until the next ICP cell takes it
-  out with LIF.
-- A group that sends more than 15 short cells between two visits of its
-  counter of kind 8 is undercounted (interface manual, Counters).
-- The transmit scheduler was seen to skip a position when one link lagged
-  about two cells behind the others on the transmit side. No bench run
-  covers that case.
-- The boundary-scan run fails with the simulator's random initial values
-  at one seed of eight tried (``+verilator+rand+reset+2 +verilator+seed+7``):
-  in SAMPLE, the receive side's enable cell and six of its clav, soc and
-  data cells capture 1 where the run expects the idle bus. The sign-off's
-  runs start from fixed values and pass. The cause is not known.
-- A link that is taken out of its group keeps delineation and IMA frame
-  synchronization (LINK_STATUS bits 8 and 9) until its next byte arrives,
-  where the specification holds a link that is not enabled in HUNT. This
-  was found by reading the RTL and no run checks it.
-- Seven mutants of the draw of release 1.0 survived the bench, within the
-  specification's bars. Two are caught by checks added after the release,
-  four are argued to change no output and one is a listed miss
-  (``runs/bench_faults.rst``).
+- A link that lags four cells behind the others on the transmit side loses
+  a position, because its queue of four assigned positions is full. At
+  3.77 cells none is lost, and the bench's runs with a lag of two and 2.5
+  cells check the round-robin order against the reference model and pass.
+  The specification gives no bound on the transmit lag. A deeper queue for
+  each link is more than a local change and is left to a later release.
+- Mutants 5, 7, 91 and 96 of release 1.0's draw (5, 8, 91 and 96 of
+  release 1.1's) survive. Each is shown not equivalent at its block's
+  ports, and the chip-level proofs give no answer, because the macros are
+  compared at their pins and each mutant moves a macro read in time. With
+  5, 7 and 96 every pin of the chip changes alike in every run. With 91 a
+  user cell on line 7 leaves one cell later in ``bist_stopped``, which no
+  check written from the specification can see (``runs/bench_faults.rst``).
+- The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
+  longer reached by any run, since only the stuff fault that ``eco/50``
+  removes led there.
+- The bench's twelve runs take about 55 to 65 s of CPU against the aim of
+  40 s.
+- Two timing exceptions reach more than their written reasons name
+  (``runs/exceptions.rst``). In shift, the false path from ``tck`` to
+  ``clk`` (``constraints/common.sdc``) reaches 9,186 reset pins through the
+  consensus term beside the ``rst_n`` cell's extest multiplexer. The UTOPIA
+  crossing bounds reach BIST collar, queue and interface registers as well
+  as the synchronizers. The constraints are release 1.0's, unchanged in
+  release 1.1.
+- Release 1.0's GDS keeps 2,040 notched metal fill pieces that break the
+  kit's fill rules, which its sign-off, without the extra rules, did not
+  run. Release 1.1's GDS drops them.
 
 The run records in ``runs/`` give the figures of each layout run.

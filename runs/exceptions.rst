@@ -323,3 +323,15 @@ pair in ``shift``.
 Not done here: the fast and typical corners were not counted, and
 ``set_clock_groups``, which the constraints do not use, would fail the check
 rather than be counted.
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 keeps the constraints and every exception. On its
+layout (``make exception-endpoints``, the ECO's sign-off) the sum is 40,676,
+156 more than release 1.0's. The whole rise lies in the two ``shift`` pairs
+that reach the reset pins: lines 21 and 23 of ``common.sdc`` went from 9,302
+to 9,341 endpoints each, and lines 38 and 42 from 9,187 to 9,226. The
+difference, 39 a line, is the ECO's registers with a reset: 47 added and 8
+removed (``runs/eco1.rst``). Every other line reaches the same endpoints as
+in release 1.0.

@@ -555,3 +555,176 @@ check (56.4% of a 1,909 × 3,508 µm core, chains of 1,460 and 1,461 flops).
      - fast
      - hold
      - 0.11503 ns, utp_tx_addr[3] to u_bsr.u_utp_tx_addr_3.scan_out$_DFFE_PP_/D
+
+Run 5: commits d132743 and 4eeed6a, release 1.1
+-----------------------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+d132743 beside the project's checkout, so that the lock was compared. It
+built release 1.0 from the empty build folder, signed it off and ran its own
+checks (1 hour 42 minutes), and then stopped before the ECO: the signoff
+target named the ECO's GDS as a prerequisite before the Makefile defined its
+name, so the ECO was never built and its feed check found no DEF
+(``FileNotFoundError: ... build/eco/finish/finish.def``). Commit 4eeed6a
+defines the name first and splits the target into its two halves; in the
+same clone, pulled to 4eeed6a, ``make signoff-eco FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` then built the ECO from that release 1.0 layout,
+signed it off and ran its own checks (ECO_TIME). The Makefile change is the
+only difference between the two commits outside the documents, and the
+ECO's DEF equals the one of the development build byte for byte. The run
+wrote ``runs/signoff.csv`` for both configurations.
+
+Release 1.0 (``signoff/ima_chip.toml``) keeps its verdict, SIGNOFF OPEN,
+with the figures of run 4: setup +0.208 ns, hold +0.115 ns, DRC and LVS
+clean, IR 0.226% at 103.9 mW, 917 cells per 100,000 cycles, mutants 28 of
+30 and 17 of 20. Its own checks passed, the tri-state pads' clock-to-out
+among them (7.71 to 9.46 ns after ``utp_clk``, 8.24 to 8.50 ns after
+``tck`` falls).
+
+Release 1.1 (``signoff/ima_chip_eco1.toml``) gives SIGNOFF OPEN, with the
+one row of ``signoff/pending`` that carries its name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size (40,672 logic cells of the patched RTL), structure,
+       bench (17 items, twelve runs, 68 s), crossings (23), equiv (the final
+       netlist against the resynthesized patched one), frozen (pins, pin
+       order, outline, placement, clock tree), placement, grid, coverage
+       (98.1% of lines, 96.0% of branches), antenna, parasitics, slack (81),
+       corners, power (104.1 mW), constrained (33), clocks (35), exceptions,
+       sdc, routing (0 router markers), macros, ir, gatesim (24), rtl,
+       mutants (28 of 30 with one proved equal and one set aside, 18 of 20),
+       drc (591 rules of the kit's deck and density, no marker; the 1,052
+       Pad.fR markers of the bond pads noted and not counted), lvs (283,717
+       instances, 69,943 nets and 72 ports compared, no fault), goals (7)
+   * - open
+     - electrical: the 12 tri-state pads' 10.25 pF, in ``signoff/pending``
+   * - n/a
+     - rebuilt, levels, faults, record (it recorded)
+
+The frozen figures against the goals that were set from the patch's cones
+before the ECO ran: 874 cells added (at most 1,558), 352 removed (at most
+370), none moved, none resized, 2,253 nets rerouted (at most 3,086).
+
+Setup +0.208 ns (func, slow, ``utp_tx_enb_n`` into the UTOPIA transmit
+side, as in release 1.0) and hold +0.113 ns (bscan, fast, ``utp_tx_addr[3]``
+into its boundary-scan cell) at worst. The worst hold path of func and bist
+now ends in the new register ``was_outside`` of ``eco/55`` (+0.137 ns at the
+fast corner). Static IR drop at the BIST workload, 104.1 mW: VDD 0.208%
+(2.25 mV) and VSS 0.226% (2.45 mV). Clock latency 4.78 ns at most (the
+``fr_clk_int`` ports), skew 0.61 ns, port skew 0.40 ns. The endpoints under
+timing exceptions are 40,676, the rise of 156 over release 1.0 being the
+ECO's registers with a reset (``runs/exceptions.rst``). The workload
+carries 914 cells per 100,000 cycles, because its link 4 is now held two
+and a half cells behind on the transmit side.
+
+OWN_CHECKS_ECO
+
+.. list-table:: Worst paths of release 1.1 by mode and corner, run 5
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - mode
+     - corner
+     - check
+     - worst slack and path
+   * - func
+     - slow
+     - setup
+     - 0.20753 ns, utp_tx_enb_n to u_core.u_utopia_tx.assembly[5]$_DFFE_PN0P_/D
+   * - func
+     - slow
+     - hold
+     - 0.40023 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - func
+     - typ
+     - setup
+     - 4.0042 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - func
+     - typ
+     - hold
+     - 0.23692 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - func
+     - fast
+     - setup
+     - 5.8815 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - func
+     - fast
+     - hold
+     - 0.13725 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bist
+     - slow
+     - setup
+     - 0.39347 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - bist
+     - slow
+     - hold
+     - 0.40023 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bist
+     - typ
+     - setup
+     - 4.0042 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - bist
+     - typ
+     - hold
+     - 0.23692 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bist
+     - fast
+     - setup
+     - 5.8815 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - bist
+     - fast
+     - hold
+     - 0.13725 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - shift
+     - slow
+     - setup
+     - 7.6687 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - slow
+     - hold
+     - 0.40023 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - shift
+     - typ
+     - setup
+     - 8.5805 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - typ
+     - hold
+     - 0.23689 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - shift
+     - fast
+     - setup
+     - 9.1135 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - fast
+     - hold
+     - 0.13245 ns, fr_rx_data[3] to u_core.u_framer_if.pad_rx_data[3]$_DFF_PN0_/D
+   * - bscan
+     - slow
+     - setup
+     - 0.35649 ns, u_bsr.u_utp_tx_soc.hold$_DFFE_NN0P_/Q to u_core.u_utopia_tx.assembly[5]$_DFFE_PN0P_/D
+   * - bscan
+     - slow
+     - hold
+     - 0.40023 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bscan
+     - typ
+     - setup
+     - 4.034 ns, u_core.u_delay_buffer.u_delay_buffer[2].u_sram.u_macro/A_DOUT[38] to u_core.u_delay_buffer.u_delay_buffer[2].dout[38]$_DFFE_PN0P_/D
+   * - bscan
+     - typ
+     - hold
+     - 0.23692 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bscan
+     - fast
+     - setup
+     - 6.0596 ns, u_bsr.u_utp_tx_soc.hold$_DFFE_NN0P_/Q to u_core.u_utopia_tx.assembly[5]$_DFFE_PN0P_/D
+   * - bscan
+     - fast
+     - hold
+     - 0.11333 ns, utp_tx_addr[3] to u_bsr.u_utp_tx_addr_3.scan_out$_DFFE_PP_/D

@@ -107,6 +107,15 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 16,826 on derated tracks at global route, none after detailed routing
      - 0 router markers; kit DRC and LVS clean
      - 1,333,114 (56.4% utilization, finished)
+   * - release 1.1: functional ECO of nine patches on release 1.0's routed database
+     - d132743, 4eeed6a
+     - GDS, full sign-off (release 1.0 from a clean checkout, then the ECO in it)
+     - +0.208 / +0.393 (setup and hold met in every mode and corner)
+     - 0
+     - +0.113 (bscan, fast corner)
+     - incremental; 2,253 nets rerouted, no overflow left after detailed routing
+     - 0 router markers; kit DRC and LVS clean
+     - 1,339,749 (56.5% utilization, finished; 874 cells added, 352 removed, none moved)
 
 Bench and mutant runs
 ---------------------
@@ -142,4 +151,6 @@ Records
 - `hold_closure.rst`: the shift and bscan hold misses, the one-corner sessions and the forwarded clock.
 - `bond_pads.rst`: the bond pads, the flow's view of the pad nets and the repairs in every mode.
 - `full_signoff.rst`: the whole sign-off, run by ``make signoff`` from clean checkouts.
+- `eco1.rst`: the functional ECO of release 1.1 on release 1.0's routed database, its trials, goals and figures.
+- `exceptions.rst`: the endpoints under each timing exception of every mode.
 - `power_virus.rst`: the feed from the twelve core pads, the hot spots of the BIST workload before and after, and what changed in the grid and the tree.

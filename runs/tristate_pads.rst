@@ -110,3 +110,34 @@ lines) and 8.58 ns (``tdo``), and the EXTEST ones 8.58 to 8.90 ns:
 
 Every UTOPIA output is inside the specification's 12 ns clock-to-out, and
 ``tdo`` inside the 40 ns output delay of the 100 ns ``tck`` period.
+
+Releases 1.0 and 1.1
+--------------------
+
+The pending rows of both releases give the figures of their own layouts,
+each read by ``make tristate-load`` on the layout and slow-corner parasitics
+of its own sign-off (release 1.0: 1199be7; release 1.1: the ECO's
+sign-off, ``signoff/ima_chip_eco1.toml``). The ECO leaves the pads, their
+drivers and their wires as they were, and the figures are alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - boundary scan (EXTEST)
+   * - ``utp_rx_data[7:0]``
+     - 7.98 to 9.46 ns after ``utp_clk`` rises
+     - 8.24 to 8.38 ns after ``tck`` falls
+   * - ``utp_rx_soc``
+     - 7.93 ns after ``utp_clk`` rises
+     - 8.45 ns after ``tck`` falls
+   * - ``utp_rx_clav``
+     - 7.74 ns after ``utp_clk`` rises
+     - 8.35 ns after ``tck`` falls
+   * - ``utp_tx_clav``
+     - 7.71 ns after ``utp_clk`` rises
+     - 8.50 ns after ``tck`` falls
+   * - ``tdo``
+     - 8.25 ns after ``tck`` falls
+     - 8.25 ns after ``tck`` falls

@@ -391,6 +391,15 @@ with a bad IFSN or offset and the aligned set at exactly MAX_DELAY
 (``runs/rtl_fixes.rst``). Known weaknesses of release 1.1, none of which
 the sign-off reports:
 
+- The ECO's scan chains hold 1,460 to 1,484 flops (chains 0 and 2 to 3
+  longer by 8, 23 and 8), 1.6% apart, where the floorplan check holds them
+  within 1%, so ``scripts/check_floorplan.py --finished`` fails on the
+  ECO's layout and ``make signoff-eco`` ends with its error. Each of the 47
+  new registers joins the chain of the release register with the longest
+  common name (``eco/scan_netlist.tcl``), so the new counter registers all
+  went to chain 2. Shift takes 1.6% longer than with balanced chains. A
+  next ECO can give new registers to the shortest nearby chains.
+
 - A link that lags four cells behind the others on the transmit side loses
   a position, because its queue of four assigned positions is full. At
   3.77 cells none is lost, and the bench's runs with a lag of two and 2.5

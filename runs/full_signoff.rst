@@ -569,7 +569,7 @@ name, so the ECO was never built and its feed check found no DEF
 defines the name first and splits the target into its two halves; in the
 same clone, pulled to 4eeed6a, ``make signoff-eco FLOW_THREADS=8
 SIGNOFF_FLAGS=--record`` then built the ECO from that release 1.0 layout,
-signed it off and ran its own checks (ECO_TIME). The Makefile change is the
+signed it off and ran its own checks (1 hour 29 minutes). The Makefile change is the
 only difference between the two commits outside the documents, and the
 ECO's DEF equals the one of the development build byte for byte. The run
 wrote ``runs/signoff.csv`` for both configurations.
@@ -622,7 +622,22 @@ ECO's registers with a reset (``runs/exceptions.rst``). The workload
 carries 914 cells per 100,000 cycles, because its link 4 is now held two
 and a half cells behind on the transmit side.
 
-OWN_CHECKS_ECO
+Of the ECO's own checks, all passed but the floorplan check: clock
+insertion from the ``clk`` pad 2.404 to 3.158 ns at every clock pin in every
+mode at the slow corner (the worst now the new register ``link_off[3]``),
+``fr_clk_int`` 4.915 to 5.027 ns for information, the endpoints under each
+exception (40,676), the scan shift through all eight chains with
+``utp_clk`` held low and high, the BIST escape check on the final netlist,
+the four-state reset on the patched RTL and on the final netlist, boundary
+scan from 32 random start states on the RTL and 4 on the final netlist (all
+passed), the receive latency (10 cycles), the pin list (equal to
+``runs/ima_chip_pins.csv``), the views (17 files) and the tri-state pads'
+clock-to-out (7.71 to 9.46 ns after ``utp_clk``, 8.24 to 8.50 ns after
+``tck`` falls). The floorplan check failed with ``check: scan chains differ
+in length: [1468, 1461, 1484, 1469, 1460, 1461, 1461, 1461]`` against its 1%
+balance, so ``make signoff-eco`` ended with its error after the sign-off had
+exited 0. The ECO put the 47 new registers on the chains of their nearest
+release registers by name (``doc/integration.rst``, Open items).
 
 .. list-table:: Worst paths of release 1.1 by mode and corner, run 5
    :header-rows: 1

@@ -204,9 +204,9 @@ were run on the same checked GDS with the sign-off's own command lines:
      - 0
      - 29 min
    * - front end (NWell, Activ, gate, implant, contact)
-     - EXTRA0_RULES
-     - EXTRA0_RESULT
-     - EXTRA0_TIME
+     - 179
+     - 0
+     - 71 min
 
 The 2,242 fill markers of the trial are gone with ``eco/fill_rules.py``, and
 the 20 um top-metal straps pass the slit and wide-metal rules (Slt.*) of

@@ -569,8 +569,8 @@ name, so the ECO was never built and its feed check found no DEF
 defines the name first and splits the target into its two halves; in the
 same clone, pulled to 4eeed6a, ``make signoff-eco FLOW_THREADS=8
 SIGNOFF_FLAGS=--record`` then built the ECO from that release 1.0 layout,
-signed it off and ran its own checks (1 hour 29 minutes). The Makefile change is the
-only difference between the two commits outside the documents, and the
+signed it off and ran its own checks (1 hour 29 minutes). Outside the documents, the two commits differ in
+that fix and the make target of the layout picture, and the
 ECO's DEF equals the one of the development build byte for byte. The run
 wrote ``runs/signoff.csv`` for both configurations.
 

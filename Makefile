@@ -302,7 +302,8 @@ OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist
 .PHONY: signoff-release signoff-eco
 signoff: signoff-release signoff-eco
 	@cat $(BUILD)/signoff.status $(ECO)/signoff.status
-	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status
+	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status && \
+	  grep -q "own checks exit 0" $(ECO)/signoff.status && grep -q "floorplan check exit 0" $(ECO)/signoff.status
 signoff-release: $(GDS)
 	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
 	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
@@ -312,9 +313,11 @@ signoff-release: $(GDS)
 signoff-eco: $(ECO_GDS)
 	python3 scripts/check_feed.py $(ECO)/finish/finish.def signoff/ima_chip_eco1.toml
 	-signoff run signoff/ima_chip_eco1.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	python3 scripts/check_floorplan.py --finished $(ECO)/finish/finish.def flow
-	@cat $(ECO)/signoff.status; grep -q "signoff exit 0" $(ECO)/signoff.status
+	-$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo "ima_chip_eco1: own checks exit $$?" >> $(ECO)/signoff.status
+	-python3 scripts/check_floorplan.py --finished $(ECO)/finish/finish.def flow; echo "ima_chip_eco1: floorplan check exit $$?" >> $(ECO)/signoff.status
+	@cat $(ECO)/signoff.status
+	@grep -q "signoff exit 0" $(ECO)/signoff.status && grep -q "own checks exit 0" $(ECO)/signoff.status && \
+	  grep -q "floorplan check exit 0" $(ECO)/signoff.status
 
 # release 1.1: the functional ECO on the routed database of release 1.0; its RTL and bench changes
 # are the patches in eco/, applied in order to a copy of the sources

@@ -6,8 +6,9 @@ set base [file rootname $::env(STAGE_OUT)]
 read_extraction {func bist shift bscan} ${base}_routed
 report_scenes eco_${flow_corner}_before
 
-# the release met every scene with these margins, so only the new cones can miss them
-set setup_margin 0.0
+# the release's own margins (flow/eco_setup.tcl and flow/eco.tcl: setup 0.3 ns for the metal fill
+# to come, hold 0.05 ns); the release met every scene with them, so only the new cones can miss them
+set setup_margin 0.3
 set hold_margin 0.05
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]

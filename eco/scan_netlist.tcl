@@ -36,15 +36,29 @@ foreach inst [$block getInsts] {
 }
 puts "scan netlist: $swapped flops swapped"
 
-# the release's chain order; a flop that the release lacks follows the flop of the longest common
-# name prefix, so that it joins the chain of its own unit
+# the release's chain order, without the flops that the patched netlist lacks. A flop that the
+# release lacks goes where its unit lies: the release flop of the longest common name prefix gives
+# its place, and it joins, among the chains within a few flops of the shortest, the one that passes
+# nearest that place, after the flop nearest it (before it, where that flop ends the chain), so
+# that the chains stay balanced as the release's were
 set chains [dict create]
+set place [dict create]
 set order [open $::env(CHAIN_ORDER)]
 while {[gets $order line] >= 0} {
-  regexp {^([0-9]+) (.*)$} $line -> chain name
+  if {![regexp {^([0-9]+) (\S+) (-?[0-9]+) (-?[0-9]+)$} $line -> chain name x y]} {
+    error "scan netlist: unparsed chain order line: $line"
+  }
+  dict set place $name [list $x $y]
+  if {[$block findInst $name] eq "NULL"} {
+    puts "scan netlist: $name is gone"
+    continue
+  }
   dict lappend chains $chain $name
 }
 close $order
+if {[dict size $chains] != 8} {
+  error "scan netlist: the chain order gives [dict size $chains] chains"
+}
 set known [dict create]
 dict for {chain names} $chains {
   foreach name $names {
@@ -57,10 +71,11 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-foreach name $added {
+set slack_flops 8
+foreach name [lsort $added] {
   set best ""
   set best_length -1
-  dict for {other chain} $known {
+  dict for {other xy} $place {
     set length 0
     while {$length < [string length $name] && [string index $name $length] eq [string index $other $length]} {
       incr length
@@ -70,11 +85,34 @@ foreach name $added {
       set best_length $length
     }
   }
-  set chain [dict get $known $best]
-  set names [dict get $chains $chain]
-  dict set chains $chain [linsert $names [expr {[lsearch -exact $names $best] + 1}] $name]
-  dict set known $name $chain
-  puts "scan netlist: $name added to chain $chain after $best"
+  lassign [dict get $place $best] x y
+  set shortest [tcl::mathfunc::min {*}[lmap {chain names} $chains {llength $names}]]
+  set chosen ""
+  set distance -1
+  dict for {chain names} $chains {
+    if {[llength $names] > $shortest + $slack_flops} continue
+    set index 0
+    foreach other $names {
+      lassign [dict get $place $other] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < 0 || $d < $distance} {
+        set distance $d
+        set chosen $chain
+        set after $index
+      }
+      incr index
+    }
+  }
+  set names [dict get $chains $chosen]
+  if {$after == [llength $names] - 1} {
+    set names [linsert $names $after $name]
+  } else {
+    set names [linsert $names [expr {$after + 1}] $name]
+  }
+  dict set chains $chosen $names
+  dict set known $name $chosen
+  dict set place $name [list $x $y]
+  puts "scan netlist: $name added to chain $chosen, [format %.1f [expr {double($distance) / [[$db getTech] getDbUnitsPerMicron]}]] um from the place of $best"
 }
 
 proc output_net {inst} {
@@ -97,10 +135,6 @@ dict for {chain names} $chains {
   set count 0
   foreach name $names {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      puts "scan netlist: $name is gone"
-      continue
-    }
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]
     incr count

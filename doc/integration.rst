@@ -80,8 +80,8 @@ ECO, because the timer gave the slow scenes about 1 ns too little clock
 latency behind the clock multiplexers with both corners loaded.
 
 The views of release 1.1 are those that ``make signoff-eco``, the second
-half of ``make signoff``, wrote from the ECO's finished database in its full sign-off run on commit 4eeed6a
-(``runs/full_signoff.rst``, run 5); those of release 1.0 came from its own
+half of ``make signoff``, wrote from the ECO's finished database in its full sign-off run on commit a1b303b
+(``runs/full_signoff.rst``, run 6); those of release 1.0 came from its own
 run on 1199be7 (run 4). The GDS is the sign-off's own, with pad ring, bond
 pads, seal ring and fill. The LEF is the abstract for package and board
 views, the netlist serves gate-level simulation and formal checks, the SPEF
@@ -335,7 +335,9 @@ Test modes
    * - scan
      - ``test_mode`` = 1, ``clk`` at up to 25 MHz, ``scan_en`` high to shift.
        Eight chains enter on ``utp_tx_data[7:0]`` and leave on
-       ``utp_rx_data[7:0]``. ``rst_n`` reaches the registers directly, past
+       ``utp_rx_data[7:0]``; they hold 1,460 to 1,461 flops in release 1.0
+       and 1,461 to 1,469 in release 1.1, whose new registers join the
+       nearest of the chains within eight flops of the shortest. ``rst_n`` reaches the registers directly, past
        the reset synchronizers. The TAP must be held in reset with
        ``trst_n`` low.
    * - memory BIST
@@ -373,7 +375,7 @@ Open items
 ==========
 
 Release 1.1 is not signed off. Its full sign-off (``runs/full_signoff.rst``,
-run 5) passes every check of release 1.0 and of release 1.1 but
+run 6) passes every check of release 1.0 and of release 1.1 but
 electrical, whose one row for each stands in ``signoff/pending`` with its
 figure:
 
@@ -391,15 +393,6 @@ with a bad IFSN or offset and the aligned set at exactly MAX_DELAY
 (``runs/rtl_fixes.rst``). Known weaknesses of release 1.1, none of which
 the sign-off reports:
 
-- The ECO's scan chains hold 1,460 to 1,484 flops (chains 0 and 2 to 3
-  longer by 8, 23 and 8), 1.6% apart, where the floorplan check holds them
-  within 1%, so ``scripts/check_floorplan.py --finished`` fails on the
-  ECO's layout and ``make signoff-eco`` ends with its error. Each of the 47
-  new registers joins the chain of the release register with the longest
-  common name (``eco/scan_netlist.tcl``), so the new counter registers all
-  went to chain 2. Shift takes 1.6% longer than with balanced chains. A
-  next ECO can give new registers to the shortest nearby chains.
-
 - A link that lags four cells behind the others on the transmit side loses
   a position, because its queue of four assigned positions is full. At
   3.77 cells none is lost, and the bench's runs with a lag of two and 2.5
@@ -416,8 +409,8 @@ the sign-off reports:
 - The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
   longer reached by any run, since only the stuff fault that ``eco/50``
   removes led there.
-- The bench's twelve runs take about 55 to 65 s of CPU against the aim of
-  40 s.
+- The bench's twelve runs take 48 s in the sign-off of run 6 (68 s in run
+  5) against the aim of 40 s.
 - Two timing exceptions reach more than their written reasons name
   (``runs/exceptions.rst``). In shift, the false path from ``tck`` to
   ``clk`` (``constraints/common.sdc``) reaches 9,186 reset pins through the

@@ -22,9 +22,11 @@ The stage
      - the patched RTL with the release's script
    * - scan chains
      - ``eco/chain_order.tcl``, ``eco/scan_netlist.tcl``
-     - the release's chain order, read from its stitched database, laid onto
-       the new netlist; a new register follows the release register of the
-       longest common name, a dropped one leaves its chain
+     - the release's chain order and flop places, read from its stitched
+       database, laid onto the new netlist; a dropped register leaves its
+       chain; a new one takes the place of the release register of the
+       longest common name and joins, among the chains within eight flops
+       of the shortest, the one that passes nearest, after its nearest flop
    * - netlist take-over
      - ``tools/eco_netlist.tcl``, ``eco/eco.tcl``
      - registers pair by name, the changed fan-in cones come in, the cells
@@ -50,9 +52,9 @@ The stage
        antenna rule
    * - timing
      - ``eco/eco_repair.tcl``
-     - at the slow and then the fast corner, only where a scene misses
-       (setup below 0, hold below 0.05 ns); the release's cells keep their
-       size and place
+     - at the slow and then the fast corner, only where a scene misses the
+       release's own margins (setup 0.3 ns, hold 0.05 ns); the release's
+       cells keep their size and place
    * - fill, GDS
      - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/fill.py``,
        ``eco/fill_rules.py``
@@ -77,11 +79,11 @@ from those figures and were not changed after the run.
    * - Figure
      - Goal
      - Bound
-     - ECO (sign-off of the ECO)
+     - ECO (run 6 of ``runs/full_signoff.rst``)
    * - ``cells_added``
      - one repair buffer or diode a new cell
      - at most 1,558
-     - 874
+     - 931
    * - ``cells_removed``
      - none beyond the cones, 5% for the sweep
      - at most 370
@@ -97,7 +99,7 @@ from those figures and were not changed after the run.
    * - ``nets_rerouted``
      - one rerouted neighbour a changed net
      - at most 3,086
-     - 2,253
+     - 2,354
 
 ``[frozen]`` keeps pins, pin order, outline, placement and the clock tree.
 Its exceptions are written by ``scripts/eco_frozen.py`` from the start and
@@ -108,8 +110,8 @@ if any release cell moved.
 Trials
 ------
 
-Four trials on the way to the stage, each judged by ``signoff run --only``
-on its layout.
+Seven trials on the way to the stage, each judged by ``signoff run --only``
+on its layout, or by the floorplan check.
 
 1. A one-line trial patch (not committed): 25 cells added, 18 removed, 116
    nets rerouted, no release cell moved, 3.6 minutes.
@@ -137,9 +139,35 @@ on its layout.
    M5Fil.a1 32, M5Fil.b 19), all on pieces that the release's fill had
    clipped into notched shapes. ``eco/fill_rules.py`` drops every piece with
    a width, notch or space fault: 1,417 of 244,070 on Metal2, 2,040 in all.
+5. The first release run of the ECO (``runs/full_signoff.rst``, run 5, at
+   4eeed6a) signed it off, but ``scripts/check_floorplan.py --finished``
+   failed on its chains of 1,460 to 1,484 flops, 1.6% apart against the
+   check's 1%. Each new register had followed the release register of the
+   longest common name, so 31 of the 47 went to chain 2, which had also lost
+   the 8 dropped registers.
+6. New registers given to the nearest of the chains within four flops of
+   the shortest: chains of 1,462 to 1,467 flops, but the counters' and
+   links' registers were spread over far chains, with scan hops of up to
+   1,106 um. ``--only frozen,timing`` failed frozen: five release hold
+   buffers on shift connections that new registers split were swept,
+   outside the exceptions. Setup was +0.093 ns (func, slow), on the new
+   cone of ``eco/20`` from ``u_spi.cfg_link_en[7]`` to
+   ``u_link_ctrl.far_tx_state[21]``, where a new ``nand3b_1`` drives
+   114 fF at a 1.56 ns slew: the repair had aimed at 0 ns and stopped at
+   +0.020 ns in the flow's own view.
+7. A window of eight flops: chains of 1,461 to 1,469 flops (0.5%), no new
+   register more than 86 um from the place of its unit (192 um of hops in
+   all), no release hold buffer swept. The repair aims at
+   the release's own margin of 0.3 ns (``flow/eco_setup.tcl``), which every
+   release path meets in the flow's view (+0.348 ns at the slow corner).
+   ``--only frozen,timing``: frozen passes, setup +0.259 ns, hold
+   +0.113 ns. This is the stage as committed.
 
 The final ECO
 -------------
+
+Commit a1b303b, as built by the release run (run 6 of
+``runs/full_signoff.rst``), whose DEF equals the development build's:
 
 .. list-table::
    :header-rows: 1
@@ -149,65 +177,71 @@ The final ECO
      - Slow corner
      - Fast corner
    * - after the take-over and routing, worst setup
-     - -1.175 ns (func, bist, bscan), TNS -31.2 ns; shift +0.123 ns
-     - +5.824 ns
+     - -1.554 ns (func, bist, bscan), 91 endpoints; shift +0.123 ns
+     - +5.825 ns
    * - worst hold
-     - +0.410 ns
-     - +0.139 ns
+     - +0.419 ns
+     - +0.141 ns
    * - repair
-     - 44 buffers inserted, 22 new cells resized
+     - 99 buffers inserted, 33 new cells resized (29 up, 4 down)
      - none needed
    * - after the repair, worst setup (flow's extraction)
-     - func +0.029, bist +0.340, shift +0.236, bscan +0.316 ns
-     - +5.824 ns
+     - func +0.273, bist +0.341, shift +0.274, bscan +0.447 ns
+     - +5.825 ns
 
-The worst path before the repair ended at the receive assembly contexts
-(``u_core.u_rx_link.u_assembly.g_link[7].u_context.q[102]``), through the
-new logic of ``eco/50``. The take-over moved 28 new registers to clock
-leaves with room, and 42 nets over the fanout limit got buffer trees. The
-flow's own setup figure at the slow corner, +0.029 ns, is the release's,
-on the UTOPIA transmit assembly, which the ECO does not touch.
+The worst path before the repair ended at
+``u_core.u_link_ctrl.far_tx_state[21]``, through the new logic of
+``eco/20``, and next at the receive assembly contexts
+(``g_link[7].u_context.q[102]``) of ``eco/50``. The take-over moved 28 new
+registers to clock leaves with room, and 42 nets over the fanout limit got
+buffer trees. The repair ends with the warning that not every endpoint
+reached the 0.3 ns margin: its last worst endpoint is the reset pin of the
+release register ``u_tx_link.g_context[3].word_next_q[55]``, on the
+release's reset tree, whose cells the repair holds. After routing the flow
+reads +0.273 ns at worst, and sign-off +0.259 ns at worst
+(``runs/full_signoff.rst``, run 6).
 
 The kit's full deck on the ECO's GDS
 ------------------------------------
 
 The sign-off leaves the kit's extra rules out at this size, so they were run
-apart, in the background, on the final ECO's GDS of the development build,
-whose DEF equals the release run's byte for byte and whose GDS differs from
-it only in the cells' time stamps. A ``signoff run --only drc`` with
-``extra_rules = true`` and its own ``--out`` (a copy of the configuration
-under the build folder) ran the front-end, back-end, well and density
-decks: no marker but the 1,052 Pad.fR markers where a bond pad meets its
-pad cell, which the sign-off notes and does not count. At two processes
-the sign-off gave the extra rules to one flat run of the whole maximal deck,
-which had not ended after two hours, so that run was stopped and the six
-groups of extra rules that the sign-off writes at four processes (trial 4)
-were run on the same checked GDS with the sign-off's own command lines:
+apart, in the background, on the ECO's GDS of the development build, with a
+copy of the configuration under the build folder that sets
+``extra_rules = true`` and its own ``--out``.
+
+The final ECO (commit a1b303b): ``signoff run --only drc -j 4`` on its GDS,
+whose DEF equals the one of the release run (run 6 of
+``runs/full_signoff.rst``) byte for byte, gave PASS in 76 minutes (4,572 s).
+The front-end, back-end, well and density decks and the six groups of extra
+rules gave no marker but the 1,052 Pad.fR markers where a bond pad meets its
+pad cell, which the sign-off notes and does not count:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - rules
+     - rules (report categories)
      - markers
-     - time
-   * - metal, via, fill and slit rules of Metal1 to TopMetal2
-     - 93
-     - 0
-     - 14 min
-   * - latch-up LU.a, LU.d, LU.d1
-     - 3
-     - 0
-     - 11 to 16 min each
-   * - latch-up LU.c, LU.c1
-     - 2
-     - 0
-     - 29 min
    * - front end (NWell, Activ, gate, implant, contact)
      - 179
      - 0
-     - 71 min
+   * - metal, via, fill and slit rules of Metal1 to TopMetal2
+     - 88
+     - 0
+   * - latch-up LU.a, LU.c, LU.c1, LU.d, LU.d1
+     - 5
+     - 0
 
-The 2,242 fill markers of the trial are gone with ``eco/fill_rules.py``, and
-the 20 um top-metal straps pass the slit and wide-metal rules (Slt.*) of
+The 20 um top-metal straps pass the slit and wide-metal rules (Slt.*) of
 both top metals, so the grid script needs no change.
+
+The first ECO (commit 4eeed6a, trial 4 and after it) ran the same rules in
+two steps. On the GDS of trial 3 (93 minutes at 4 processes) every rule but
+the fill rules of Metal2 to Metal5 passed; the fill rules gave the 2,242
+markers of trial 4, which ``eco/fill_rules.py`` removed. On that ECO's final
+GDS, a ``--only drc`` at two processes gave the extra rules to one flat run
+of the whole maximal deck, which had not ended after two hours, so that run
+was stopped and the six groups that the sign-off writes at four processes
+were run on the same checked GDS with the sign-off's own command lines:
+each gave 0 markers (metal, via, fill and slit rules 14 minutes, latch-up
+11 to 29 minutes a group, front end 71 minutes).

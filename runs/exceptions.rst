@@ -328,7 +328,7 @@ Release 1.1
 -----------
 
 The ECO of release 1.1 keeps the constraints and every exception. On its
-layout (``make exception-endpoints``, the ECO's sign-off) the sum is 40,676,
+layout (``make exception-endpoints`` in the ECO's sign-off, runs 5 and 6 of ``runs/full_signoff.rst``) the sum is 40,676,
 156 more than release 1.0's. The whole rise lies in the two ``shift`` pairs
 that reach the reset pins: lines 21 and 23 of ``common.sdc`` went from 9,302
 to 9,341 endpoints each, and lines 38 and 42 from 9,187 to 9,226. The

@@ -743,3 +743,255 @@ release registers by name (``doc/integration.rst``, Open items).
      - fast
      - hold
      - 0.11333 ns, utp_tx_addr[3] to u_bsr.u_utp_tx_addr_3.scan_out$_DFFE_PP_/D
+
+Run 6: commit a1b303b, release 1.1
+----------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+a1b303b beside the project's checkout, so that the lock was compared, with
+an empty build folder: one run of 2 hours 44 minutes that built release 1.0,
+signed it off and ran its own checks, then built the ECO from that layout,
+signed it off and ran its own checks and the floorplan check, and exited 0.
+Its status lines:
+
+.. code-block:: text
+
+   ima_chip: signoff exit 0
+   ima_chip: own checks exit 0
+   ima_chip_eco1: signoff exit 0
+   ima_chip_eco1: own checks exit 0
+   ima_chip_eco1: floorplan check exit 0
+
+The run wrote ``runs/signoff.csv`` for both configurations. Release 1.0's
+finished DEF and the ECO's equal those of the development build byte for
+byte. Against run 5, the ECO gives its new registers to the nearest of the
+chains within eight flops of the shortest and repairs to the release's
+0.3 ns setup margin (``runs/eco1.rst``, trials 5 to 7).
+
+Release 1.0 (``signoff/ima_chip.toml``) keeps its verdict, SIGNOFF OPEN (28
+passed, electrical open), with the figures of runs 4 and 5: setup
++0.208 ns, hold +0.115 ns, DRC clean, LVS clean (283,564 instances, 69,421
+nets, 72 ports), IR VDD 0.208% and VSS 0.226% at 103.9 mW, 917 cells per
+100,000 cycles, mutants 28 of 30 and 17 of 20, coverage 97.9% of lines and
+95.7% of branches. Its own checks passed.
+
+Release 1.1 (``signoff/ima_chip_eco1.toml``) gives SIGNOFF OPEN, with the
+one row of ``signoff/pending`` that carries its name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size (40,672 logic cells of the patched RTL), structure,
+       bench (17 items, twelve runs, 48 s), crossings (23), equiv (the final
+       netlist against the resynthesized patched one: 11,964 registers, 22
+       outputs, 3,340 macro inputs), frozen (pins, pin order, outline,
+       placement, clock tree), placement, grid, coverage (98.1% of lines,
+       96.0% of branches), antenna, parasitics, slack (81), corners, power
+       (104.1 mW), constrained (33), clocks (35), exceptions, sdc, routing
+       (0 router markers), macros, ir, gatesim (24), rtl, mutants (28 of 30
+       with one proved equal and one set aside, 18 of 20), drc (591 rules of
+       the kit's deck and density, no marker; the 1,052 Pad.fR markers of
+       the bond pads noted and not counted), lvs (283,728 instances, 70,000
+       nets and 72 ports compared, no fault), goals (7)
+   * - open
+     - electrical: the 12 tri-state pads' 10.25 pF, in ``signoff/pending``
+   * - n/a
+     - rebuilt, levels, faults, record (it recorded)
+
+The frozen figures against the goals that were set from the patch's cones
+before the ECO first ran (``runs/eco1.rst``): 931 cells added (at most
+1,558), 352 removed (at most 370), none moved, none resized, 2,354 nets
+rerouted (at most 3,086).
+
+Worst slacks: setup-type +0.259 ns (shift, slow: recovery from ``rst_n`` to
+``u_tx_link.g_context[2].link_cell_q[135]``), register setup +0.394 ns
+(func and bist, slow, ``fr_rx_alarm`` into ``u_framer_if``), hold
++0.113 ns (bscan, fast, ``utp_tx_addr[3]`` into its boundary-scan cell).
+Release 1.0's worst setup path, ``utp_tx_enb_n`` into
+``u_utopia_tx.assembly[5]`` at +0.208 ns, is no longer among the worst
+paths of func at the slow corner; its cause was not traced. Static IR drop
+at the BIST workload, 104.1 mW: VDD 0.208% (2.25 mV), VSS 0.226%
+(2.45 mV). Clock latency 4.79 ns at most (the ``fr_clk_int`` ports), skew
+0.61 ns, port skew 0.40 ns. Endpoints under timing exceptions: 40,676, as
+in run 5. The workload carries 914 cells per 100,000 cycles.
+
+Release 1.1's own checks all passed:
+
+- clock insertion from the ``clk`` pad 2.404 to 3.158 ns at 11,159 to
+  11,739 clock pins in every mode at the slow corner (limit 3.5 ns);
+  ``fr_clk_int`` 4.918 to 5.031 ns at its 27 pins in func and bscan, for
+  information;
+- the endpoints under each exception (``runs/exceptions.rst``);
+- scan shift through all eight chains of 1,461 to 1,469 flops, with
+  ``utp_clk`` held low and high and from four random start states each, and
+  its three bad inputs (no TAP reset, chains 2 and 3 swapped, chain 5 cut)
+  failing as required;
+- the BIST escape check on the final netlist (fail bits 0x500 with the
+  select held on the stopped ``utp_clk``, 0x000 with it free);
+- the four-state reset on the patched RTL and on the final netlist;
+- boundary scan from 32 random start states on the RTL and 4 on the final
+  netlist, all passing;
+- the receive latency, 10 cycles (limit 11);
+- the pin list, equal to ``runs/ima_chip_pins.csv``;
+- the views, 17 files;
+- the tri-state pads' clock-to-out into 10 pF at the slow corner: 7.71 to
+  9.46 ns after ``utp_clk`` (limit 12 ns), 8.25 ns after ``tck`` falls for
+  ``tdo``, up to 8.50 ns after ``tck`` falls in extest;
+- the floorplan check on the finished layout: 56.6% of the core, chains of
+  ``[1468, 1468, 1469, 1469, 1468, 1461, 1461, 1461]`` flops, clean.
+
+.. list-table:: Worst paths of release 1.1 by mode and corner, run 6
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - mode
+     - corner
+     - check
+     - worst slack and path
+   * - func
+     - slow
+     - setup
+     - 0.39382 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - func
+     - slow
+     - recovery
+     - 4.2185 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_tx_queue.read_gray[5]$_DFFE_PN0P_/RESET_B
+   * - func
+     - slow
+     - hold
+     - 0.41078 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - func
+     - typ
+     - setup
+     - 4.0045 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - func
+     - typ
+     - recovery
+     - 6.3736 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_rx_queue.order[193]$_DFFE_PN0P_/RESET_B
+   * - func
+     - typ
+     - hold
+     - 0.24302 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - func
+     - fast
+     - setup
+     - 5.8815 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - func
+     - fast
+     - recovery
+     - 7.5586 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_tx_queue.read_count[4]$_DFFE_PN0P_/RESET_B
+   * - func
+     - fast
+     - hold
+     - 0.14129 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bist
+     - slow
+     - setup
+     - 0.39382 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - bist
+     - slow
+     - recovery
+     - 4.2185 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_tx_queue.read_gray[5]$_DFFE_PN0P_/RESET_B
+   * - bist
+     - slow
+     - hold
+     - 0.41078 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bist
+     - typ
+     - setup
+     - 4.0045 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - bist
+     - typ
+     - recovery
+     - 6.3234 ns, u_bsr.u_rst_n.hold$_DFFE_NN0P_/Q to u_core.u_framer_if.u_reset_sync.release_q$_DFF_PN0_/RESET_B
+   * - bist
+     - typ
+     - hold
+     - 0.24302 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bist
+     - fast
+     - setup
+     - 5.8815 ns, fr_rx_alarm to u_core.u_framer_if.pad_rx_alarm$_DFF_PN0_/D
+   * - bist
+     - fast
+     - recovery
+     - 7.4583 ns, u_bsr.u_rst_n.hold$_DFFE_NN0P_/Q to u_core.u_framer_if.u_reset_sync.release_q$_DFF_PN0_/RESET_B
+   * - bist
+     - fast
+     - hold
+     - 0.14129 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - shift
+     - slow
+     - setup
+     - 7.6687 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - slow
+     - recovery
+     - 0.25899 ns, rst_n to u_core.u_tx_link.g_context[2].link_cell_q[135]$_DFF_PN1_/RESET_B
+   * - shift
+     - slow
+     - hold
+     - 0.41078 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - shift
+     - typ
+     - setup
+     - 8.5805 ns, spi_sck to u_core.u_spi.u_sync.meta[2]$_DFF_PN0_/D
+   * - shift
+     - typ
+     - recovery
+     - 3.9207 ns, rst_n to u_core.u_tx_link.g_context[2].link_cell_q[135]$_DFF_PN1_/RESET_B
+   * - shift
+     - typ
+     - hold
+     - 0.24299 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - shift
+     - fast
+     - setup
+     - 9.1103 ns, rst_n to _61358_/A2
+   * - shift
+     - fast
+     - recovery
+     - 5.9637 ns, rst_n to u_core.u_tx_link.g_context[2].link_cell_q[135]$_DFF_PN1_/RESET_B
+   * - shift
+     - fast
+     - hold
+     - 0.1308 ns, fr_rx_data[3] to u_core.u_framer_if.pad_rx_data[3]$_DFF_PN0_/D
+   * - bscan
+     - slow
+     - setup
+     - 0.39712 ns, u_core.u_delay_buffer.u_delay_buffer[2].u_sram.u_macro/A_DOUT[38] to u_core.u_delay_buffer.u_delay_buffer[2].dout[38]$_DFFE_PN0P_/D
+   * - bscan
+     - slow
+     - recovery
+     - 4.2185 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_tx_queue.read_gray[5]$_DFFE_PN0P_/RESET_B
+   * - bscan
+     - slow
+     - hold
+     - 0.41078 ns, u_core.u_merge.g_group[0].g_used.u_align.was_outside[5]$_DFFE_PN0P_/Q to u_core.u_merge.g_group[0].g_used.u_align.was_outside[4]$_DFFE_PN0P_/SCD
+   * - bscan
+     - typ
+     - setup
+     - 4.0349 ns, u_core.u_delay_buffer.u_delay_buffer[2].u_sram.u_macro/A_DOUT[38] to u_core.u_delay_buffer.u_delay_buffer[2].dout[38]$_DFFE_PN0P_/D
+   * - bscan
+     - typ
+     - recovery
+     - 6.3736 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_rx_queue.order[193]$_DFFE_PN0P_/RESET_B
+   * - bscan
+     - typ
+     - hold
+     - 0.24194 ns, utp_tx_addr[1] to u_bsr.u_utp_tx_addr_1.scan_out$_DFFE_PP_/D
+   * - bscan
+     - fast
+     - setup
+     - 6.1032 ns, u_bsr.u_utp_tx_soc.hold$_DFFE_NN0P_/Q to u_core.u_utopia_tx.assembly[5]$_DFFE_PN0P_/D
+   * - bscan
+     - fast
+     - recovery
+     - 7.5586 ns, u_clock_reset.u_rst_utpc_sync.release_q$_DFF_PN0_/Q to u_core.u_tx_queue.read_count[4]$_DFFE_PN0P_/RESET_B
+   * - bscan
+     - fast
+     - hold
+     - 0.11303 ns, utp_tx_addr[3] to u_bsr.u_utp_tx_addr_3.scan_out$_DFFE_PP_/D

@@ -117,6 +117,16 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 0 router markers; kit DRC and LVS clean
      - 1,339,749 (56.5% utilization, finished; 874 cells added, 352 removed, none moved)
 
+   * - release 1.1: the ECO with balanced chains and the release's setup margin in its repair
+     - a1b303b
+     - GDS, full sign-off from a clean checkout (release 1.0, then the ECO, in one ``make signoff``)
+     - +0.394 / +0.394 (shift +0.259; setup and hold met in every mode and corner)
+     - 0
+     - +0.113 (bscan, fast corner)
+     - incremental; 2,354 nets rerouted, no overflow left after detailed routing
+     - 0 router markers; kit DRC (extra rules too) and LVS clean
+     - 1,340,464 (56.6% utilization, finished; 931 cells added, 352 removed, none moved)
+
 Bench and mutant runs
 ---------------------
 

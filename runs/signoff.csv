@@ -23,17 +23,17 @@ ima_chip_eco1,bench_bist_start_ns,776851
 ima_chip_eco1,bench_rx_cells_per_100k_cycles,914
 ima_chip_eco1,bench_workload_end_ns,6.90748e+06
 ima_chip_eco1,bench_workload_start_ns,5.90748e+06
-ima_chip_eco1,cell_area_um2,1.33975e+06
+ima_chip_eco1,cell_area_um2,1.34046e+06
 ima_chip_eco1,core_area_um2,6.69633e+06
 ima_chip_eco1,die_area_um2,1.16801e+07
 ima_chip_eco1,excepted_endpoints,40676
 ima_chip_eco1,exceptions,43
-ima_chip_eco1,hold_slack_ns,0.113329
+ima_chip_eco1,hold_slack_ns,0.113034
 ima_chip_eco1,max_delays_ns,10
 ima_chip_eco1,multicycles,3
 ima_chip_eco1,period_ns,10
-ima_chip_eco1,power_mw,104.095
-ima_chip_eco1,setup_slack_ns,0.207526
+ima_chip_eco1,power_mw,104.102
+ima_chip_eco1,setup_slack_ns,0.258994
 ima_chip_eco1,synth_cells,42800
 ima_chip_eco1,timed_endpoints,151064
-ima_chip_eco1,wire_length_um,5.45606e+06
+ima_chip_eco1,wire_length_um,5.4576e+06

@@ -418,8 +418,10 @@ the sign-off reports:
   crossing bounds reach BIST collar, queue and interface registers as well
   as the synchronizers. The constraints are release 1.0's, unchanged in
   release 1.1.
-- Release 1.0's GDS keeps 2,040 notched metal fill pieces that break the
-  kit's fill rules, which its sign-off, without the extra rules, did not
-  run. Release 1.1's GDS drops them.
+- Release 1.0's GDS keeps notched metal fill pieces that break the kit's
+  fill rules, which its sign-off, without the extra rules, did not run.
+  Release 1.1's GDS, filled by the
+  same script, drops such pieces: 2,040 on the first ECO and 2,048 on the
+  final one (run 6).
 
 The run records in ``runs/`` give the figures of each layout run.

@@ -10,3 +10,7 @@ MUTANT_PROOF = tools/mutant_proof.sh
 UNMATCHED = STA-03(4[0-9]|5[0-9]|6[0-9]).*not found|does nothing: one of its lists is empty
 SIMULATE = tools/simulate.sh
 ECO_NETLIST_HOOK = tools/eco_netlist.tcl
+
+# the derivative's synthesis: release 1.0's script with its delay-buffer macro changed by a patch
+LONG_DELAY_SYNTH_PATCH = tools/long_delay_synth.patch
+LONG_DELAY_SYNTHESIZE = $(GATESYN) build/long_delay/tools/synth.tcl

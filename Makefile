@@ -379,3 +379,44 @@ eco-cones: $(ECO)/scan/scan.v $(BUILD)/finish/finish.odb
 	  $(LAYOUT) eco/eco.tcl > $(ECO)/cones/cones.log 2>&1 || { tail -30 $(ECO)/cones/cones.log; exit 1; }
 	@cat $(ECO)/cones/cones.txt
 eco: $(ECO_GDS)
+
+# the derivative ima_chip_long_delay: release 1.1's sources with the patches of long_delay/src
+# applied after those of eco/, and release 1.0's layout scripts and constraints with the patches of
+# long_delay/flow, each applied to a copy under build/long_delay
+LD := build/long_delay
+LD_SRC := $(LD)/src
+LD_PATCHES := $(sort $(wildcard long_delay/src/*.patch))
+$(eval $(call stamp,$(LD_SRC).sum,$(ECO_COPIED) $(ECO_PATCHES) $(LD_PATCHES) scripts/eco_sources.py,))
+$(LD_SRC)/design.json: $(LD_SRC).sum
+	python3 scripts/eco_sources.py $(LD_SRC) $(ECO_PATCHES) $(LD_PATCHES)
+.PHONY: ld-src ld-layout-src ld-synth function-ld
+ld-src: $(LD_SRC)/design.json
+
+LD_SCRIPTS := $(LD)/scripts
+LD_FLOW_PATCHES := $(sort $(wildcard long_delay/flow/*.patch))
+LD_STAGE_SCRIPTS := $(sort $(wildcard long_delay/*.tcl))
+LD_FLOW_FILES := $(sort $(wildcard flow/* constraints/*))
+$(eval $(call stamp,$(LD_SCRIPTS).sum,$(LD_FLOW_FILES) $(LD_FLOW_PATCHES) $(LD_STAGE_SCRIPTS) scripts/long_delay_layout.py,))
+$(LD_SCRIPTS)/flow/setup.tcl: $(LD_SCRIPTS).sum
+	python3 scripts/long_delay_layout.py $(LD_SCRIPTS) $(LD_FLOW_PATCHES) $(LD_STAGE_SCRIPTS)
+ld-layout-src: $(LD_SCRIPTS)/flow/setup.tcl
+
+# synthesis of the derivative's RTL
+LD_NETLIST := $(LD)/synth/ima_chip.v
+$(eval $(call stamp,$(LD)/tools.sum,tools/synth.tcl $(LONG_DELAY_SYNTH_PATCH),))
+$(LD)/tools/synth.tcl: $(LD)/tools.sum
+	rm -rf $(@D) && mkdir -p $(@D) && cp tools/synth.tcl $@ && patch -s $@ $(LONG_DELAY_SYNTH_PATCH)
+$(eval $(call stamp,$(LD)/synth/inputs.sum,$(LD_SRC).sum $(LD_SCRIPTS).sum $(LD)/tools.sum tools/tools.mk,NUM_GROUPS=$(NUM_GROUPS),$(LD_SRC)/design.json $(LD_SCRIPTS)/flow/setup.tcl $(LD)/tools/synth.tcl))
+$(LD_NETLIST): $(LD)/synth/inputs.sum
+	rm -rf $(@D)/stages
+	$(LONG_DELAY_SYNTHESIZE) $(@D) $(NUM_GROUPS) $(LD_SCRIPTS)/$(SDC_FILE) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(LD_SRC)/design.json"))["files"]))') \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^synthesis:" $(@D)/synth.log
+ld-synth: $(LD_NETLIST)
+
+# sign-off checks of the derivative's sources
+function-ld: $(LD_SRC)/design.json
+	signoff run signoff/ima_chip_long_delay.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/function_long_delay
+
+include long_delay/layout.mk

@@ -1,0 +1,49 @@
+# layout stages of the derivative, each on the database of the one before; every stage runs inside
+# the copy of the scripts, so that the scripts it sources are the patched ones
+LD_STAGES := floorplan pads macros scan_swap power_grid spare_cells global_place scan_stitch clock_trunk place \
+  cts repair_cts global_route detail_route eco_setup eco_fast eco eco_hold finish
+ld_floorplan_in := $(LD_NETLIST)
+ld_pads_in := $(LD)/floorplan/floorplan.odb
+ld_macros_in := $(LD)/pads/pads.odb
+ld_scan_swap_in := $(LD)/macros/macros.odb
+ld_power_grid_in := $(LD)/scan_swap/scan_swap.odb
+ld_spare_cells_in := $(LD)/power_grid/power_grid.odb
+ld_global_place_in := $(LD)/spare_cells/spare_cells.odb
+ld_scan_stitch_in := $(LD)/global_place/global_place.odb
+ld_clock_trunk_in := $(LD)/scan_stitch/scan_stitch.odb
+ld_place_in := $(LD)/clock_trunk/clock_trunk.odb
+ld_cts_in := $(LD)/place/place.odb
+ld_repair_cts_in := $(LD)/cts/cts.odb
+ld_global_route_in := $(LD)/repair_cts/repair_cts.odb
+ld_detail_route_in := $(LD)/global_route/global_route.odb
+ld_eco_setup_in := $(LD)/detail_route/detail_route.odb
+ld_eco_fast_in := $(LD)/eco_setup/eco_setup.odb
+ld_eco_in := $(LD)/eco_fast/eco_fast.odb
+ld_eco_hold_in := $(LD)/eco/eco.odb
+ld_finish_in := $(LD)/eco_hold/eco_hold.odb
+ld_eco_fast_corner := fast
+ld_eco_hold_corner := fast
+
+define ld_stage
+$(eval $(call stamp,$(LD)/$(1)/inputs.sum,$(LD_SCRIPTS).sum $(ld_$(1)_in),,$(ld_$(1)_in) $(LD_SCRIPTS)/flow/setup.tcl))
+$(LD)/$(1)/$(1).odb: $(LD)/$(1)/inputs.sum
+	@echo "long delay: $(1)"
+	@cd $(LD_SCRIPTS) && NETLIST=$(abspath $(LD_NETLIST)) STAGE_IN=$(abspath $(ld_$(1)_in)) STAGE_OUT=$(abspath $$@) \
+	  FLOW_CORNER=$(ld_$(1)_corner) $(LAYOUT) flow/$(1).tcl > $(abspath $(LD)/$(1)/$(1).log) 2>&1 || \
+	  { tail -30 $(abspath $(LD)/$(1)/$(1).log); exit 1; }
+.PHONY: ld-$(1)
+ld-$(1): $(LD)/$(1)/$(1).odb
+endef
+$(foreach stage,$(LD_STAGES),$(eval $(call ld_stage,$(stage))))
+
+# gds with the kit's cell, io and sram layouts, seal ring and fill
+LD_GDS := $(LD)/gds/ima_chip.gds
+$(eval $(call stamp,$(LD)/gds/inputs.sum,$(LD_SCRIPTS).sum eco/fill_rules.py $(LD)/finish/finish.def,,$(LD)/finish/finish.odb))
+$(LD_GDS): $(LD)/gds/inputs.sum
+	@echo "long delay: gds"
+	@DEF=$(LD)/finish/finish.def GDS=$@ klayout -b -r $(LD_SCRIPTS)/flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@GDS=$@ klayout -b -r $(LD_SCRIPTS)/flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
+	@GDS=$@ klayout -b -r eco/fill_rules.py >> $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
+	@grep -h "^fill" $(@D)/fill.log
+.PHONY: ld-gds
+ld-gds: $(LD_GDS)

@@ -917,3 +917,38 @@ Where requests meet
      - MBIST loaded during traffic
      - Traffic stops at once, cells in the chip are lost, and the
        configuration returns to its reset values after the test.
+
+Derivative ima_chip_long_delay
+==============================
+
+The derivative ``ima_chip_long_delay`` has the pins, registers and behaviour
+described above, with 292 delay-buffer slots a link. The registers below
+differ, and the specification's chapter on the derivative derives their
+values.
+
+.. list-table:: Registers of the derivative that differ
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Register
+     - Bits
+     - Reset
+     - Field
+   * - CHIP_ID
+     - 31:0
+     - 0x1A1A0002
+     - chip identification, 0x1A1A0001 in ``ima_chip``
+   * - MAX_DELAY
+     - 8:0
+     - 272
+     - largest distance in cells between the links of a group's aligned
+       set. A write above 288 stores 288, and bits 31:9 read 0.
+   * - LINK_STATUS
+     - 20:12
+     - 0
+     - differential delay as in bits 31:24, in 9 bits, 511 meaning 511 or
+       more. Bits 23:21 read 0.
+
+The IDCODE is 0x1A1A9001 (part number 0xA1A9), and the derivative's BSDL
+file is ``doc/ima_chip_long_delay.bsdl``. The memory BIST covers addresses 0
+to 2,047 of each delay buffer, with the fail bits mapped as above.

@@ -1373,3 +1373,349 @@ stuff cell and keeps the position that the first cell took. The models
 leave out the IMA ID check, the LSI count-down, the SCCI, group restart and
 disable, more than one event per run, a second group with the shared read port
 and a full receive cell buffer.
+
+Derivative ima_chip_long_delay
+==============================
+
+The derivative ``ima_chip_long_delay`` doubles the differential delay that a
+group tolerates. Its top module is ``ima_chip``, and its pinout, clocks, modes,
+resets, ports, test structures and targets are those of release 1.1. The eight
+delay buffers are RM_IHPSG13_1P_2048x64_c2_bm_bist macros (784.48 x 626.70 µm)
+with 292 slots each. The pointers, the slot arithmetic of the receive engine
+and the merge, MAX_DELAY and the BIST address counter are widened to match, and
+the core carries spare-cell groups for metal-only changes. Everything that this
+chapter does not name is as described for release 1.1.
+
+Sizes
+-----
+
+.. list-table:: Sizes of the derivative against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``ima_chip`` release 1.1
+     - ``ima_chip_long_delay``
+   * - delay buffer macro
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+   * - macro outline
+     - 784.48 x 336.46 µm
+     - 784.48 x 626.70 µm
+   * - read access at the slow corner (Liberty, estimate)
+     - 7.3 ns
+     - 9.0 ns
+   * - slots per link (``DB_SLOTS``)
+     - 146
+     - 292
+   * - words written by the receive engine
+     - 1,022 of 1,024
+     - 2,044 of 2,048
+   * - word address (``db_wr_addr``, ``rd_req_addr``)
+     - 10 bits
+     - 11 bits
+   * - slot number (``lk_slot``)
+     - 8 bits, 0 to 145
+     - 9 bits, 0 to 291
+   * - committed-cell count (``lk_depth``)
+     - 8 bits, saturates at 145
+     - 9 bits, saturates at 291
+   * - cell treated as overwritten from
+     - 146 positions back
+     - 291 positions back
+   * - cursor waits on a link behind it by at most
+     - 256 positions
+     - 512 positions
+   * - largest tolerated differential delay
+     - 143 cells (31.6 ms at E1)
+     - 289 cells (63.8 ms at E1)
+   * - the same with WATCHDOG at or below one cell time
+     - 142 cells (31.4 ms)
+     - 288 cells (63.6 ms)
+   * - MAX_DELAY
+     - 8 bits, reset value 120
+     - 9 bits, reset value 272, largest value 288
+   * - differential delay in LINK_STATUS
+     - bits 31:24, 255 or more reads 255
+     - bits 31:24 as in release 1.1, and bits 20:12 with 511 or more
+       reading 511
+   * - BIST broadcast address (``MB_W``)
+     - 10 bits (``MB_W`` = 18)
+     - 11 bits (``MB_W`` = 19)
+   * - BIST run step
+     - 12,800 cycles
+     - 23,040 cycles
+   * - IDCODE
+     - 0x1A1A8001
+     - 0x1A1A9001
+   * - CHIP_ID
+     - 0x1A1A0001
+     - 0x1A1A0002
+
+Positions stay 15 bits wide (IFSN and offset), which is far above twice the
+number of slots, so position differences keep their meaning. The 256-word
+macros keep 8-bit addresses.
+
+Delay buffers
+-------------
+
+Each link has one 2048x64 delay buffer, which holds 292 slots of 7 words. Slot
+s occupies addresses 7s to 7s + 6 and slots are written in order, wrapping
+after slot 291. Addresses 2,044 to 2,047 are never written by the receive
+engine and are reached only by the memory BIST. The count of cells committed
+since the positions became valid saturates at 291.
+
+The 2048x64 macro has a read access of 9.0 ns at the slow corner (from the
+kit's Liberty view at a small load, an estimate), against 7.3 ns for the
+1024x64 macro. Its output is registered beside the macro as in release 1.1,
+and the eight-way bank select is registered in the next cycle. The read
+register loads in every cycle, so no enable stands between the macro pins and
+the register. Release 1.1 loaded it only after a read of its own macro, and
+that enable cost about 0.13 ns. The bank select takes the register only in the
+cycle after a read of its macro, so the function is unchanged. The collar's
+compare register also samples the macro output directly.
+
+With ideal clocks the path from ``A_CLK`` to the read register takes 9.0 ns,
+9.45 ns with the 5% derate. The 0.3 ns uncertainty and the setup of the scan
+flop that the layout puts there (0.33 ns) bring it to 10.08 ns, so it misses the
+10 ns cycle by 0.08 ns before any wire load, unless the clocks are skewed. The same holds for the
+collar's compare register. The layout therefore gives the eight macros' clock
+pins a clock that arrives earlier than that of the registers beside them (see
+the derivative's clock trunk). The registers must sit at the macro's output
+pins. The paths into the macros start at registers beside them and can afford
+the lost time, and the path from the read register to the bank-select register
+holds only the AND-OR. ``A_DLY`` is tied high as in release 1.1. The write
+priority, the single wait of a read and the read return of three cycles after
+the request register (four after a wait) are unchanged, so the receive latency
+table below keeps its 10 edges.
+
+Merge and overwrite test
+------------------------
+
+The cursor waits on a link whose position is behind A unless it is more than
+512 positions behind, in which case the link is skipped at that position. A
+link that rejoins the aligned set lies at most MAX_DELAY positions behind, so
+it is always awaited.
+
+A cell whose distance from the link's position, taken when the cursor locates
+it, is 291 or more (``DB_SLOTS`` − 1) is treated as overwritten. The link is
+skipped at that position without a read, and the skip is counted in the
+group's counter of kind 7. A cell located at most 290 positions back is read.
+It cannot be overwritten before the cursor has read word 6, because the link
+must finish the cell that it is writing and then one whole further cell before
+it writes into that slot again, which takes at least 848 cycles, against at
+most 144 cycles for the seven reads. No cell is therefore read while it is
+being overwritten, whatever MAX_DELAY and WATCHDOG are set to. Release 1.1
+treated a cell as overwritten only from 146 positions back, so a cell 145
+positions back could be read while it was overwritten.
+
+Merge lag and differential delay
+--------------------------------
+
+The pipeline and the read port are those of release 1.1, so the longest merge
+lag is 370 cycles (360 with the delivered two groups), well under one cell
+time.
+
+A fast link's cell at position A is overwritten when that link starts position
+A + 292, and the cell is safe only while the fast link's position is at most
+A + 290 when the cursor locates it. The cursor locates it, at the latest,
+within the lag after the slowest link has completed A, when the slowest link is
+writing A + 1. The largest tolerated differential delay is therefore 289 cells
+(63.8 ms at E1 with 30 payload timeslots, 4,528 cells/s).
+
+With the watchdog on, a cursor can also wait up to WATCHDOG cycles on a silent
+link while the fast links go on writing, which takes ceil(WATCHDOG / cell time)
+cells off the bound. The watchdog itself is unchanged: its reset value of 4096
+cycles (41 µs) exceeds the longest gap between two word writes of a working E1
+link (35.2 µs) and is below one E1 cell time (22,080 cycles), so at E1 the
+bound is 288 cells (63.6 ms). A WATCHDOG of more than one cell time takes
+further cells off, and MAX_DELAY must then be set lower by as many cells. At
+the full framer-bus rate a cell lasts 848 cycles, and the reset value of
+WATCHDOG takes 5 cells off, which leaves 284.
+
+MAX_DELAY
+---------
+
+MAX_DELAY holds 9 bits (8:0) and resets to 272 (0x00000110), which is 60.1 ms at
+E1, the derivative's rated differential delay. Its largest value is 288, the
+bound with WATCHDOG at or below one cell time. A write of a value above 288
+stores 288, and a read returns the stored value, so a write of 0x1FF reads back
+0x120. Bits 31:9 are ignored on write and read 0. The hysteresis of release 1.1
+is kept: a link leaves the aligned set after two rounds outside it and rejoins
+only within MAX_DELAY − 2 cells.
+
+One cell past the bound
+-----------------------
+
+A link whose distance from the slow end reads above MAX_DELAY in two rounds in
+a row leaves the aligned set, as in release 1.1. A link that lies 289 whole
+cells behind the other links of its group, with MAX_DELAY at its largest value
+of 288, reads 289 or 290 in every round. It has LODS from the alignment
+(LINK_STATUS bit 11 set, Rx defect LODS, Rx state unusable) and bits 20:12 of
+its LINK_STATUS read its distance. If it is that late from the start, it never
+joins the set, the far end never sends user cells on it, and the group carries
+its cells on the other links with no cell lost. If it falls that far behind
+while in the set, it leaves after two rounds, and the cursor skips it at the
+position that it waited at and reads the other links from there. Their cells
+at that position are at most 290 positions old, inside the overwrite test, so
+none of their user cells is lost and no cell is delivered corrupted. The user
+cells that the far end sent on the late link and that the cursor has not read
+are lost. They include the cells still on the late link's line, up to its
+delay, and those sent until the far end sees the link's Rx state. They are not
+counted in the group's counter of kind 7, because the cursor passes an unusable
+link without a count. The link rejoins when its distance reads MAX_DELAY − 2
+(286) or less.
+
+The same holds for every distance above MAX_DELAY, so no setting brings the
+chip to read a cell while it is overwritten. Note that a delay that is not a
+whole number of cells reads the next whole number in part of the rounds. A link
+that is 288 cells and a fraction late therefore reads 288 and 289 in turn, and
+it leaves as soon as two rounds in a row read 289, which depends on the phase
+of the cells on the links.
+
+Differential delay in LINK_STATUS
+---------------------------------
+
+Bits 31:24 of LINK_STATUS keep their release 1.1 meaning, the differential
+delay in cells with 255 meaning 255 or more. Bits 20:12 hold the same distance
+in 9 bits, with 511 meaning 511 or more, so the delays up to the bound read
+exactly. Both fields read 0 for a link that is not a member or has no valid
+position, and while the group has no candidate link. Bits 23:21 read 0.
+
+IDCODE and CHIP_ID
+------------------
+
+The derivative's IDCODE is 0x1A1A9001: version 0x1, part number 0xA1A9,
+manufacturer field 0x000 and bit 0 set. The version and manufacturer fields
+follow the rules of release 1.1, and the part number is the next after that of
+``ima_chip`` (0xA1A8). The derivative's own BSDL file carries the same value in
+its IDCODE_REGISTER attribute. CHIP_ID in the register map reads 0x1A1A0002
+(0x1A1A0001 in ``ima_chip``), so that software can tell the two apart before it
+uses the wider MAX_DELAY and LINK_STATUS fields.
+
+Receive latency
+---------------
+
+The receive pipeline is that of release 1.1, and the latency stays within 11
+cycles.
+
+.. list-table:: Receive latency of the derivative
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - The last word
+   * - 0
+     - last byte registered in the core copy of the framer input register
+   * - 1
+     - descrambled, delineation and ICP state updated
+   * - 2
+     - word 6 complete, write presented and link progress updated
+   * - 3
+     - write registered at the delay-buffer pins, cursor ready
+   * - 4
+     - written into the delay buffer, read request registered
+   * - 5
+     - read sampled by the macro
+   * - 6
+     - read data registered beside the macro
+   * - 7
+     - eight-way bank select registered
+   * - 8
+     - high half registered at the receive cell buffer pins
+   * - 9
+     - high half written, low half registered at the pins
+   * - 10
+     - low half written, cell shown to the UTOPIA side
+
+The read data from the upper pin channel travel about 2.5 mm to the receive
+cell buffer in the south band (1.7 mm in ``ima_chip``). They cross that
+distance in two register stages of one cycle each, from the read register to
+the bank-select register (edge 7) and from the bank-select register through
+the merge's tag compare to the receive cell buffer pins (edge 8). The first
+stage holds only the eight-way AND-OR and the second a 15-bit compare, so each
+stage leaves most of its 10 ns to the wire and its repeaters, and the
+bank-select register can be placed anywhere along the route. No stage is
+added, because the latency and the merge lag above rest on this pipeline. The
+placed design's timing confirms it.
+
+Memory BIST
+-----------
+
+The March C− runs over addresses 0 to 2,047 on port A, 10 x 2,048 = 20,480
+cycles, then over 0 to 255 on port B of the two-port macros (2,560 cycles), so
+the run step takes 23,040 cycles. The broadcast bus carries an 11-bit address,
+and every collar of a 256-word macro ignores the addresses with any of bits
+10:8 set. The 256-word macros therefore follow the March only over addresses 0
+to 255 of each port A element, and all 12 macros run at once for one eighth of
+each element (one quarter in ``ima_chip``). The other steps of the BIST
+sequence and the fail bit mapping (bits 0 to 7 for ``u_delay_buffer[0..7]``,
+8 to 11 as in release 1.1) are unchanged.
+
+Spare cells
+-----------
+
+The core contains spare-cell groups for metal-only changes. The wrapper
+``ima_spare_cells`` is instantiated once in the core as ``u_spare_cells`` and
+holds ``GROUPS`` groups ``u_group[g].u_spare_group``, each an
+``ima_spare_group``, so a cell of group 7 is named, for example,
+``u_core.u_spare_cells.u_group[7].u_spare_group.u_nand2_0``.
+Every kit cell in them carries the keep attribute, so synthesis keeps the
+groups although their outputs are open.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Instance
+     - Cell
+     - Connection
+   * - ``u_tie_low``
+     - sg13g2_tielo
+     - drives every logic input and the flop's data input
+   * - ``u_tie_high``
+     - sg13g2_tiehi
+     - drives the flop's ``RESET_B``
+   * - ``u_nand2_0``, ``u_nand2_1``
+     - sg13g2_nand2_1
+     - inputs tied low, output open
+   * - ``u_nor2_0``, ``u_nor2_1``
+     - sg13g2_nor2_1
+     - inputs tied low, output open
+   * - ``u_inv_0``, ``u_inv_1``
+     - sg13g2_inv_1
+     - input tied low, output open
+   * - ``u_mux2``
+     - sg13g2_mux2_1
+     - inputs and select tied low, output open
+   * - ``u_buf``
+     - sg13g2_buf_2
+     - input tied low, output open
+   * - ``u_flop``
+     - sg13g2_dfrbpq_1
+     - clocked by ``clk``, data input tied low, output open
+
+A group has 9 spare cells and 2 tie cells. The number of groups is set by the
+reach, not by a share of the logic: every standard cell must lie within 300 µm
+of a group. The cells lie in the south and north bands (about 2,260 µm wide
+and 840 µm tall) and, inside the 1,909 x 2,837 µm macro field, in the centre
+channel (591 µm wide), the two 50 µm edge strips and the two pin channels. A
+grid with points about 420 µm apart covers a band with 6 x 2 groups, 24 for
+both bands. The centre channel is too wide for one column of groups and needs
+two, and the strips and each half of the pin channels need groups of their own
+beyond the 250 µm or so that the bands' groups reach into them. The first
+estimate was 48 groups (432 spare cells, about 1.1% of the 40,672 logic cells
+of release 1.1). The floorplan's spare-cell stage needs 65 groups to bring every
+row of the derivative's core within 290 µm of one, which is above that estimate
+because of the wide centre channel, so ``GROUPS`` is 65. The groups hold 585
+spare cells and 130 tie cells, 1.5% of the derivative's 39,778 logic cells from
+its trial synthesis. The finished layout is checked for the 300 µm reach.
+
+The spare flop is the kit's ``sg13g2_dfrbpq_1``, the flop that the layout
+flow's scan swap replaces by its scan twin ``sg13g2_sdfrbpq_1``, so the spare
+flops are swapped and stitched onto the scan chains like every other core
+register. Its clock is the core clock ``clk`` at the core's input, the same net
+that clocks the ungated core registers, so it is on the clock tree and shifts
+in test mode. Its data input stays tied, and a metal-only change rewires only
+its data input and output. The logic cells' outputs are open, and their tied
+inputs give each a fixed output level.

@@ -14,7 +14,9 @@ kit_view() {
   fi
 }
 libs="$(kit_view sg13g2_stdcell sg13g2_stdcell_slow_1p08V_125C.lib) $(kit_view sg13g2_io sg13g2_io_slow_1p08V_3p0V_125C.lib)"
-for macro in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+# the derivative names its own delay-buffer macro in EQUIVALENCE_MACROS
+macros=${EQUIVALENCE_MACROS:-"RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"}
+for macro in $macros; do
   libs="$libs $(kit_view sg13g2_sram ${macro}_slow_1p08V_125C.lib)"
 done
 

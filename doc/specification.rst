@@ -1719,3 +1719,471 @@ that clocks the ungated core registers, so it is on the clock tree and shifts
 in test mode. Its data input stays tied, and a metal-only change rewires only
 its data input and output. The logic cells' outputs are open, and their tied
 inputs give each a fixed output level.
+
+Floorplan
+---------
+
+The derivative keeps the floorplan of ``ima_chip``: two columns of four delay
+buffers in the middle of the core, the receive band to the south, the transmit
+band to the north, and the pads on the edges and in the order of release 1.1.
+The 2048x64 macro (784.48 × 626.70 µm) is as wide as the 1024x64 and nearly
+twice as tall, so the field grows in height only, and the core is now set by
+its area and no longer by the field.
+
+.. list-table:: Core and die
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``ima_chip``
+     - Derivative
+     - Source
+   * - cells after synthesis
+     - 42,156
+     - 39,762
+     - synthesis
+   * - standard-cell area (flops as scan flops)
+     - 1.015 mm²
+     - 1.045 mm²
+     - floorplan stage
+   * - macro area (12 macros)
+     - 2.447 mm²
+     - 4.268 mm²
+     - kit LEF sizes
+   * - core area at 52%
+     - 6.66 mm²
+     - 10.22 mm²
+     - derived
+   * - core width × height
+     - 1,909 × 3,489 µm
+     - 2,260 × 4,521 µm
+     - floorplan stage
+   * - die width × height
+     - 2,710 × 4,290 µm
+     - 3,070 × 5,330 µm
+     - floorplan stage
+   * - die area
+     - 11.63 mm²
+     - 16.36 mm²
+     - derived
+
+The standard-cell area is measured by the floorplan stage on the derivative's
+synthesized netlist, whose 39,762 cells include the 715 spare-cell instances
+of 65 groups. At 52% the core area is (1.045 + 4.268) / 0.52 = 10.22 mm², and
+at 2:1 the core is 2,260.32 µm wide (on the 0.48 µm site), which is 351 µm
+wider than the field of 1,908.96 µm. The aspect ratio is
+therefore the full 2:1, where ``ima_chip`` had 1.83. The die adds 400 µm a side as in ``ima_chip`` and is rounded up to 10 µm.
+The east edge needs 3,840 µm of die edge with the pad-ring offsets and
+fillers, far below the die height of 5,330 µm. The die is 16.36 mm², and the
+plan's estimate was 16.3 mm².
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+   :widths: 36 18 18 28
+
+   * - Size
+     - ``ima_chip``
+     - Derivative
+     - Derivation
+   * - edge strips (west and east)
+     - 50 µm
+     - 50 µm
+     - pad-side buses, unchanged
+   * - centre channel
+     - 240 µm
+     - 591.36 µm
+     - core width − 2 strips − 2 macro widths
+   * - pin channels (two)
+     - 150 µm
+     - 150 µm
+     - registers, bank select and hold buffers of four macros
+   * - gap between back-to-back rows
+     - 30 µm
+     - 30 µm
+     - unchanged
+   * - delay-buffer field height
+     - 1,675.84 µm
+     - 2,836.80 µm
+     - 4 × 626.70 + 2 × 150 + 30
+   * - south and north bands
+     - 906.6 µm
+     - 842.0 µm
+     - (core height − field height) / 2
+   * - keep-out around each macro
+     - 15 µm
+     - 15 µm
+     - unchanged
+
+The field is 2,836.80 µm tall, 1,161 µm taller than in ``ima_chip``, while the
+bands lose 65 µm each, because the core's height grows less than the field's.
+
+Centre channel
+~~~~~~~~~~~~~~
+
+The 351 µm that the core has beyond the field go to the centre channel, which
+grows from 240 to 591 µm, and the edge strips stay at 50 µm. The choice follows
+from where ``ima_chip`` ran short of routing. In its layout, the global route
+left 16,198 of its 16,826 overflowing tracks on upright edges of the centre
+channel between the two pin channels, where the read data of eight macros, the
+bank select, the write bus to both pin channels and the clock trunk meet
+(the run record "Closure by class", sections "Global routing at the pin-channel
+mouths" and "The new freeze with the feed and the mesh"). At 200 µm that
+channel had detoured read-data nets to five times their pin box, and 240 µm
+was the fix. The derivative keeps all of that traffic and runs it 1,161 µm
+farther, with one more pin channel's distance between the receive band and the
+upper pin channel (about 2.5 mm of read data to the receive cell buffer), so
+its repeaters, hold buffers and the delineation's write registers, which the
+placer put in that channel in ``ima_chip``, need rows there.
+
+The edge strips carry only the pad-side buses, one wire and one boundary-scan
+cell a pad. With the pads spread over the taller edges, more of them face the
+field instead of a band: 16 signal pads on the west (14 in ``ima_chip``) and 22
+on the east (17). A 50 µm strip has about 100 upright tracks on each of Metal2
+and Metal4, so its buses use less than a quarter of it, and the strips never
+showed in the overflow of ``ima_chip``.
+
+Both ways of spending the width were taken to global routing from a first
+netlist (release 1.1's RTL with the 2048x64 wrapper, 40,628 cells, no spare
+cells, core 2,261 µm wide), with the same scripts but for the strip width in
+the macro placement:
+
+.. list-table:: Extra width in the centre channel or in the edge strips, first netlist, global route
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Centre channel 592 µm, strips 50 µm
+     - Centre channel 240 µm, strips 226 µm
+   * - overflow after global routing
+     - 9 tracks on 9 edges
+     - 14,435 tracks on 7,100 edges, 974 edges short
+   * - setup after global-route repair, func, slow
+     - −0.344 ns
+     - −1.009 ns
+   * - hold after global-route repair, func, slow
+     - +0.100 ns
+     - −1.077 ns
+   * - utilization after placement
+     - 52.8%
+     - 52.7%
+
+In both layouts the worst setup paths are the read data of the delay buffers
+(the macros' read access is 9.0 ns at the slow corner), which the clock
+structure and the RTL address, so the difference in setup is that of the
+routes. The wider strips leave the centre channel at 240 µm for a field that
+is 1,161 µm taller, and its overflow returns.
+
+Pads
+~~~~
+
+Every pad keeps its edge and its place in the order of release 1.1, and the
+pads of each edge are spread with equal gaps between themselves and the two
+corner spans of 320 µm. For n pads of 80 µm on an edge of length L the pitch
+is 80 + (L − 640 − 80 n) / (n + 1) µm, rounded down to the micron by the pad
+sites.
+
+.. list-table:: Pad pitch
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Edge
+     - Pads
+     - ``ima_chip``
+     - Derivative
+   * - west
+     - 32
+     - 113 µm
+     - 144 µm
+   * - east
+     - 39
+     - 93 µm
+     - 119 µm
+   * - north
+     - 8
+     - 
+     - 278 µm
+   * - south
+     - 13
+     - 
+     - 179 µm
+
+``clk`` stays in the middle of the south edge (pad centre at x = 1,533 µm),
+below the middle of the centre channel (x = 1,535 µm). ``fr_clk`` and
+``utp_clk`` face the field near its middle, as before.
+
+Power grid
+----------
+
+The grid is that of ``ima_chip``: the core ring on TopMetal1 and TopMetal2, one
+feed of two straps from each of the 12 core supply pads, the 20 µm mesh at a
+100 µm pitch on both top metals, via stacks of 24 cuts from the rails to
+TopMetal1, and Metal5 straps (6 µm at a 40 µm pitch) across the Metal4 supply
+pins of every macro. The pattern is again placed from the macro columns, with
+a VDD strap on the middle of the centre channel under the clock trunk. What
+changes is its extent:
+
+- each delay buffer gets 31 Metal5 straps across its ``VDD!``, ``VDDARRAY!``
+  and ``VSS!`` pins (15 VDD, 16 VSS), against 17 on the 1024x64;
+- the centre channel's 561 µm of rows lie under 11 stack columns (6 VSS and
+  5 VDD) against 5 on the 240 µm channel, and no row end is more than 30 µm
+  from a VSS stack;
+- the VDD strap next to each edge strip now covers the strip's rows (the west
+  strip, which had no VDD stack in ``ima_chip``, and the east strip), and the
+  8 µm VSS strap of the east strip keeps its place 9 µm east of it.
+
+Power at the power virus
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are estimates. They scale the analysis of release 1.1 at the
+BIST workload (104.1 mW, of which 48.75 mW in the macros, 44.36 mW of it in the
+eight delay buffers, and 23.06 mW in the pads, which the drop leaves out) by
+the macros' internal power in the slow-corner Liberty views. March C− makes
+five writes and five reads of every address, so the energy of a delay-buffer
+access is the mean of the two.
+
+.. list-table:: Energy of one access, slow corner Liberty (``A_CLK`` and ``A_BIST_CLK`` alike)
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Macro
+     - Write
+     - Read
+     - Mean
+     - Leakage
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 86.23 pJ
+     - 68.04 pJ
+     - 77.13 pJ
+     - 5.2 µW
+   * - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 121.26 pJ
+     - 92.26 pJ
+     - 106.76 pJ
+     - 10.5 µW
+
+The 2048x64 thus draws 1.38 times the energy of the 1024x64 for each access,
+not twice. At the release's activity a delay buffer takes 5.54 × 1.38 =
+7.67 mW, and the eight take 61.4 mW, 17.1 mW more than in ``ima_chip``. The
+four 256-word macros run for one eighth of each March element of port A,
+against one quarter, so their average over the whole test falls from 4.39 to
+about 2.2 mW, while inside the window in which all 12 macros run they draw
+their full 17.6 mW, four times their average in ``ima_chip``. The logic and
+the clock tree are taken as in ``ima_chip`` (32.3 mW), since the test and
+the registers do not change and the longer trunk adds only a few stages.
+
+.. list-table:: Power of concurrent BIST, slow corner (estimate)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - ``ima_chip``, whole test
+     - Derivative, whole test
+     - Derivative, all 12 running
+   * - delay buffers
+     - 44.4 mW
+     - 61.4 mW
+     - 61.4 mW
+   * - 256-word macros
+     - 4.4 mW
+     - 2.2 mW
+     - 17.6 mW
+   * - logic and clock
+     - 32.3 mW
+     - 32.3 mW
+     - 32.3 mW
+   * - core total (the drop's load)
+     - 81.0 mW
+     - 95.9 mW
+     - 111.3 mW
+   * - pads
+     - 23.1 mW
+     - 23.1 mW
+     - 23.1 mW
+
+The core draws up to 111 mW, about 103 mA at 1.08 V, against 75 mA in
+``ima_chip``. Static drop grows with the current and with the length of the
+mesh between the pads and the field, which is 30% longer. From the 0.226% of
+``ima_chip`` (VSS) that gives about 0.226% × 1.37 × 1.30 = 0.40% at the
+simulated power, an estimate well inside the limit of 1.6% per rail.
+
+Clock trunk
+-----------
+
+The derivative keeps the trunk of release 1.1 in the centre channel, with
+stations in the middle of the south band, in each pin channel and in the middle
+of the north band, on the same 0.8 µm wide Metal4 at 0.8 µm spacing. The core
+is 1,034 µm taller, so the segments between the stations are longer. They are
+about 1,120 µm from the south station to the lower pin channel, 1,430 µm between
+the pin channels and 1,120 µm from the upper pin channel to the north station.
+Each segment keeps one stage. Over 1.4 mm of the trunk's wire the Elmore delay
+is about 0.03 ns, while a stage costs about 0.2 ns, so stations placed closer
+together would add delay rather than remove it.
+
+Every station is one ``sg13g2_inv_16``. Into a segment's load it is 0.04 to
+0.05 ns faster than ``sg13g2_buf_16``, and 0.08 ns faster into its tap alone.
+Two buffers in parallel on one net would be faster still, but the timing
+repair of the flow refuses a net with two drivers. Because the stations invert,
+the tap of the south station and of the upper pin channel is an
+``sg13g2_inv_16`` and the other taps are ``sg13g2_buf_16``, so that every tap
+net carries ``clk`` in its own sense. The north station drives two taps at the
+quarter points of the north band, over 565 µm of the trunk's wire on each side.
+The north band's trees then reach about 985 µm instead of the 1.55 mm from the
+middle of the band. Every clock load connects to the tap nearest to it in y,
+and in the north band to the nearer of the two taps in x. The tree builder,
+its skew bound and the chains that delay the early taps to the latest one are as
+in release 1.1.
+
+Delay-buffer clocks
+-------------------
+
+The read data of a 2048x64 delay buffer leave 9.0 ns after its clock at the slow
+corner, against 7.3 ns for the 1024x64 macro, and the registers beside the
+macros that capture them lack up to 0.46 ns at 10 ns. The clock pins of the
+eight delay buffers (``A_CLK`` and ``A_BIST_CLK`` on one net) are therefore
+taken off the leaf trees. In each pin channel the trunk net feeds a macro
+station (``sg13g2_inv_16``) beside the channel's station, and it drives one
+cell in the channel at the clock pins of each facing pair of macros, west and
+east, over 694 µm of the trunk's wire. The cell is an ``sg13g2_inv_16`` in the
+lower channel and an ``sg13g2_buf_16`` in the upper one, which has passed one
+station more. The clock tree stage then delays each channel's feeder by a chain
+so that the macros' mean clock arrival lies 1.0 ns ahead of the latest tap, at
+which the leaf trees end. The read paths gain that 1.0 ns. The paths into the
+macros start from registers on the leaf trees and lose it, and hold into the
+macros gains it. The insertion check covers these clock pins like every other.
+
+Budget
+------
+
+The budget below is computed by ``scripts/clock_budget.py`` from the kit's
+slow-corner Liberty (1.08 V, 125 °C), following the rising edge at the pad
+through every stage. The trunk's wire has 0.158 Ω/µm and 0.172 fF/µm. These
+figures are the flow's Metal4 resistance scaled to the 0.8 µm width and its
+Metal4 capacitance with the plate capacitance of the extra width added, with no
+credit taken for the double spacing. The tree's wire has the flow's clock wire
+figures of 2.486 Ω/µm and 0.145 fF/µm. Each stage is the cell delay into the
+whole load of its net plus the Elmore delay of its wire. The tree is modelled
+as an H-tree of ``sg13g2_buf_16`` over the reach of the tap, with a repeater on
+every arm longer than 300 µm, followed by levels of fanout 8 down to
+``sg13g2_buf_4`` cells that drive eight flops each. The sink counts below each
+tap are those of release 1.0's tree builder. A clock gate or a clock
+multiplexer takes the place of one buffer of its branch and is counted as the
+difference.
+
+.. list-table:: Clock latency budget to the north band, slow corner
+   :header-rows: 1
+   :widths: 42 18 22 18
+
+   * - Segment
+     - Length
+     - Cells
+     - Budget
+   * - ``clk`` pad to the south station
+     - 506 µm
+     - ``sg13g2_IOPadIn``
+     - 0.469 ns
+   * - south station to lower pin channel
+     - 1,120 µm
+     - ``sg13g2_inv_16``
+     - 0.248 ns
+   * - lower to upper pin channel
+     - 1,430 µm
+     - ``sg13g2_inv_16``
+     - 0.238 ns
+   * - upper pin channel to north station
+     - 1,120 µm
+     - ``sg13g2_inv_16``
+     - 0.213 ns
+   * - north station to the west and east taps
+     - 565 µm
+     - ``sg13g2_inv_16``
+     - 0.149 ns
+   * - tap
+     -
+     - ``sg13g2_buf_16``
+     - 0.143 ns
+   * - tree below the tap, 8 levels
+     - up to 985 µm
+     - ``sg13g2_buf_16`` to ``sg13g2_buf_4``
+     - 1.308 ns
+   * - clock gate or clock multiplexer
+     -
+     - ``sg13g2_slgcp_1``, ``sg13g2_mux2_2``
+     - 0.307 ns
+   * - total
+     - 3,670 µm of trunk
+     -
+     - 3.075 ns
+
+With the 5% late derate the north band comes to 3.229 ns, which leaves 0.271 ns
+against the specification's 3.5 ns limit. The north band is the latest tap, and
+the chains ahead of the early taps bring the other trees to its latency.
+
+.. list-table:: Budget at each tap and at the delay buffers, slow corner, with the 5% late derate
+   :header-rows: 1
+   :widths: 40 20 16 24
+
+   * - Clock pins
+     - Reach
+     - Sinks
+     - Budget
+   * - south band
+     - 1,550 µm
+     - 3,416
+     - 2.615 ns
+   * - lower pin channel
+     - 1,206 µm
+     - 2,400
+     - 2.834 ns
+   * - upper pin channel
+     - 1,206 µm
+     - 967
+     - 2.967 ns
+   * - north band, each of two taps
+     - 985 µm
+     - 2,190
+     - 3.229 ns
+   * - delay buffers, lower pin channel, before the chain
+     - 694 µm
+     - 8
+     - 1.236 ns
+   * - delay buffers, upper pin channel, before the chain
+     - 694 µm
+     - 8
+     - 1.538 ns
+
+After their chains the delay buffers' clock pins come to about 2.2 ns, 1.0 ns
+ahead of the north band.
+
+The same model on release 1.0's trunk and lengths gives 3.427 ns with the
+derate, and the finished layout of release 1.0 (43500fc) measures 2.721 ns to
+3.215 ns in every mode at the slow corner. Without the derate the model comes
+within 0.05 ns of the measured arrivals, which include it, so the budget is high
+by about 0.2 ns.
+
+.. list-table:: Model against release 1.0's finished layout (43500fc, ``func``, slow corner)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Arrival of the rising ``clk`` edge
+     - Model, no derate
+     - Measured, with derate
+   * - input of the south station
+     - 0.450 ns
+     - 0.458 ns
+   * - output of the north tap
+     - 1.346 ns
+     - 1.299 ns
+   * - latest clock pin
+     - 3.264 ns
+     - 3.215 ns
+
+Release 1.0's trunk of one ``sg13g2_buf_16`` a station and one north tap would
+come to 3.593 ns with the derate on the derivative's lengths, over the limit.
+Inverting stations alone give 3.415 ns, and the two north taps alone give
+3.343 ns, so the derivative needs both to keep 0.2 ns of margin.
+
+All figures in this section are estimates from the Liberty tables, the flow's
+wire figures and a modelled tree, made before the derivative's first layout.
+The insertion delay at every clock pin in every mode at the slow corner is
+measured on the derivative's finished layout by the clock insertion check, and
+that measurement has not been run yet.

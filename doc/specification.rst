@@ -1456,8 +1456,8 @@ Positions stay 15 bits wide (IFSN and offset), which is far above twice the
 number of slots, so position differences keep their meaning. The 256-word
 macros keep 8-bit addresses.
 
-Delay buffers
--------------
+Delay buffers of the derivative
+-------------------------------
 
 Each link has one 2048x64 delay buffer, which holds 292 slots of 7 words. Slot
 s occupies addresses 7s to 7s + 6 and slots are written in order, wrapping
@@ -1509,8 +1509,8 @@ being overwritten, whatever MAX_DELAY and WATCHDOG are set to. Release 1.1
 treated a cell as overwritten only from 146 positions back, so a cell 145
 positions back could be read while it was overwritten.
 
-Merge lag and differential delay
---------------------------------
+Merge lag and differential delay of the derivative
+--------------------------------------------------
 
 The pipeline and the read port are those of release 1.1, so the longest merge
 lag is 370 cycles (360 with the delivered two groups), well under one cell
@@ -1593,8 +1593,8 @@ its IDCODE_REGISTER attribute. CHIP_ID in the register map reads 0x1A1A0002
 (0x1A1A0001 in ``ima_chip``), so that software can tell the two apart before it
 uses the wider MAX_DELAY and LINK_STATUS fields.
 
-Receive latency
----------------
+Receive latency of the derivative
+---------------------------------
 
 The receive pipeline is that of release 1.1, and the latency stays within 11
 cycles.
@@ -1639,8 +1639,8 @@ bank-select register can be placed anywhere along the route. No stage is
 added, because the latency and the merge lag above rest on this pipeline. The
 placed design's timing confirms it.
 
-Memory BIST
------------
+Memory BIST of the derivative
+-----------------------------
 
 The March C− runs over addresses 0 to 2,047 on port A, 10 x 2,048 = 20,480
 cycles, then over 0 to 255 on port B of the two-port macros (2,560 cycles), so
@@ -1720,8 +1720,8 @@ in test mode. Its data input stays tied, and a metal-only change rewires only
 its data input and output. The logic cells' outputs are open, and their tied
 inputs give each a fixed output level.
 
-Floorplan
----------
+Floorplan of the derivative
+---------------------------
 
 The derivative keeps the floorplan of ``ima_chip``: two columns of four delay
 buffers in the middle of the core, the receive band to the south, the transmit
@@ -1911,8 +1911,8 @@ sites.
 below the middle of the centre channel (x = 1,535 µm). ``fr_clk`` and
 ``utp_clk`` face the field near its middle, as before.
 
-Power grid
-----------
+Power grid of the derivative
+----------------------------
 
 The grid is that of ``ima_chip``: the core ring on TopMetal1 and TopMetal2, one
 feed of two straps from each of the 12 core supply pads, the 20 µm mesh at a
@@ -2006,8 +2006,8 @@ mesh between the pads and the field, which is 30% longer. From the 0.226% of
 ``ima_chip`` (VSS) that gives about 0.226% × 1.37 × 1.30 = 0.40% at the
 simulated power, an estimate well inside the limit of 1.6% per rail.
 
-Clock trunk
------------
+Clock trunk of the derivative
+-----------------------------
 
 The derivative keeps the trunk of release 1.1 in the centre channel, with
 stations in the middle of the south band, in each pin channel and in the middle

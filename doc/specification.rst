@@ -1558,7 +1558,11 @@ its cells on the other links with no cell lost. If it falls that far behind
 while in the set, it leaves after two rounds, and the cursor skips it at the
 position that it waited at and reads the other links from there. Their cells
 at that position are at most 290 positions old, inside the overwrite test, so
-none of their user cells is lost and no cell is delivered corrupted. The user
+none of them is overwritten and no cell is delivered corrupted. The cursor
+then releases a backlog of up to 289 positions faster than the UTOPIA side
+takes cells, and once the group's share of the receive cell buffer is full
+the further user cells are dropped whole and counted in the group's counter
+of kind 5 (240 cells in the testbench's ``+test=delay``). The user
 cells that the far end sent on the late link and that the cursor has not read
 are lost. They include the cells still on the late link's line, up to its
 delay, and those sent until the far end sees the link's Rx state. They are not

@@ -47,3 +47,42 @@ $(LD_GDS): $(LD)/gds/inputs.sum
 	@grep -h "^fill" $(@D)/fill.log
 .PHONY: ld-gds
 ld-gds: $(LD_GDS)
+
+# worst setup slack at placement in func and bist, ideal clocks
+$(eval $(call stamp,$(LD)/timing/inputs.sum,$(LD_SCRIPTS).sum $(LD)/place/place.odb,,$(LD)/place/place.odb))
+$(LD)/timing/summary.txt: $(LD)/timing/inputs.sum
+	@for mode in func bist; do \
+	  (cd $(LD_SCRIPTS) && STAGE_IN=$(abspath $(LD)/place/place.odb) SDC_FILE=constraints/$$mode.sdc \
+	    $(LAYOUT) flow/report_timing.tcl) > $(@D)/$$mode.log 2>&1 || { tail -20 $(@D)/$$mode.log; exit 1; }; \
+	  echo "$$mode $$(grep '^worst slack' $(@D)/$$mode.log) $$(grep '^tns' $(@D)/$$mode.log)"; \
+	done > $@
+.PHONY: ld-timing ld-stage-timing ld-picture
+ld-timing: $(LD)/timing/summary.txt
+	@cat $<
+
+# setup and hold of every mode at both corners after each stage from the tree on, one session a
+# mode and corner
+ld-stage-timing: $(LD)/finish/finish.odb
+	@status=0; \
+	$(foreach stage,$(PNR_STAGES), \
+	  for corner in $(CORNERS); do \
+	    for mode in $(MODES); do \
+	      (cd $(LD_SCRIPTS) && STAGE_IN=$(abspath $(LD)/$(stage)/$(stage).odb) MODE=$$mode FLOW_CORNER=$$corner \
+	        PARASITICS=$($(stage)_parasitics) FLOW_THREADS=2 $(LAYOUT) flow/report_modes.tcl) \
+	        > $(LD)/$(stage)/timing_$${mode}_$$corner.log 2>&1 & \
+	    done; wait; \
+	  done; \
+	  for corner in $(CORNERS); do \
+	    for mode in $(MODES); do \
+	      grep -h "^$(stage):" $(LD)/$(stage)/timing_$${mode}_$$corner.log || { echo "$(stage): $$mode $$corner not timed"; status=1; }; \
+	    done; \
+	  done;) \
+	exit $$status
+
+# picture of the derivative's finished layout
+runs/ima_chip_long_delay_finished.png: $(LD)/finish/finish.odb $(LD_SCRIPTS).sum
+	cd $(LD_SCRIPTS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LD)/finish/finish.def) \
+	  PICTURE=$(abspath $@) PICTURE_LAYERS="Metal4 Metal5" openroad -exit flow/picture.tcl \
+	  > $(abspath $(LD)/finish/picture.log) 2>&1 || { tail -20 $(abspath $(LD)/finish/picture.log); exit 1; }
+	convert $@ -colors 64 PNG8:$@
+ld-picture: runs/ima_chip_long_delay_finished.png

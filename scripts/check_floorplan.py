@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import os
 import re
 import sys
@@ -13,6 +14,9 @@ CENTRE_CHANNEL_UM = 230.0
 CHAINS = 8
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 BUFFER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+# the derivative ima_chip_long_delay is told by its delay-buffer macro, and carries spare groups
+LONG_DELAY_BUFFER = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+SPARE_REACH_UM = 300.0
 EDGES = {
     "west": ["fr_"],
     "east": ["utp_"],
@@ -31,9 +35,9 @@ def view(library, kind, name):
     return os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref", library, kind, name)
 
 
-def read_sizes():
+def read_sizes(buffer):
     files = [view("sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"), view("sg13g2_io", "lef", "sg13g2_io.lef")]
-    for macro in [BUFFER, "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    for macro in [buffer, "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
                   "RM_IHPSG13_2P_256x32_c2_bm_bist"]:
         files.append(view("sg13g2_sram", "lef", macro + ".lef"))
     sizes = {}
@@ -85,11 +89,17 @@ def box(components, sizes, inst):
 def main():
     arguments = sys.argv[1:]
     finished = "--finished" in arguments
-    def_name, flow = [argument for argument in arguments if argument != "--finished"]
+    spares = "--spares" in arguments
+    def_name, flow = [argument for argument in arguments if argument not in ("--finished", "--spares")]
     bounds = FINISHED_UTILIZATION if finished else UTILIZATION
     faults = []
-    sizes = read_sizes()
     die, rows, components, nets = read_def(def_name)
+    buffer = BUFFER
+    if any(master == LONG_DELAY_BUFFER for master, *_ in components.values()):
+        buffer = LONG_DELAY_BUFFER
+        spares = True
+        print("check: %s found, so the layout is ima_chip_long_delay's" % LONG_DELAY_BUFFER)
+    sizes = read_sizes(buffer)
 
     # core from the rows
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
@@ -137,7 +147,7 @@ def main():
     buffers = {}
     for inst in macros:
         found = re.search(r"u_delay_buffer\\?\[(\d)\\?\]", inst)
-        if found and components[inst][0] == BUFFER:
+        if found and components[inst][0] == buffer:
             buffers[int(found.group(1))] = inst
     if sorted(buffers) != list(range(8)):
         faults.append("delay buffers found for links %s" % sorted(buffers))
@@ -267,6 +277,51 @@ def main():
         faults.append("%d scan flops are on no chain" % (len(scan_flops) - len(seen)))
     if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 100):
         faults.append("scan chains differ in length: %s" % lengths)
+
+    # spare groups: each instance one level below the wrapper is a group; its flop is on a chain with
+    # its data input tied, and every standard cell lies within reach of a group's centre
+    if spares:
+        groups = {}
+        for inst in cells:
+            found = re.match(r"(.*u_spare_cells\.[^.]+)\.", inst)
+            if found:
+                groups.setdefault(found.group(1), []).append(inst)
+        flops = [inst for members in groups.values() for inst in members if inst in scan_flops]
+        chained = [inst for inst in flops if inst in seen]
+        print("check: %d spare groups of %d cells, %d spare flops, %d of them on the chains" %
+              (len(groups), sum(len(members) for members in groups.values()), len(flops), len(chained)))
+        if not groups:
+            faults.append("no spare groups under u_spare_cells")
+        for name, members in sorted(groups.items()):
+            if not [inst for inst in members if inst in scan_flops]:
+                faults.append("spare group %s has no scan flop" % name)
+        for inst in flops:
+            if inst not in seen:
+                faults.append("spare flop %s is on no chain" % inst)
+            drivers = [other for other, pin in nets.get(pin_net.get((inst, "D")), [])
+                       if components.get(other, ("",))[0] in ("sg13g2_tielo", "sg13g2_tiehi")]
+            if not drivers:
+                faults.append("spare flop %s has its data input untied" % inst)
+        centres = []
+        for members in groups.values():
+            extents = [box(components, sizes, inst) for inst in members]
+            centres.append(((min(e[0] for e in extents) + max(e[2] for e in extents)) / 2,
+                            (min(e[1] for e in extents) + max(e[3] for e in extents)) / 2))
+        worst = (0.0, None)
+        beyond = 0
+        for inst in cells:
+            x0, y0, x1, y1 = box(components, sizes, inst)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            near = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=float("inf"))
+            if near > SPARE_REACH_UM:
+                beyond += 1
+            if near > worst[0]:
+                worst = (near, inst)
+        print("check: every standard cell within %.1f um of a spare group (limit %.0f um), farthest %s" %
+              (worst[0], SPARE_REACH_UM, worst[1]))
+        if beyond:
+            faults.append("%d standard cells farther than %.0f um from every spare group, such as %s" %
+                          (beyond, SPARE_REACH_UM, worst[1]))
 
     # routing layers in the layout scripts, and no signal wire above them
     for name in sorted(os.listdir(flow)):

@@ -3,7 +3,11 @@ read_stage
 source flow/scenes.tcl
 set modes {func bist shift bscan}
 read_modes $modes
-read_extraction $modes [file rootname $::env(STAGE_IN)]_insertion
+set parasitics [file rootname $::env(STAGE_IN)]_insertion
+if {[info exists ::env(INSERTION_PARASITICS)]} {
+  set parasitics $::env(INSERTION_PARASITICS)
+}
+read_extraction $modes $parasitics
 
 # the specification's limit on the insertion delay of clk from its pad, at the slow corner
 set limit 3.5

@@ -14,6 +14,8 @@ foreach name $ports {
   report_net -digits 4 $name
 }
 
+set over 0
+
 # clock-to-out into the board load: the latest arrival at the port after its launching edge
 # the report runs one level up, so the port name is global
 foreach ::name $ports {
@@ -30,4 +32,17 @@ foreach ::name $ports {
     set sense [expr {$sense eq "rise" ? "fall" : "rise"}]
   }
   puts [format "clock to out %s: %.3f ns after the %s edge of %s" $::name [expr {$arrival - $edge}] $sense $clock]
+  if {[info exists ::env(CLOCK_TO_OUT_LIMIT)] && $clock eq "utp_clk" && $arrival - $edge > $::env(CLOCK_TO_OUT_LIMIT)} {
+    puts [format "clock to out %s: over the limit of %.1f ns" $::name $::env(CLOCK_TO_OUT_LIMIT)]
+    incr over
+  }
+}
+
+# the utopia outputs against the specification's clock-to-out, where a limit is given
+if {[info exists ::env(CLOCK_TO_OUT_LIMIT)]} {
+  if {$over} {
+    puts "clock to out: $over ports over the limit"
+    exit 1
+  }
+  puts "clock to out: every utopia output within $::env(CLOCK_TO_OUT_LIMIT) ns"
 }

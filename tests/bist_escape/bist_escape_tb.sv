@@ -106,9 +106,13 @@ module bist_escape_tb;
     int start;
     int errors;
     logic [11:0] expected;
+    int march_cycles;
 
     held = $test$plusargs("escape");
     escape = held || $test$plusargs("expect_escape");
+    if (!$value$plusargs("march_cycles=%d", march_cycles)) begin
+      march_cycles = MARCH_CYCLES;
+    end
     $timeformat(-9, 1, " ns", 12);
     errors = 0;
     clk_count = 0;
@@ -149,7 +153,7 @@ module bist_escape_tb;
 
     // bits 8 and 10 are the transmit and receive cell buffers
     expected = escape ? 12'h500 : 12'h000;
-    if (!done || clk_count - start < MARCH_CYCLES) begin
+    if (!done || clk_count - start < march_cycles) begin
       $display("memory test not seen running and done within %0d status scans", POLLS);
       errors++;
     end

@@ -4,6 +4,10 @@ cd "$(dirname "$0")/../.."
 netlist=${1:-}
 build=${BIST_ESCAPE_BUILD:-build/bist_escape}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
+rtl_dir=${BIST_ESCAPE_RTL:-rtl}
+bench=${BIST_ESCAPE_BENCH:-tests/bist_escape/bist_escape_tb.sv}
+jtag=${BIST_ESCAPE_JTAG:-tb/ima_tb_jtag.sv}
 verilator=${VERILATOR:-verilator}
 
 if [ -n "$netlist" ]; then
@@ -17,8 +21,8 @@ if [ -n "$netlist" ]; then
   lookup="--netlist $netlist"
 else
   name=rtl
-  design="rtl/ima_pkg.sv $(ls rtl/*.sv | grep -v ima_pkg.sv)"
-  lookup="--rtl rtl"
+  design="$rtl_dir/ima_pkg.sv $(ls $rtl_dir/*.sv | grep -v ima_pkg.sv)"
+  lookup="--rtl $rtl_dir"
 fi
 mkdir -p $build/$name
 
@@ -31,7 +35,7 @@ rm $build/cells.tmp.v
 
 models="$build/cells.v tests/scan/sg13g2_slgcp_1.v
   $kit/sg13g2_io/verilog/sg13g2_io.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/$delay_buffer.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -39,7 +43,7 @@ models="$build/cells.v tests/scan/sg13g2_slgcp_1.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 # the utopia clock select and the port b clock pins, by instance name in the rtl hierarchy or the flat netlist
-echo "design $(echo $design | cut -d' ' -f1)$([ $name = rtl ] && echo ' and the rest of rtl/')"
+echo "design $(echo $design | cut -d' ' -f1)$([ $name = rtl ] && echo " and the rest of $rtl_dir/")"
 python3 tests/bist_escape/find_paths.py $lookup > $build/$name/bist_escape_paths.svh 2> $build/$name/lookup.log
 code=$?
 cat $build/$name/lookup.log
@@ -48,12 +52,12 @@ cat $build/$name/lookup.log
 # the kit's pad models declare every pad inout, which Verilator refuses on the chip's input ports unless ASSIGNIN is waived
 $verilator --binary --timing -j 2 --threads 1 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
   --Mdir $build/$name/obj --top-module bist_escape_tb -I$build/$name \
-  $models $design tb/ima_tb_jtag.sv tests/bist_escape/bist_escape_tb.sv > $build/$name/build.log 2>&1 \
+  $models $design $jtag $bench > $build/$name/build.log 2>&1 \
   || { tail -20 $build/$name/build.log; echo "BIST ESCAPE FAIL (build)"; exit 1; }
 
 # registers start at zero, the state in which a collar that never ran reads as passed
 simulate() {
-  $build/$name/obj/Vbist_escape_tb "$@" > $build/$name/$run.log 2>&1
+  $build/$name/obj/Vbist_escape_tb "$@" ${BIST_ESCAPE_PLUSARGS:-} > $build/$name/$run.log 2>&1
   code=$?
   grep -E "^[0-9].*memory test|^fail bits|^port b|^memory test|^BIST ESCAPE" $build/$name/$run.log
   [ $code -eq 0 ] && grep -q "^BIST ESCAPE PASS" $build/$name/$run.log

@@ -5,6 +5,7 @@ netlist=${1:-}
 sources=${BSCAN_SOURCES:-build/eco/src}
 build=${BSCAN_BUILD:-build/bscan_random}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
 verilator=${VERILATOR:-verilator}
 
 if [ ! -r "$sources/design.json" ]; then
@@ -20,9 +21,10 @@ field() {
 bench=$(field '" ".join(d["bench"]["files"])') || { echo "BSCAN RANDOM FAIL (design description)"; exit 1; }
 top=$(field 'd["bench"]["top"]')
 period=$(field 'd["clocks"][0]["period_ns"]')
+bsdl=${BSCAN_BSDL:-$sources/$(field '[name for name in d["bench"]["data"] if name.endswith(".bsdl")][0]')}
 if [ -n "$netlist" ]; then
   name=netlist
-  seeds="4 5 6 7"
+  seeds=${BSCAN_SEEDS:-4 5 6 7}
   if [ ! -r "$netlist" ]; then
     echo "no netlist $netlist"
     echo "BSCAN RANDOM FAIL"
@@ -31,7 +33,7 @@ if [ -n "$netlist" ]; then
   design=$netlist
 else
   name=rtl
-  seeds=$(seq 1 32)
+  seeds=${BSCAN_SEEDS:-$(seq 1 32)}
   design=$(field '" ".join(d["files"])')
 fi
 mkdir -p $build/$name
@@ -46,7 +48,7 @@ rm $build/cells.tmp.v
 
 models="$build/cells.v tests/scan/sg13g2_slgcp_1.v
   $kit/sg13g2_io/verilog/sg13g2_io.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/$delay_buffer.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -66,7 +68,7 @@ failed=0
 for seed in $seeds; do
   log=$build/$name/seed_$seed.log
   timeout 600 $build/$name/obj/V$top +verilator+rand+reset+2 +verilator+seed+$seed +test=bscan \
-    +bsdl=$sources/doc/ima_chip.bsdl +period_ns=$period > $log 2>&1
+    +bsdl=$bsdl +period_ns=$period > $log 2>&1
   code=$?
   if [ $code -eq 0 ] && grep -q "^BENCH PASS" $log && ! grep -q "^BENCH FAIL" $log; then
     passed=$((passed + 1))

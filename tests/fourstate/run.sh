@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/../.."
 design=${1:-rtl}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 # the four-state simulator command comes from the make include: TOP FILE... +PLUSARG...
 if [ -z "${SIMULATE:-}" ]; then
@@ -13,10 +14,10 @@ fi
 
 # an rtl folder, or a netlist of the chip
 if [ -d "$design" ]; then
-  build=build/lat/fourstate
+  build=${FOURSTATE_BUILD:-build/lat}/fourstate
   sources="$design/ima_pkg.sv $(ls $design/*.sv | grep -v ima_pkg.sv)"
 elif [ -r "$design" ]; then
-  build=build/lat/fourstate_netlist
+  build=${FOURSTATE_BUILD:-build/lat}/fourstate_netlist
   sources=$design
 else
   echo "no rtl folder or netlist $design"
@@ -26,7 +27,7 @@ fi
 mkdir -p $build
 echo "design $design"
 
-models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+models="$kit/sg13g2_sram/verilog/$delay_buffer.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v

@@ -391,8 +391,12 @@ module latency_tb;
   // sequence
   initial begin
     logic [31:0] value;
+    logic [31:0] chip_id;
     int worst;
     int start;
+    if (!$value$plusargs("chip_id=%h", chip_id)) begin
+      chip_id = 32'h1A1A_0001;
+    end
     rst_n = 1'b0;
     trst_n = 1'b0;
     spi_sck = 1'b0;
@@ -413,7 +417,7 @@ module latency_tb;
 
     // one group of links 0 and 1
     spi_read(16'h0000, value);
-    if (value != 32'h1A1A_0001) begin
+    if (value != chip_id) begin
       fail($sformatf("CHIP_ID reads 0x%08h", value));
     end
     spi_write(16'h0020, 32'h0000_0001);

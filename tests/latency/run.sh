@@ -1,13 +1,14 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/../.."
-build=build/lat
+build=${LATENCY_BUILD:-build/lat}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
 mkdir -p $build
 
 rtl_dir=${RTL_DIR:-rtl}
 rtl="$rtl_dir/ima_pkg.sv $(ls $rtl_dir/*.sv | grep -v ima_pkg.sv)"
-models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+models="$kit/sg13g2_sram/verilog/$delay_buffer.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -24,7 +25,7 @@ verilator --binary --timing -j 2 --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style
 
 status=0
 
-$build/obj/Vlatency_tb > $build/pass.log 2>&1
+$build/obj/Vlatency_tb ${LATENCY_LIMIT:+"+limit=$LATENCY_LIMIT"} ${LATENCY_PLUSARGS:-} > $build/pass.log 2>&1
 code=$?
 grep -E "^cell |^maximum|^LATENCY" $build/pass.log
 if [ $code -ne 0 ] || ! grep -q "^LATENCY PASS" $build/pass.log; then
@@ -34,7 +35,7 @@ if [ $code -ne 0 ] || ! grep -q "^LATENCY PASS" $build/pass.log; then
 fi
 
 # the same cells against a limit of 5 cycles must fail
-$build/obj/Vlatency_tb +limit=5 > $build/limit5.log 2>&1
+$build/obj/Vlatency_tb +limit=5 ${LATENCY_PLUSARGS:-} > $build/limit5.log 2>&1
 code=$?
 if [ $code -eq 0 ] || ! grep -q "^LATENCY FAIL" $build/limit5.log || ! grep -q "above the limit" $build/limit5.log; then
   echo "latency check did not fail with +limit=5 (see $build/limit5.log)"

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/../.."
 netlist=${1:-build/flow/finish/finish.v}
 build=${SCAN_BUILD:-build/scan}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
 verilator=${VERILATOR:-verilator}
 seeds="1 2 3 4"
 mkdir -p $build
@@ -23,7 +24,7 @@ rm $build/cells.tmp.v
 
 models="$build/cells.v tests/scan/sg13g2_slgcp_1.v
   $kit/sg13g2_io/verilog/sg13g2_io.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/$delay_buffer.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -62,7 +63,7 @@ shift_chains() {
 
 # netlist and swapped copy
 echo "netlist $netlist"
-trace netlist
+trace netlist ${SCAN_SPARE:+--spare "$SCAN_SPARE"}
 traced=$?
 cat $build/netlist.trace.log
 [ $traced -eq 0 ] || { echo "SCAN FAIL (chains)"; exit 1; }

@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--lengths", help="plusargs file with each chain's length")
     parser.add_argument("--swap", nargs=2, type=int, metavar="CHAIN", help="swap the first scan inputs of two chains")
     parser.add_argument("--cut", type=int, metavar="CHAIN", help="tie one scan input in the middle of a chain low")
+    parser.add_argument("--spare", metavar="PATTERN", help="instance names of spare flops, which must all be on the chains")
     args = parser.parse_args()
 
     try:
@@ -177,6 +178,18 @@ def main():
     if missing:
         print("scan flops on no chain: %d (first %s)" % (len(missing), missing[0]))
         status = 1
+    if args.spare:
+        instances = parse(text)
+        spares = {name for name in instances if re.search(args.spare, name)}
+        chained_spares = [sum(1 for flop in flops if flop in spares) for _, flops in chains]
+        print("spare flops: %d, in chains: %d (%s)" % (len(spares), sum(chained_spares),
+                                                      ", ".join("%d in chain %d" % (count, chain) for chain, count in enumerate(chained_spares) if count)))
+        if not spares:
+            print("spare flops: no instance matches %s" % args.spare)
+            status = 1
+        elif sum(chained_spares) != len(spares):
+            print("spare flops: %d of %d on no chain" % (len(spares) - sum(chained_spares), len(spares)))
+            status = 1
 
     if args.write:
         with open(args.write, "w") as handle:

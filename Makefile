@@ -299,11 +299,13 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate fourstate-final bscan-random bscan-random-final \
   latency pin-list views tristate-load
-.PHONY: signoff-release signoff-eco
-signoff: signoff-release signoff-eco
-	@cat $(BUILD)/signoff.status $(ECO)/signoff.status
+.PHONY: signoff-release signoff-eco signoff-long-delay
+signoff: signoff-release signoff-eco signoff-long-delay
+	@cat $(BUILD)/signoff.status $(ECO)/signoff.status $(LD)/signoff.status
 	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status && \
-	  grep -q "own checks exit 0" $(ECO)/signoff.status && grep -q "floorplan check exit 0" $(ECO)/signoff.status
+	  grep -q "own checks exit 0" $(ECO)/signoff.status && grep -q "floorplan check exit 0" $(ECO)/signoff.status && \
+	  grep -q "signoff exit 0" $(LD)/signoff.status && grep -q "own checks exit 0" $(LD)/signoff.status && \
+	  grep -q "floorplan check exit 0" $(LD)/signoff.status
 signoff-release: $(GDS)
 	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
 	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
@@ -409,7 +411,7 @@ $(LD)/tools/synth.tcl: $(LD)/tools.sum
 $(eval $(call stamp,$(LD)/synth/inputs.sum,$(LD_SRC).sum $(LD_SCRIPTS).sum $(LD)/tools.sum tools/tools.mk,NUM_GROUPS=$(NUM_GROUPS),$(LD_SRC)/design.json $(LD_SCRIPTS)/flow/setup.tcl $(LD)/tools/synth.tcl))
 $(LD_NETLIST): $(LD)/synth/inputs.sum
 	rm -rf $(@D)/stages
-	$(LONG_DELAY_SYNTHESIZE) $(@D) $(NUM_GROUPS) $(LD_SCRIPTS)/$(SDC_FILE) \
+	$(LONG_DELAY_SYNTHESIZE) $(@D) $(NUM_GROUPS) $(SDC_FILE) \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(LD_SRC)/design.json"))["files"]))') \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "^synthesis:" $(@D)/synth.log
@@ -420,3 +422,24 @@ function-ld: $(LD_SRC)/design.json
 	signoff run signoff/ima_chip_long_delay.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/function_long_delay
 
 include long_delay/layout.mk
+include long_delay/ci.mk
+include long_delay/checks.mk
+
+# power and drop of releases 1.0 and 1.1 over the window in which all 12 macros run, as an analysis
+# of record beside their sign-off, which averaged over the whole test: copies of their
+# configurations with the window, each run on its own output folder. The window is the first port
+# A element's 256 cycles, which start 516 ns before the bench's bist_start_ns in both benches
+# (776,651 ns in release 1.0's, 776,851 ns in release 1.1's)
+WINDOW := build/window
+WINDOW_RELEASES := ima_chip:776135:778695 ima_chip_eco1:776335:778895
+.PHONY: power-window
+power-window:
+	@mkdir -p $(WINDOW)
+	@status=0; for release in $(WINDOW_RELEASES); do \
+	  name=$${release%%:*}; bounds=$${release#*:}; from=$${bounds%%:*}; to=$${bounds#*:}; \
+	  sed -e "s/^from_ns = .*/from_ns = $$from/" -e "s/^to_ns = .*/to_ns = $$to/" -e "/^include = /a name = \"$$name\"" \
+	    signoff/$$name.toml | awk '/^\[/ { top = 1 } !(!top && /^name = / && seen++)' > $(WINDOW)/$$name.toml; \
+	  signoff run $(WINDOW)/$$name.toml --only power,ir -j $(FLOW_THREADS) --out build/signoff/window_$$name \
+	    > $(WINDOW)/$$name.log 2>&1 || status=1; \
+	  echo "$$name: $$(tail -1 $(WINDOW)/$$name.log)"; \
+	done; exit $$status

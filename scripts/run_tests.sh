@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/test
 passed=0
 failed=0
-for check in bsdl-check function function-eco ci check-feed latency fourstate bist-escape; do
+for check in bsdl-check function function-eco ci check-feed latency fourstate bist-escape bsdl-check-ld function-ld ld-ci; do
   if make --no-print-directory "$check" > "build/test/$check.log" 2>&1; then
     echo "PASS $check"
     passed=$((passed + 1))

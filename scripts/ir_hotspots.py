@@ -17,7 +17,8 @@ import sys
 import tomllib
 
 KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-FIELD = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+# the delay buffers of release 1.0 and 1.1, or of the derivative
+FIELDS = ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_2048x64_c2_bm_bist")
 END_UM = 50.0
 JOINT_UM = 200.0
 
@@ -55,7 +56,7 @@ def main():
         sys.exit(__doc__.strip().splitlines()[2])
     macros = read_macros(sys.argv[1])
     config = tomllib.load(open(sys.argv[2], "rb"))
-    field = [box for master, box in macros.values() if master == FIELD]
+    field = [box for master, box in macros.values() if master in FIELDS]
     if len(field) != 8:
         sys.exit(f"ir hotspots: {len(field)} delay-buffer macros, not 8")
     centre = sum(box[0] + box[2] for box in field) / (2 * len(field))
@@ -72,7 +73,7 @@ def main():
 
     def area(net, instance, x, y):
         if instance in macros:
-            return ["supply pins of the delay buffers" if macros[instance][0] == FIELD
+            return ["supply pins of the delay buffers" if macros[instance][0] in FIELDS
                     else "supply pins of the other macros"]
         names = []
         if y < field_y[0]:

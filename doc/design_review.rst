@@ -294,3 +294,71 @@ checks that every such variant still fails.
      - found by analysis, because the merge model numbers only two frames;
        a change of the active set at the largest differential delay
        (planned)
+
+Findings of the derivative's review
+===================================
+
+The chapter of the plan on the derivative ``ima_chip_long_delay`` was
+reviewed against the requirements in one round. Area, outline, pads, the
+differential-delay arithmetic and the latency were found sound. A further
+point, that the sign-off has no allowance for spare cells, does not hold,
+because the configuration's allowances take a written reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Over 1.1 to 1.4 mm of wide Metal4 the wire's own delay is a few tens
+       of ps, so a trunk segment costs nearly all its 0.25 ns in its buffer.
+       Stations every 0.8 mm give 6 stages instead of 3, about 1.3 ns of
+       trunk and 3.7 ns of insertion delay. The wider bands add about
+       0.12 mm of leaf reach that the first estimate left out.
+     - high
+     - One strong stage a segment, an inverting station on each, two north
+       taps, derived from the slow-corner Liberty and the trunk's wire with
+       the derate, with the bands' trees in the budget (3.229 ns, 0.271 ns
+       margin).
+     - the budget in the specification's chapter on the derivative, before
+       the first layout; ``make ld-clock-insertion`` at every clock pin in
+       every mode at the slow corner, in the derivative's first full pass
+   * - D2
+     - About 40 spare scan flops with their clock and scan pins tied are
+       registers that no chain reaches and no clock times, and a metal-only
+       change that uses one must hook it onto a frozen tree and stays off
+       the chains.
+     - medium
+     - The spare flops are on the chains and on the tree with their data
+       input tied, and the groups stand behind a wrapper in the RTL, so
+       every compared netlist holds them.
+     - ``make ld-scan-shift`` through every chain; the floorplan check
+       counting the spare flops and their reach; equiv and rtl of the
+       derivative's sign-off with the spares in
+   * - D3
+     - March C− takes 10 x 2,048 cycles on a delay buffer and 10 x 256 on
+       each 256-word macro, so all 12 macros run at once for one eighth of
+       each port A element (one quarter in ``ima_chip``), and an average over
+       the whole test understates the heaviest draw, most in the bands. This
+       holds for releases 1.0 and 1.1 too.
+     - high
+     - The power virus takes its activity over a window in which all 12
+       macros run, whose bounds the bench prints, and the same window is
+       applied to releases 1.0 and 1.1 as an analysis of record.
+     - IR per rail and the hot spots at that window for the derivative and
+       for releases 1.0 and 1.1 (power virus record)
+   * - D4
+     - Release 1.1 is an ECO on release 1.0's database, so a setting changed
+       in the shared flow scripts for the derivative would change the frozen
+       design's scripts and its rebuilt database.
+     - high
+     - Release 1.0's flow scripts and constraints stay as they are. The
+       derivative's layout changes are patches applied to a copy, as its RTL
+       changes are, and the spare-cell stage is a script of its own.
+     - clean rebuilds of releases 1.0 and 1.1 with finished DEFs
+       byte-identical to the last recorded release run (full sign-off
+       record)

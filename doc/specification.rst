@@ -1709,11 +1709,39 @@ both bands. The centre channel is too wide for one column of groups and needs
 two, and the strips and each half of the pin channels need groups of their own
 beyond the 250 µm or so that the bands' groups reach into them. The first
 estimate was 48 groups (432 spare cells, about 1.1% of the 40,672 logic cells
-of release 1.1). The floorplan's spare-cell stage needs 65 groups to bring every
-row of the derivative's core within 290 µm of one, which is above that estimate
-because of the wide centre channel, so ``GROUPS`` is 65. The groups hold 585
-spare cells and 130 tie cells, 1.5% of the derivative's 39,778 logic cells from
-its trial synthesis. The finished layout is checked for the 300 µm reach.
+of release 1.1). The floorplan's spare-cell stage covers every row of the
+derivative's core (the middle line of each row, off the macros and the trunk's
+column). A greedy cover of those rows takes 62 groups, and the stage's local
+search brings that to 49 groups within 292 µm. A group cannot stand exactly on
+its point, because the grid's via stacks and the blockages move it by up to
+13 µm, and the reach of the placed groups was measured on the derivative's
+floorplan for several counts:
+
+.. list-table:: Reach of the placed spare groups, derivative's floorplan
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``GROUPS``
+     - spare and tie cells
+     - farthest row point
+   * - 52
+     - 572
+     - 299.4 µm
+   * - 56
+     - 616
+     - 299.4 µm
+   * - 60
+     - 660
+     - 294.1 µm
+   * - 65
+     - 715
+     - 292.7 µm
+
+``GROUPS`` is 65, the count that leaves the reach at least 7 µm inside the
+300 µm limit, so that the placement changes of closure cannot push a row out of
+reach. The groups hold 585 spare cells and 130 tie cells, 1.5% of the
+derivative's 39,762 logic cells from its synthesis. The finished layout is
+checked for the 300 µm reach at every standard cell.
 
 The spare flop is the kit's ``sg13g2_dfrbpq_1``, the flop that the layout
 flow's scan swap replaces by its scan twin ``sg13g2_sdfrbpq_1``, so the spare
@@ -2035,7 +2063,13 @@ The north band's trees then reach about 985 µm instead of the 1.55 mm from the
 middle of the band. Every clock load connects to the tap nearest to it in y,
 and in the north band to the nearer of the two taps in x. The tree builder,
 its skew bound and the chains that delay the early taps to the latest one are as
-in release 1.1.
+in release 1.1. Before the chains are sized, the tree stage gives the trunk's
+nets the wire figures of the budget below, as a star from each station to its
+loads. The placement estimate prices them as Metal4 of the minimum width, which
+on the derivative put 0.55 ns too much between the south and the north station,
+and the chains then delayed the south band by that much more than the north
+band. A tap that is less than 0.2 ns early gets no chain, because the chain's
+first two cells alone add about 0.4 ns.
 
 Delay-buffer clocks
 -------------------

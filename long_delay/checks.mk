@@ -130,7 +130,8 @@ ld-check-feed:
 
 # every check above, each to its end, with a status line each
 LD_OWN_CHECKS := ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
-  ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load ld-check-feed
+  ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load ld-check-feed \
+  ld-bist-probes
 ld-own-checks:
 	@mkdir -p $(LD_CHECKS)
 	@: > $(LD_CHECKS)/own_checks.status

@@ -35,6 +35,8 @@ signoff-long-delay: $(LD_GDS)
 	-python3 scripts/check_floorplan.py --finished $(LD)/finish/finish.def $(LD_SCRIPTS)/flow; \
 	  echo "ima_chip_long_delay: floorplan check exit $$?" >> $(LD)/signoff.status
 	@cat $(LD)/signoff.status
+	@grep -q "signoff exit 0" $(LD)/signoff.status && grep -q "own checks exit 0" $(LD)/signoff.status && \
+	  grep -q "floorplan check exit 0" $(LD)/signoff.status
 
 # the bench's probe build on the derivative's RTL: every address of every macro under BIST, the
 # printed power-virus window against the macros' own accesses, and a stuck bit above address 1,023

@@ -10,6 +10,127 @@ was done on the 200 um centre channel and the first RTL freeze (second part
 of this record) and then measured again on the released floorplan (240 um
 channel) and the new freeze (first part).
 
+Window of concurrent access
+===========================
+
+March C− takes 10 x 1,024 cycles on each delay buffer of releases 1.0 and
+1.1 (10 x 2,048 on the derivative's), and the four 256-word macros follow the
+March only over addresses 0 to 255 of each port A element, so all 12 macros
+run together for one quarter of each element (one eighth on the
+derivative). The released figures below and in the sign-off of both releases
+average the activity over the whole test (``bist_start_ns`` to
+``bist_end_ns``, 127.6 us), which credits the small macros with a fraction
+of their concurrent draw. The heaviest draw is therefore taken over a window
+in which all 12 macros run: the first port A element's 256 cycles (up w0),
+in which every macro writes in every cycle. A write costs more than a read in
+every macro's Liberty view (121.26 against 92.26 pJ on the 2048x64 and 86.23
+against 68.04 pJ on the 1024x64), so this element draws more in the macros
+than the read-write elements, whose stretches of concurrent access last 512
+and 768 cycles.
+
+The derivative's bench prints the window as ``bist_window_start_ns`` and
+``bist_window_end_ns``, and the probe build of its bench
+(``make ld-bist-probes``) checks that the printed window is the first stretch
+in which all 12 macros are accessed. The same bench on release 1.1's RTL
+prints the same window, 776,335 to 778,895 ns, which lies 516 ns before that
+bench's ``bist_start_ns``. The benches of releases 1.0 and 1.1 are frozen and
+print no window, so the same 516 ns before their own ``bist_start_ns``
+(776,651 and 776,851 ns) gives 776,135 to 778,695 ns for release 1.0 and
+776,335 to 778,895 ns for release 1.1. ``make power-window`` runs
+``signoff run --only power,ir`` on copies of both configurations with these
+bounds, each with its own output folder, on the released layouts (finished
+DEFs byte-identical to the last release run, 99b3d76a and 30b6d2df).
+
+.. list-table:: Power and drop of the released layouts, whole test against the window (slow corner)
+   :header-rows: 1
+
+   * - release
+     - averaged over
+     - total
+     - macros
+     - clock network
+     - pads
+     - VDD drop
+     - VSS drop
+   * - 1.0
+     - whole test (sign-off)
+     - 103.93 mW
+     - 48.75 mW
+     - 13.93 mW
+     - 23.06 mW
+     - 0.208% (2.25 mV)
+     - 0.226% (2.44 mV)
+   * - 1.0
+     - window, 2,560 ns
+     - 136.68 mW
+     - 82.93 mW
+     - 13.92 mW
+     - 22.35 mW
+     - 0.271% (2.93 mV)
+     - 0.304% (3.29 mV)
+   * - 1.1
+     - whole test (sign-off)
+     - 104.10 mW
+     - 48.75 mW
+     - 14.00 mW
+     - 23.08 mW
+     - 0.208% (2.25 mV)
+     - 0.226% (2.44 mV)
+   * - 1.1
+     - window, 2,560 ns
+     - 137.18 mW
+     - 82.93 mW
+     - 14.00 mW
+     - 22.69 mW
+     - 0.272% (2.93 mV)
+     - 0.304% (3.29 mV)
+
+The macros draw 70% more inside the window, and the drop rises by a third,
+to 0.30% on VSS against the limit of 1.6% at the simulated power. The worst
+cell is the same as in the released figures, ``clkbuf_2_0_0__00931_`` in the
+west strip midway between the west edge's pads, on both rails, and the order
+of the areas does not change. The hot spots at the window, from
+``scripts/ir_hotspots.py`` on each run's voltage tables (release 1.1; release
+1.0 differs by at most 0.01 mV):
+
+.. list-table:: Static drop at the window, release 1.1 (mV, slow corner, 1.08 V)
+   :header-rows: 1
+
+   * - area
+     - VDD
+     - VSS
+   * - west strip
+     - 2.93
+     - 3.29
+   * - upper pin channel
+     - 2.59
+     - 3.20
+   * - lower pin channel
+     - 2.66
+     - 3.14
+   * - centre channel (west end, middle, east end)
+     - 2.53, 2.60, 2.56
+     - 3.06, 3.08, 3.08
+   * - supply pins of the delay buffers
+     - 2.54
+     - 3.07
+   * - east strip
+     - 2.82
+     - 2.88
+   * - south band
+     - 2.09
+     - 2.74
+   * - north band
+     - 1.92
+     - 2.57
+   * - supply pins of the other macros
+     - 1.87
+     - 2.10
+
+The released figures in the README and in both releases' sign-off are those
+averaged over the whole test. Neither release's layout was changed for the
+window, since both rails stay far inside the limit.
+
 Released floorplan
 ==================
 

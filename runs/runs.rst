@@ -126,6 +126,33 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - incremental; 2,354 nets rerouted, no overflow left after detailed routing
      - 0 router markers; kit DRC (extra rules too) and LVS clean
      - 1,340,464 (56.6% utilization, finished; 931 cells added, 352 removed, none moved)
+   * - derivative ima_chip_long_delay: first trial, release 1.1's RTL with the 2048x64 wrapper, centre channel 592 um
+     - working tree before c912a38
+     - global route
+     - -0.344 (read data of the 2048x64 macros)
+     - -
+     - +0.100
+     - 9 tracks
+     - -
+     - -
+   * - derivative: the same, extra width in the edge strips (226 um) and a 240 um centre channel
+     - working tree before c912a38
+     - global route
+     - -1.009
+     - -
+     - -1.077
+     - 14,435 tracks on 7,100 edges, 974 short
+     - -
+     - -
+   * - derivative: first full pass, 65 spare groups, macro clock stations
+     - c678020
+     - GDS, whole sign-off from a clean checkout (``make signoff-long-delay``)
+     - +0.036 / +0.036 (bscan +0.092, shift +1.354)
+     - 0
+     - +0.077 (shift, fast corner)
+     - 13 tracks on 13 edges at global route, none after detailed routing
+     - 0 router markers; kit DRC clean; LVS stopped by its 60-minute time-out
+     - 1,352,134 (55.0% utilization, finished)
 
 Bench and mutant runs
 ---------------------
@@ -163,4 +190,6 @@ Records
 - `full_signoff.rst`: the whole sign-off, run by ``make signoff`` from clean checkouts.
 - `eco1.rst`: the functional ECO of release 1.1 on release 1.0's routed database, its trials, goals and figures.
 - `exceptions.rst`: the endpoints under each timing exception of every mode.
-- `power_virus.rst`: the feed from the twelve core pads, the hot spots of the BIST workload before and after, and what changed in the grid and the tree.
+- `power_virus.rst`: the feed from the twelve core pads, the hot spots of the BIST workload before and after, what changed in the grid and the tree, and the window in which all twelve macros run.
+- `long_delay_first_pass.rst`: the derivative's first whole sign-off and own checks, its failures by class, its figures and hot spots.
+- `long_delay_checks.rst`: the derivative's own checks and a bad input that each fails on.

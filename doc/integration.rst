@@ -424,4 +424,31 @@ the sign-off reports:
   same script, drops such pieces: 2,040 on the first ECO and 2,048 on the
   final one (run 6).
 
+The derivative ``ima_chip_long_delay`` is not signed off either. Its first
+full pass (``runs/long_delay_first_pass.rst``) left these open:
+
+- The tri-state pads' load, as in both releases (``signoff/pending``).
+- LVS of the first pass was stopped by the sign-off's 60-minute time-out in
+  the layout extraction of the 16.4 mm² GDS. The configuration now triples
+  every time-out (``patience = 3``).
+- The framer input window is the tightest timing on both sides: +0.036 ns
+  setup at the slow corner and +0.077 ns hold at the fast one. Hold margins
+  raised on those paths alone cost more setup than they gained.
+- The bench's twelve runs take 58 s against the aim of 40 s. The ``delay``
+  and ``rejoin`` runs must hold 272 to 289 cells of delay, and every cell
+  waits about 92,000 or 61,000 cycles for the late link (``tb/README.rst``).
+- Mutants 5, 8, 91 and 96 survive as in release 1.1. Mutant 23, the
+  saturation at 255 cells of LINK_STATUS bits 31:24, survives because no
+  link but link 0 ever leads by 256 cells, and mutant 29, a BIST read enable
+  of delay buffer 3 stuck at 1, survives because the kit's model returns the
+  written data on a write and the collar does not compare it then.
+- The power-virus window is the March's first element, in which every macro
+  writes. The read-write elements' longer stretches of concurrent access
+  (512 and 768 cycles) were not analysed.
+- A link that lies 289 cells behind from the start of the group's life is
+  specified to stay out of the aligned set; no run starts that way.
+- The spare groups are 1.5% of the logic cells, above the plan's 1%, because
+  the placed groups keep their reach inside 300 µm with some margin only
+  from 60 groups on.
+
 The run records in ``runs/`` give the figures of each layout run.

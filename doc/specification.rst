@@ -1752,6 +1752,18 @@ in test mode. Its data input stays tied, and a metal-only change rewires only
 its data input and output. The logic cells' outputs are open, and their tied
 inputs give each a fixed output level.
 
+RTL freeze of the derivative
+----------------------------
+
+The derivative's RTL is frozen at commit cab7254, the patches 10 to 35 of
+``long_delay/src`` on release 1.1's RTL. Its first full pass called for no
+RTL change. At the freeze the synthesis gives 39,762 logic cells, 715
+spare-cell instances among them, and 1.045 mm² of standard cells with every
+flop counted as its scan twin. With the macros' 4.268 mm² the core at 52% and
+2:1 is 2,260.32 x 4,520.88 µm and the die 3,070 x 5,330 µm (16.36 mm²), and
+the placed core is 52.6% full. A later change to the derivative's RTL needs a
+reason from a report, a review or a failing test.
+
 Floorplan of the derivative
 ---------------------------
 
@@ -2220,8 +2232,10 @@ come to 3.593 ns with the derate on the derivative's lengths, over the limit.
 Inverting stations alone give 3.415 ns, and the two north taps alone give
 3.343 ns, so the derivative needs both to keep 0.2 ns of margin.
 
-All figures in this section are estimates from the Liberty tables, the flow's
-wire figures and a modelled tree, made before the derivative's first layout.
-The insertion delay at every clock pin in every mode at the slow corner is
-measured on the derivative's finished layout by the clock insertion check, and
-that measurement has not been run yet.
+The budget's figures are estimates from the Liberty tables, the flow's wire
+figures and a modelled tree, made before the derivative's first layout. The
+clock insertion check measured the finished layout of the first full pass at
+every clock pin of ``clk`` in every mode at the slow corner: 2.102 to
+3.192 ns, the latest at a delay buffer's read register in the upper pin
+channel, which is inside the budget's 3.229 ns and 0.308 ns inside the
+limit.

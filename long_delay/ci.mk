@@ -43,3 +43,9 @@ signoff-long-delay: $(LD_GDS)
 .PHONY: ld-bist-probes
 ld-bist-probes: $(LD_SRC)/design.json
 	BIST_PROBES_SOURCES=$(LD_SRC) BIST_PROBES_BUILD=$(LD)/bist_probes tests/bist_probes/run.sh
+
+# map of the spare groups on the finished layout, with the area within 300 um of a group
+.PHONY: ld-spare-map
+ld-spare-map: $(LD)/finish/finish.odb
+	python3 scripts/spare_map.py $(LD)/finish/finish.def $(LD)/spare_cells/spare_cells_groups.csv runs/ima_chip_long_delay_spares.png
+	convert runs/ima_chip_long_delay_spares.png -colors 16 PNG8:runs/ima_chip_long_delay_spares.png

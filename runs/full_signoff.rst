@@ -995,3 +995,34 @@ Release 1.1's own checks all passed:
      - fast
      - hold
      - 0.11303 ns, utp_tx_addr[3] to u_bsr.u_utp_tx_addr_3.scan_out$_DFFE_PP_/D
+
+Rebuild of releases 1.0 and 1.1 beside the derivative
+-----------------------------------------------------
+
+The derivative's sources, layout scripts and make rules sit beside the
+releases' (review row D4), so the releases were rebuilt from clean clones
+after they were added: ``make gds eco FLOW_THREADS=8``, once on 9705c42 (11
+minutes) and once on cd3090c (10 minutes), each with an empty build folder.
+Both gave the synthesized netlists and finished DEFs of run 6 byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256 in run 6 and in both rebuilds
+   * - release 1.0 ``build/flow/synth/ima_chip.v``
+     - 5fd127adea180185…
+   * - release 1.0 ``build/flow/finish/finish.def``
+     - 99b3d76a3357e6e0…
+   * - release 1.1 ``build/eco/synth/ima_chip.v``
+     - 6284acfbab37e1e7…
+   * - release 1.1 ``build/eco/finish/finish.def``
+     - 30b6d2df6452b301…
+
+The GDS files differ in their bytes only by the time stamps that the GDS
+writer puts in them: compared record by record with the time stamps of the
+library and structure headers left out, both releases' GDS files of the
+rebuild on cd3090c equal those of run 6 (18,747,475 and 18,836,894
+records). The sign-off of the two releases was not run again, since its inputs
+(netlists, DEFs, configurations, limits and constraints) are unchanged, and
+both keep the verdicts of run 6.

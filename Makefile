@@ -417,9 +417,10 @@ $(LD_NETLIST): $(LD)/synth/inputs.sum
 	@grep -h "^synthesis:" $(@D)/synth.log
 ld-synth: $(LD_NETLIST)
 
-# sign-off checks of the derivative's sources
+# sign-off checks of the derivative's sources, mutants and coverage included since its RTL freeze
+FUNCTION_LD_CHECKS ?= lock,design,bench,mutants,coverage
 function-ld: $(LD_SRC)/design.json
-	signoff run signoff/ima_chip_long_delay.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/function_long_delay
+	signoff run signoff/ima_chip_long_delay.toml --only $(FUNCTION_LD_CHECKS) -j $(FLOW_THREADS) --out build/signoff/function_long_delay
 
 include long_delay/layout.mk
 include long_delay/ci.mk

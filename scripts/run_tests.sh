@@ -4,15 +4,30 @@ cd "$(dirname "$0")/.."
 mkdir -p build/test
 passed=0
 failed=0
-for check in bsdl-check function function-eco ci check-feed latency fourstate bist-escape bsdl-check-ld function-ld ld-ci; do
-  if make --no-print-directory "$check" > "build/test/$check.log" 2>&1; then
-    echo "PASS $check"
+
+report() {
+  if [ "$2" -eq 0 ]; then
+    echo "PASS $1"
     passed=$((passed + 1))
   else
-    echo "FAIL $check (build/test/$check.log):"
-    tail -15 "build/test/$check.log"
+    echo "FAIL $1 (build/test/$1.log):"
+    tail -15 "build/test/$1.log"
     failed=$((failed + 1))
   fi
+}
+
+# the derivative's source checks run beside the others, because the mutants of both designs leave
+# about a third of the threads idle
+make --no-print-directory function-ld > build/test/function-ld.log 2>&1 &
+beside=$!
+
+for check in bsdl-check function function-eco ci check-feed latency fourstate bist-escape bsdl-check-ld ld-ci; do
+  make --no-print-directory "$check" > "build/test/$check.log" 2>&1
+  report "$check" $?
 done
+
+wait $beside
+report function-ld $?
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

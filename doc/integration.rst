@@ -429,8 +429,9 @@ full pass (``runs/long_delay_first_pass.rst``) left these open:
 
 - The tri-state pads' load, as in both releases (``signoff/pending``).
 - LVS of the first pass was stopped by the sign-off's 60-minute time-out in
-  the layout extraction of the 16.4 mm² GDS. The configuration now triples
-  every time-out (``patience = 3``).
+  the layout extraction of the 16.4 mm² GDS, which takes 74 minutes. The
+  configuration now triples every time-out (``patience = 3``), and LVS on
+  the same layout passed with it in a run of its own.
 - The framer input window is the tightest timing on both sides: +0.036 ns
   setup at the slow corner and +0.077 ns hold at the fast one. Hold margins
   raised on those paths alone cost more setup than they gained.

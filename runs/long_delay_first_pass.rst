@@ -30,9 +30,9 @@ Verdict
      - ``error run: magic had not finished after 60 minutes``, 22 of 23 items
        passed
      - The extraction of the 16.4 mm² GDS takes longer than the default
-       time-out. Release 1.0's took 50 minutes at 11.7 mm². The
+       time-out (74 minutes, against 50 for release 1.0's 11.7 mm²). The
        configuration now sets ``patience = 3``, and the LVS on the same
-       layout was run again with it (below).
+       layout passed with it (below).
    * - electrical (kit limit)
      - capacitance, 12 pins over in every mode and corner: the 12 tri-state
        pads see 10.25 pF against tables that end at 10 pF
@@ -47,6 +47,22 @@ gatesim (24), mutants, drc and goals. DRC ran 591 rules and density and found
 0 markers. The spare cells needed no allowance: they passed structure, equiv,
 rtl and gatesim as they stand, and the equivalence check compares them at
 their pins like every other kept cell.
+
+LVS with the longer time-out
+----------------------------
+
+``signoff run signoff/ima_chip_long_delay.toml --only lvs -j 4 --out
+build/signoff/ld_lvs`` ran on the same finished layout and GDS (same
+netlist, DEF and GDS contents) with ``patience = 3`` (2c2d834). It passed in
+93 minutes, of which the layout extraction took 74:
+
+::
+
+    PASS  lvs          28 of 28 items passed, 5604 s
+        top/ima_chip compared 398448 instances, 70151 nets and 72 ports
+
+The derivative's GDS is therefore LVS clean, in a run of its own on the
+first pass's layout. A whole run with the longer time-out has not been made.
 
 Figures
 -------

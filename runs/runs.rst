@@ -151,7 +151,7 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 0
      - +0.077 (shift, fast corner)
      - 13 tracks on 13 edges at global route, none after detailed routing
-     - 0 router markers; kit DRC clean; LVS stopped by its 60-minute time-out
+     - 0 router markers; kit DRC clean; LVS stopped by its 60-minute time-out, clean in a run of its own with the time-out tripled (2c2d834)
      - 1,352,134 (55.0% utilization, finished)
 
 Bench and mutant runs

@@ -28,11 +28,12 @@ export SDC_FILE
 all: place timing
 
 # content stamps: a target is redone only when the checksums of its inputs change
+# levels built side by side may renew one stamp at once, so each writes its own temporary file
 define stamp
 $(1): FORCE | $(4)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new && echo '$(3)' >> $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # synthesis
@@ -226,11 +227,11 @@ tristate-load:
 # own checks
 .PHONY: latency fourstate scan-shift bist-escape bist-escape-netlist
 latency: $(CHECK_RTL)
-	RTL_DIR=$(dir $(CHECK_RTL))rtl tests/latency/run.sh
+	RTL_DIR=$(dir $(CHECK_RTL))rtl LATENCY_BUILD=$(CHECK_DIR)/latency tests/latency/run.sh
 fourstate: $(CHECK_RTL)
-	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(dir $(CHECK_RTL))rtl
+	SIMULATE="$(SIMULATE)" FOURSTATE_BUILD=$(CHECK_DIR)/fourstate_check tests/fourstate/run.sh $(dir $(CHECK_RTL))rtl
 fourstate-final: $(CHECK_DIR)/finish/finish.odb
-	SIMULATE="$(SIMULATE)" tests/fourstate/run.sh $(CHECK_DIR)/finish/finish.v
+	SIMULATE="$(SIMULATE)" FOURSTATE_BUILD=$(CHECK_DIR)/fourstate_check tests/fourstate/run.sh $(CHECK_DIR)/finish/finish.v
 scan-shift: $(CHECK_DIR)/finish/finish.odb
 	SIMULATE="$(SIMULATE)" SCAN_BUILD=$(CHECK_DIR)/scan_shift tests/scan/run.sh $(CHECK_DIR)/finish/finish.v
 bist-escape:
@@ -241,7 +242,7 @@ bist-escape-netlist: $(CHECK_DIR)/finish/finish.odb
 # boundary scan from random start states on the patched sources, 32 on the rtl and 4 on a netlist (NETLIST=path)
 .PHONY: bscan-random bscan-random-netlist
 bscan-random: eco-src
-	tests/bscan_random/run.sh
+	BSCAN_BUILD=$(CHECK_DIR)/bscan_random_rtl tests/bscan_random/run.sh
 bscan-random-netlist: eco-src
 	tests/bscan_random/run.sh $(NETLIST)
 
@@ -295,8 +296,12 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 # the GDS, the command on each, and the own checks on each layout; the drop analysis' feed points
 # must lie on the finished layout's own feed before the command runs; release 1.0's own checks are
 # run and reported, release 1.1's must pass; SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv after a change that moves them; signoff-release and signoff-eco are its two halves
+# runs/signoff.csv after a change that moves them; signoff-release, signoff-eco and
+# signoff-long-delay are its three parts. With make -j3 the levels run side by side: the layouts
+# keep FLOW_THREADS, at which they repeat exactly, and each sign-off takes SIGNOFF_THREADS; every
+# level's own checks write under its own build folder
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(FLOW_THREADS)
 OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate fourstate-final bscan-random bscan-random-final \
   latency pin-list views tristate-load
 .PHONY: signoff-release signoff-eco signoff-long-delay
@@ -308,13 +313,13 @@ signoff: signoff-release signoff-eco signoff-long-delay
 	  grep -q "floorplan check exit 0" $(LD)/signoff.status
 signoff-release: $(GDS)
 	python3 scripts/check_feed.py $(BUILD)/finish/finish.def signoff/ima_chip.toml
-	-signoff run signoff/ima_chip.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
+	-signoff run signoff/ima_chip.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip: signoff exit $$?" > $(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DIR=$(BUILD) CHECK_RTL=design.json VIEWS=$(BUILD)/views \
 	  SIGNOFF_OUT=build/signoff/ima_chip; echo "ima_chip: own checks exit $$?" >> $(BUILD)/signoff.status
 	-python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
 signoff-eco: $(ECO_GDS)
 	python3 scripts/check_feed.py $(ECO)/finish/finish.def signoff/ima_chip_eco1.toml
-	-signoff run signoff/ima_chip_eco1.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
+	-signoff run signoff/ima_chip_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo "ima_chip_eco1: own checks exit $$?" >> $(ECO)/signoff.status
 	-python3 scripts/check_floorplan.py --finished $(ECO)/finish/finish.def flow; echo "ima_chip_eco1: floorplan check exit $$?" >> $(ECO)/signoff.status
 	@cat $(ECO)/signoff.status

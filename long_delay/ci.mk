@@ -26,10 +26,12 @@ ld-check-floorplan: $(LD_CI_DB)
 
 ld-ci: ld-ci-checks ld-check-floorplan ld-equivalence ld-early
 
-# the derivative's whole sign-off and its own checks, the third part of make signoff
+# the derivative's whole sign-off and its own checks, the third part of make signoff; its own flags,
+# so that a run of all three levels side by side can record the derivative alone
+LD_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-long-delay: $(LD_GDS)
 	python3 scripts/check_feed.py $(LD)/finish/finish.def signoff/ima_chip_long_delay.toml
-	-signoff run signoff/ima_chip_long_delay.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS); \
+	-signoff run signoff/ima_chip_long_delay.toml -j $(SIGNOFF_THREADS) $(LD_SIGNOFF_FLAGS); \
 	  echo "ima_chip_long_delay: signoff exit $$?" > $(LD)/signoff.status
 	-$(MAKE) --no-print-directory -k ld-own-checks; echo "ima_chip_long_delay: own checks exit $$?" >> $(LD)/signoff.status
 	-python3 scripts/check_floorplan.py --finished $(LD)/finish/finish.def $(LD_SCRIPTS)/flow; \

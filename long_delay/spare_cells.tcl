@@ -87,12 +87,25 @@ foreach row [$block getRows] {
     set free [cut $free $x0 $x1]
   }
   set clear $free
+  set columns {}
   foreach stack $stacks {
     lassign $stack x0 y0 x1 y1
     if {$y1 <= [$box yMin] || $y0 >= [$box yMax] || $x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
     set clear [cut $clear $x0 $x1]
+    lappend columns [list $x0 $x1]
   }
-  lappend rows [list $row [$box xMin] [$box yMin] [$box yMax] [$row getSpacing] [$row getOrient] $clear $free]
+  lappend rows [list $row [$box xMin] [$box yMin] [$box yMax] [$row getSpacing] [$row getOrient] $clear $free $columns]
+}
+
+# width of a place on a row that lies under its via stacks
+proc under_stacks {index a b} {
+  global rows
+  set width 0
+  foreach column [lindex $rows $index 8] {
+    lassign $column x0 x1
+    incr width [expr {max(0, min($b, $x1) - max($a, $x0))}]
+  }
+  return $width
 }
 
 # rows by their number from the core's south edge, and the free space near a point: a group goes
@@ -492,7 +505,9 @@ while {[llength $centres] < [dict size $groups]} {
 
 # the cells of a group go one by one, widest first, into the free space nearest its point within
 # that window, so a group takes a few spans on neighbouring rows. Each cell's place is taken out of
-# its row's free space
+# its row's free space. A cell that no clear span takes goes where the least of its width lies
+# under a stack: in the east strip beside the macros a VDD and a VSS stack cross every row and leave
+# 12.24 um clear at most, and the scan flop is 16.8 um wide
 proc place_group {cells x y} {
   global rows rows_at core row_height dbu window
   set line [expr {($y - [$core yMin]) / $row_height}]
@@ -512,12 +527,24 @@ proc place_group {cells x y} {
             set last [expr {$x0 + (($b - $width - $x0) / $site) * $site}]
             if {$last < $start} continue
             set want [expr {$x0 + (($x - $width / 2 - $x0) / $site) * $site}]
-            set at [expr {max($start, min($last, $want))}]
-            if {abs($at + $width / 2 - $x) > $window} continue
-            set cost [expr {hypot($at + $width / 2 - $x, $dy)}]
-            if {$best eq "" || $cost < $best} {
-              set best $cost
-              set choice [list $index $at]
+            set places [list $want]
+            if {$list == 7} {
+              foreach column [lindex $rows $index 8] {
+                lassign $column c0 c1
+                lappend places [expr {$x0 + (($c1 - $x0 + $site - 1) / $site) * $site}] \
+                  [expr {$x0 + (($c0 - $width - $x0) / $site) * $site}]
+              }
+            }
+            foreach place $places {
+              set at [expr {max($start, min($last, $place))}]
+              if {abs($at + $width / 2 - $x) > $window} continue
+              set cost [list [expr {$list == 7 ? [under_stacks $index $at [expr {$at + $width}]] : 0}] \
+                [expr {hypot($at + $width / 2 - $x, $dy)}]]
+              if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
+                  ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+                set best $cost
+                set choice [list $index $at]
+              }
             }
           }
         }
@@ -691,14 +718,19 @@ for {set i 0} {$i < [llength $spare]} {incr i} {
       error "spare cells: $name overlaps a blockage or a placed cell at [expr {$a0 / $dbu}] [expr {$b0 / $dbu}] um"
     }
   }
+  set covered 0
   foreach stack $stacks {
     lassign $stack a0 b0 a1 b1
     if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
-      incr under
-      break
+      set covered [expr {max($covered, min($x1, $a1) - max($x0, $a0))}]
     }
   }
+  if {$covered} {
+    lappend under $name
+    puts [format "spare cells: %s stands %.2f um under a via stack, no clear span within reach takes it" \
+      [string map {\\ {}} $name] [expr {double($covered) / $dbu}]]
+  }
 }
-puts "spare cells: [expr {[info exists under] ? $under : 0}] spare cells stand under a via stack of the grid"
+puts "spare cells: [expr {[info exists under] ? [llength $under] : 0}] spare cells stand under a via stack of the grid"
 
 write_stage

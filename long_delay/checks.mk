@@ -23,7 +23,7 @@ ld_tests = DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) SIMULATE="$(SIMULATE)"
 
 .PHONY: ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load \
-  ld-check-feed ld-own-checks bsdl-ld bsdl-check-ld
+  ld-check-feed ld-spare-access ld-own-checks bsdl-ld bsdl-check-ld
 
 # insertion delay of clk at every clock pin in every mode at the slow corner, clock slew at both
 ld-clock-insertion:
@@ -90,13 +90,19 @@ ld-pin-list:
 	@python3 scripts/pin_list.py $(LD_FINISH).def $(LD_CHECKS)/pins/pins.csv
 	@python3 scripts/pin_order.py $(LD_CHECKS)/pins/pins.csv runs/ima_chip_pins.csv
 
-# hand-off views, two sessions at a time
+# hand-off views, two sessions at a time, one corner each: GDS, abstract, netlist, parasitics,
+# timing models and constraints, and beside them the pin list, the BSDL file, the drop analysis'
+# voltage tables with their worst areas, and the spare cells for a metal-only change
 LD_VIEWS = $(LD_CHECKS)/views
 LD_VIEW_FILES = $(LD_VIEWS)/ima_chip.gds $(LD_VIEWS)/ima_chip.lef $(LD_VIEWS)/ima_chip.v \
   $(foreach corner,$(CORNERS),$(LD_VIEWS)/ima_chip_$(corner).spef $(foreach mode,$(MODES),$(LD_VIEWS)/ima_chip_$(mode)_$(corner).lib)) \
-  $(foreach mode,$(MODES),$(LD_VIEWS)/ima_chip_$(mode).sdc)
+  $(foreach mode,$(MODES),$(LD_VIEWS)/ima_chip_$(mode).sdc) \
+  $(LD_VIEWS)/ima_chip_pins.csv $(LD_VIEWS)/ima_chip_long_delay.bsdl \
+  $(foreach rail,VDD VSS,$(LD_VIEWS)/ir/$(rail).voltage.csv) $(LD_VIEWS)/ir/hot_spots.txt \
+  $(LD_VIEWS)/ima_chip_long_delay_spares.csv
 ld-views:
-	$(call ld_need,$(LD_FINISH).odb $(LD_CHECK_DIR)/gds/ima_chip.gds $(LD_CHECK_SCRIPTS)/flow/views.tcl)
+	$(call ld_need,$(LD_FINISH).odb $(LD_CHECK_DIR)/gds/ima_chip.gds $(LD_CHECK_SCRIPTS)/flow/views.tcl \
+	  $(foreach rail,VDD VSS,$(LD_SIGNOFF_OUT)/ir/$(rail).voltage.csv))
 	@rm -rf $(LD_VIEWS); mkdir -p $(LD_VIEWS)
 	@for mode in $(MODES); do \
 	  for corner in $(CORNERS); do \
@@ -105,6 +111,13 @@ ld-views:
 	  done; wait; \
 	done
 	@cp $(LD_CHECK_DIR)/gds/ima_chip.gds $(LD_VIEWS)/ima_chip.gds
+	@python3 scripts/pin_list.py $(LD_FINISH).def $(LD_VIEWS)/ima_chip_pins.csv
+	@python3 scripts/pin_order.py $(LD_VIEWS)/ima_chip_pins.csv runs/ima_chip_pins.csv
+	@cp doc/ima_chip_long_delay.bsdl $(LD_VIEWS)/ima_chip_long_delay.bsdl
+	@mkdir -p $(LD_VIEWS)/ir
+	@cp $(foreach rail,VDD VSS,$(LD_SIGNOFF_OUT)/ir/$(rail).voltage.csv) $(LD_VIEWS)/ir/
+	@python3 scripts/ir_hotspots.py $(LD_FINISH).def $(LD_CHECK_CONFIG) $(LD_SIGNOFF_OUT)/ir > $(LD_VIEWS)/ir/hot_spots.txt
+	@python3 scripts/spare_list.py $(LD_FINISH).def $(LD_VIEWS)/ima_chip_long_delay_spares.csv
 	@status=0; for file in $(LD_VIEW_FILES); do \
 	  [ -s $$file ] || { echo "views: $$file was not written"; status=1; }; \
 	done; [ $$status -eq 0 ] && echo "views: $(words $(LD_VIEW_FILES)) files in $(LD_VIEWS)"; exit $$status
@@ -128,10 +141,21 @@ ld-check-feed:
 	$(call ld_need,$(LD_FINISH).def $(LD_CHECK_CONFIG))
 	@python3 scripts/check_feed.py $(LD_FINISH).def $(LD_CHECK_CONFIG)
 
+# every pin of every spare cell entered by the router on the finished layout: a trial change that
+# wires each spare logic input and the flop's data input to an open output of its group is routed
+# in a scratch session, which writes nothing back
+ld-spare-access:
+	$(call ld_need,$(LD_FINISH).odb)
+	@mkdir -p $(LD_CHECKS)/spare_access
+	@LAYOUT_DB=$(abspath $(LD_FINISH).odb) DRC_REPORT=$(abspath $(LD_CHECKS))/spare_access/trial_drc.rpt FLOW_THREADS=2 \
+	  $(LAYOUT) scripts/spare_access.tcl > $(LD_CHECKS)/spare_access/spare_access.log 2>&1; code=$$?; \
+	  grep -h "^spare access" $(LD_CHECKS)/spare_access/spare_access.log | cut -c1-400; \
+	  [ $$code -eq 0 ] || { tail -3 $(LD_CHECKS)/spare_access/spare_access.log | cut -c1-400; exit 1; }
+
 # every check above, each to its end, with a status line each
 LD_OWN_CHECKS := ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load ld-check-feed \
-  ld-bist-probes
+  ld-bist-probes ld-spare-access
 ld-own-checks:
 	@mkdir -p $(LD_CHECKS)
 	@: > $(LD_CHECKS)/own_checks.status
@@ -165,7 +189,8 @@ ld_must_fail = rm -rf $(LD_FAULTS)/$(1); mkdir -p $(LD_FAULTS); $(MAKE) --no-pri
 	  echo "$(1): failed on its faulty input, as required: $$line"
 
 LD_FAULT_CHECKS := $(addprefix ld-fault-,clock-insertion exception-endpoints scan-shift bist-escape bist-escape-netlist \
-  fourstate fourstate-final bscan-random bscan-random-final latency pin-list views tristate-load check-feed bsdl)
+  fourstate fourstate-final bscan-random bscan-random-final latency pin-list views tristate-load check-feed bsdl \
+  spare-access)
 .PHONY: $(LD_FAULT_CHECKS) ld-faults
 
 # the first trunk stage on the kit's smallest inverter
@@ -266,6 +291,21 @@ ld-fault-check-feed:
 	@mkdir -p $(LD_FAULTS)/config
 	@python3 scripts/long_delay_faults.py move-source $(LD_CHECK_CONFIG) $(LD_FAULTS)/config/$(notdir $(LD_CHECK_CONFIG)) VDD 200
 	@$(call ld_must_fail,ld-check-feed,LD_CHECK_CONFIG=$(LD_FAULTS)/config/$(notdir $(LD_CHECK_CONFIG)),lies on no VDD wire)
+
+# a spare inverter moved by hand into a delay buffer's outline, where the macro's metal shuts its
+# pins in. A spare under a via stack of the grid is no such input: the stack stands on the rail,
+# and the trial route reaches the pins of a cell under it
+LD_SPARE_MOVED ?= u_core.u_spare_cells.u_group\[0\].u_spare_group.u_inv_0
+LD_SPARE_MOVED_TO ?= 800.16 1500.66
+ld-fault-spare-access:
+	$(call ld_need,$(LD_FINISH).odb)
+	@mkdir -p $(LD_FAULTS)/layout/spare_access/finish
+	@STAGE_IN=$(LD_FINISH).odb STAGE_OUT=$(LD_FAULTS)/layout/spare_access/finish/finish.odb FAULT_INSTANCE='$(LD_SPARE_MOVED)' \
+	  FAULT_AT='$(LD_SPARE_MOVED_TO)' $(LAYOUT) scripts/spare_move.tcl > $(LD_FAULTS)/layout/spare_access/fault.log 2>&1 || \
+	  { tail -5 $(LD_FAULTS)/layout/spare_access/fault.log; exit 1; }
+	@grep -h "^faults:" $(LD_FAULTS)/layout/spare_access/fault.log
+	@$(call ld_must_fail,ld-spare-access,LD_CHECK_DIR=$(LD_FAULTS)/layout/spare_access LD_FINISH=$(LD_FAULTS)/layout/spare_access/finish/finish,No access point for .*u_inv_0,$(LD_FAULTS)/ld-spare-access/spare_access/spare_access.log); \
+	  rm -f $(LD_FAULTS)/layout/spare_access/finish/finish.odb
 
 # the BSDL file with release 1.0's part number, against the derivative's RTL
 ld-fault-bsdl: $(LD_SRC)/design.json

@@ -1752,17 +1752,159 @@ in test mode. Its data input stays tied, and a metal-only change rewires only
 its data input and output. The logic cells' outputs are open, and their tied
 inputs give each a fixed output level.
 
+A spare cell goes into a span of its row that no via stack of the grid
+crosses, because a stack takes the Metal2 to Metal4 tracks above it. In the
+east strip beside the macros a VDD and a VSS stack cross every row and leave at
+most 12.24 µm clear, and the scan flop is 16.8 µm wide, so the flops of the six
+groups there stand at the end of the row with 4.55 µm of their width under the
+VSS stack. The strip needs its own groups for the reach. The pins of every
+spare cell are checked on the finished layout by a trial route that wires
+each spare logic input and the flop's data input to an open output of its
+group, in a scratch session that writes nothing back. The hand-off views hold
+the spare-cell list (group, instance, master, place, orientation and the tie
+of each input), which a metal-only change reads.
+
 RTL freeze of the derivative
 ----------------------------
 
 The derivative's RTL is frozen at commit cab7254, the patches 10 to 35 of
 ``long_delay/src`` on release 1.1's RTL. Its first full pass called for no
-RTL change. At the freeze the synthesis gives 39,762 logic cells, 715
-spare-cell instances among them, and 1.045 mm² of standard cells with every
-flop counted as its scan twin. With the macros' 4.268 mm² the core at 52% and
+RTL change. At the freeze the synthesis gives 39,762 logic cells by its own
+rule, which leaves out buffers, tie cells, pads and macros, and 1.045 mm² of
+standard cells with every flop counted as its scan twin. Of the 715
+spare-group instances 520 are in that count, because each group's buffer and
+two tie cells fall under the rule's exclusions, so the design without its
+spare groups has 39,242 logic cells. With the macros' 4.268 mm² the core at 52% and
 2:1 is 2,260.32 x 4,520.88 µm and the die 3,070 x 5,330 µm (16.36 mm²), and
 the placed core is 52.6% full. A later change to the derivative's RTL needs a
 reason from a report, a review or a failing test.
+
+Cell count by unit
+~~~~~~~~~~~~~~~~~~
+
+Every count of the derivative and of the releases is taken on the synthesized
+netlist by the synthesis' own rule, so that no cell added by the layout
+enters it, and the spare groups are counted apart. A cell belongs to the unit
+under ``u_core`` whose name it carries, and a cell with a generated name to
+the unit of its named output net or else of the cells that it drives. The
+chip top is everything outside ``u_core``. ``scripts/cell_count.py``
+generates the table from the synthesized netlists of release 1.0 (1199be7),
+release 1.1 (a1b303b) and the derivative at its freeze.
+
+.. list-table:: Logic cells by unit, synthesized netlists
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+     - Derivative
+     - Change from 1.1
+   * - ``u_counters``
+     - 2,365
+     - 2,447
+     - 2,466
+     - +0.8%
+   * - ``u_delay_buffer``
+     - 6,537
+     - 6,579
+     - 4,836
+     - −26.5%
+   * - ``u_framer_if``
+     - 102
+     - 103
+     - 104
+     - +1.0%
+   * - ``u_link_ctrl``
+     - 1,265
+     - 1,280
+     - 1,275
+     - −0.4%
+   * - ``u_mbist``
+     - 277
+     - 272
+     - 298
+     - +9.6%
+   * - ``u_merge``
+     - 4,438
+     - 4,623
+     - 4,765
+     - +3.1%
+   * - ``u_rx_link``
+     - 5,529
+     - 5,642
+     - 5,574
+     - −1.2%
+   * - ``u_rx_queue``
+     - 3,512
+     - 3,507
+     - 3,518
+     - +0.3%
+   * - ``u_spi``
+     - 1,056
+     - 1,047
+     - 1,180
+     - +12.7%
+   * - ``u_tx_link``
+     - 5,999
+     - 5,961
+     - 6,027
+     - +1.1%
+   * - ``u_tx_queue``
+     - 4,593
+     - 4,595
+     - 4,575
+     - −0.4%
+   * - ``u_tx_sched``
+     - 2,629
+     - 2,625
+     - 2,627
+     - +0.1%
+   * - ``u_utopia_rx``
+     - 657
+     - 655
+     - 660
+     - +0.8%
+   * - ``u_utopia_tx``
+     - 415
+     - 430
+     - 429
+     - −0.2%
+   * - chip top
+     - 915
+     - 894
+     - 908
+     - +1.6%
+   * - logic cells
+     - 40,289
+     - 40,660
+     - 39,242
+     - −3.5%
+   * - spare-group cells in the count
+     - 0
+     - 0
+     - 520
+     - 
+
+Four units differ from release 1.1 by more than 2%. The delay buffers lose
+1,743 cells, because their read register now loads in every cycle, so each of
+its 8 × 64 bits loses its enable multiplexer and the per-macro decode of the
+access goes (−1,762), while the 11-bit addresses add 116. The SPI block gains
+133 with the 9-bit MAX_DELAY register, its clamp and its read-back. The MBIST
+controller gains 26 with its March over 2,048 addresses, and the merge gains
+142 with the wider slot fields and the 9-bit delay of its alignment. Units that
+no patch touches move by up to 2.5% between syntheses, and the small UTOPIA
+units by up to 5%, so a difference of that size in one unit says little on its
+own.
+
+The floorplan section's first netlist (40,628 cells) is release 1.1's RTL with
+the 2048x64 wrapper alone. Adding the derivative's patches one at a time gives
++311 for the 11-bit addresses, +162 for the 9-bit MAX_DELAY, −66 for the merge
+overwrite, −1,653 for the read register, −26 for the MBIST over 2,048
+addresses, −120 for IDCODE and CHIP_ID and +526 for the spare groups, which
+ends at the freeze's 39,762. Release 1.0's plan figure of 42,156 counts every
+cell of an earlier RTL, buffers, ties, pads and macros included, and is not on
+this basis.
 
 Floorplan of the derivative
 ---------------------------
@@ -1782,9 +1924,13 @@ its area and no longer by the field.
      - ``ima_chip``
      - Derivative
      - Source
-   * - cells after synthesis
-     - 42,156
-     - 39,762
+   * - logic cells after synthesis (spare cells apart)
+     - 40,289
+     - 39,242
+     - synthesis
+   * - spare-group instances (of them logic cells)
+     - 0
+     - 715 (520)
      - synthesis
    * - standard-cell area (flops as scan flops)
      - 1.015 mm²
@@ -1812,8 +1958,7 @@ its area and no longer by the field.
      - derived
 
 The standard-cell area is measured by the floorplan stage on the derivative's
-synthesized netlist, whose 39,762 cells include the 715 spare-cell instances
-of 65 groups. At 52% the core area is (1.045 + 4.268) / 0.52 = 10.22 mm², and
+synthesized netlist with the 715 spare-cell instances of 65 groups. At 52% the core area is (1.045 + 4.268) / 0.52 = 10.22 mm², and
 at 2:1 the core is 2,260.32 µm wide (on the 0.48 µm site), which is 351 µm
 wider than the field of 1,908.96 µm. The aspect ratio is
 therefore the full 2:1, where ``ima_chip`` had 1.83. The die adds 400 µm a side as in ``ima_chip`` and is rounded up to 10 µm.
@@ -2082,6 +2227,26 @@ on the derivative put 0.55 ns too much between the south and the north station,
 and the chains then delayed the south band by that much more than the north
 band. A tap that is less than 0.2 ns early gets no chain, because the chain's
 first two cells alone add about 0.4 ns.
+
+A chain runs from its station up the channel, and its last cell drives the
+whole tap or feeder net to the tree or to the macro drivers. That cell is the
+chain's ``sg13g2_buf_16``, and the ``sg13g2_buf_4`` and the ``sg13g2_buf_2``
+delay cells go ahead of it. With a delay cell last, the first full pass drove
+the upper macro feeder (about 230 fF) at 0.7 ns of slew, and the read paths of
+the delay buffers moved by up to 0.07 ns from one layout to the next.
+
+In shift and in BIST the framer clock multiplexer passes ``clk``. The tree
+builder hangs its ``clk`` input on a leaf of the lower pin channel's tap, so
+that the framer's registers line up with the rest in those modes. The framer's
+input registers then capture pins that the tester drives against ``clk`` at
+its port with all of that latency, and the hold cells that make up for it at
+the fast corner cost about 2.7 times their delay at the slow corner, out of
+the func budget of the same inputs. The multiplexer's ``clk`` input is
+therefore fed from the output of the lower channel's tap driver, above the
+tap's chain and tree, through one ``sg13g2_buf_8`` beside the driver. The
+framer's registers are then ahead of the other registers in shift and BIST by
+the delay of the tap's chain and of part of its tree, and the timing repair
+mends the hold of the paths from them.
 
 Delay-buffer clocks
 -------------------

@@ -449,3 +449,30 @@ power-window:
 	    > $(WINDOW)/$$name.log 2>&1 || status=1; \
 	  echo "$$name: $$(tail -1 $(WINDOW)/$$name.log)"; \
 	done; exit $$status
+
+# the bist run's stretches in which all 12 macros run, listed by a probe bound into each release's bench, whose own
+# files stay frozen
+.PHONY: bist-stretches
+bist-stretches: $(ECO_SRC)/design.json
+	BIST_PROBES_SOURCES=. BIST_PROBES_BUILD=build/bist_stretches/ima_chip tests/bist_probes/stretches.sh
+	BIST_PROBES_SOURCES=$(ECO_SRC) BIST_PROBES_BUILD=build/bist_stretches/ima_chip_eco1 tests/bist_probes/stretches.sh
+
+# power and drop over each of those stretches at every level, each on a copy of the level's configuration with its
+# own output folder (make -j 4 power-stretches FLOW_THREADS=2 runs four side by side). The releases' bounds are
+# those that make bist-stretches lists, and the derivative's bench prints its own
+STRETCHES := build/stretches
+STRETCH_LEVELS := ima_chip ima_chip_eco1 ima_chip_long_delay
+STRETCH_BOUNDS_ima_chip := 776135:778695 786375:791495 806855:811975 842695:847815 863175:870855
+STRETCH_BOUNDS_ima_chip_eco1 := 776335:778895 786575:791695 807055:812175 842895:848015 863375:871055
+STRETCH_BOUNDS_ima_chip_long_delay := $(foreach n,1 2 3 4 5,"bist_stretch$(n)_start_ns":"bist_stretch$(n)_end_ns")
+STRETCH_RUNS := $(foreach level,$(STRETCH_LEVELS),$(foreach n,1 2 3 4 5,power-stretch-$(level).$(n)))
+.PHONY: power-stretches $(STRETCH_RUNS)
+power-stretches: $(STRETCH_RUNS)
+$(STRETCH_RUNS): power-stretch-%: $(ECO_SRC)/design.json $(LD_SRC)/design.json
+	@mkdir -p $(STRETCHES)
+	@level=$(basename $*); bounds='$(word $(subst .,,$(suffix $*)),$(STRETCH_BOUNDS_$(basename $*)))'; \
+	  sed -e "s/^from_ns = .*/from_ns = $${bounds%%:*}/" -e "s/^to_ns = .*/to_ns = $${bounds#*:}/" -e "/^include = /a name = \"$$level\"" \
+	    signoff/$$level.toml | awk '/^\[/ { top = 1 } !(!top && /^name = / && seen++)' > $(STRETCHES)/$*.toml; \
+	  signoff run $(STRETCHES)/$*.toml --only power,ir -j $(FLOW_THREADS) --out build/signoff/stretch_$* \
+	    > $(STRETCHES)/$*.log 2>&1; status=$$?; \
+	  echo "$*: $$(tail -1 $(STRETCHES)/$*.log)"; exit $$status

@@ -30,8 +30,8 @@ and 768 cycles.
 
 The derivative's bench prints the window as ``bist_window_start_ns`` and
 ``bist_window_end_ns``, and the probe build of its bench
-(``make ld-bist-probes``) checks that the printed window is the first stretch
-in which all 12 macros are accessed. The same bench on release 1.1's RTL
+(``make ld-bist-probes``) checks that the printed window is the stretch in
+which all 12 macros are accessed that the bench names (the first, below). The same bench on release 1.1's RTL
 prints the same window, 776,335 to 778,895 ns, which lies 516 ns before that
 bench's ``bist_start_ns``. The benches of releases 1.0 and 1.1 are frozen and
 print no window, so the same 516 ns before their own ``bist_start_ns``
@@ -130,6 +130,218 @@ of the areas does not change. The hot spots at the window, from
 The released figures in the README and in both releases' sign-off are those
 averaged over the whole test. Neither release's layout was changed for the
 window, since both rails stay far inside the limit.
+
+Every stretch of concurrent access
+==================================
+
+All 12 macros run together in five stretches of the BIST run, one in each of
+the first four port A elements of the March and one where the end of the
+fifth (down r1 w0) runs on into the sixth (up r0). The derivative's bench
+prints them as ``bist_stretchN_start_ns`` and ``bist_stretchN_end_ns``, and
+its probe build checks them against the RTL. The benches of releases 1.0 and
+1.1 stay frozen, so ``make bist-stretches`` binds a probe
+(``tests/bist_probes/stretch_probe.sv``) into each of them and lists the
+stretches on the release's own RTL. Each bound is the ``clk`` edge of the
+first access or the edge after the last, in the time base of the bench's run
+that the power window counts in. Stretch 1 falls on the window above at every
+level, 776,135 ns in release 1.0 and 776,335 ns in release 1.1 and in the
+derivative's printed ``bist_window_start_ns``.
+
+.. list-table:: Stretches in which all 12 macros run, bist run (ns)
+   :header-rows: 1
+
+   * - stretch
+     - elements
+     - cycles
+     - release 1.0
+     - release 1.1
+     - derivative
+   * - 1
+     - up w0
+     - 256
+     - 776,135 to 778,695
+     - 776,335 to 778,895
+     - 776,335 to 778,895
+   * - 2
+     - up r0 w1
+     - 512
+     - 786,375 to 791,495
+     - 786,575 to 791,695
+     - 796,815 to 801,935
+   * - 3
+     - up r1 w0
+     - 512
+     - 806,855 to 811,975
+     - 807,055 to 812,175
+     - 837,775 to 842,895
+   * - 4
+     - down r0 w1
+     - 512
+     - 842,695 to 847,815
+     - 842,895 to 848,015
+     - 914,575 to 919,695
+   * - 5
+     - down r1 w0, up r0
+     - 768
+     - 863,175 to 870,855
+     - 863,375 to 871,055
+     - 955,535 to 963,215
+
+``make power-stretches`` runs ``signoff run --only power,ir`` over each
+stretch on a copy of the level's configuration, each with its own output
+folder. The layouts are those of release run 6 (finished DEFs 99b3d76a for
+release 1.0 and 30b6d2df for release 1.1, the released layouts) and the
+derivative's first pass of c678020 (finished DEF cfe0dffc). The sources were
+those of 82b5cac, with the derivative's stretches given as numbers equal to
+the figures that its bench now prints. Every run is at the slow corner
+(1.08 V, 125 C), and stretch 1 gives the figures of ``make power-window``
+and of the derivative's first pass again. With the bench of this change,
+``make power-stretch-ima_chip_long_delay.5`` took the bounds of stretch 5
+from the figures that the bench printed on the final netlist (955,535 to
+963,215 ns) and gave the same figures. Stretches 2 to 4 of the derivative
+were not run again with the figure names.
+
+.. list-table:: Power and static drop over each stretch (slow corner)
+   :header-rows: 1
+
+   * - level
+     - stretch
+     - total
+     - macros
+     - VDD drop
+     - VSS drop
+   * - 1.0
+     - 1
+     - **136.68 mW**
+     - 82.93 mW
+     - **0.271% (2.93 mV)**
+     - **0.304% (3.29 mV)**
+   * - 1.0
+     - 2
+     - 123.18 mW
+     - 66.95 mW
+     - 0.241% (2.61 mV)
+     - 0.268% (2.89 mV)
+   * - 1.0
+     - 3
+     - 123.53 mW
+     - 66.95 mW
+     - 0.242% (2.61 mV)
+     - 0.268% (2.89 mV)
+   * - 1.0
+     - 4
+     - 122.91 mW
+     - 66.93 mW
+     - 0.241% (2.61 mV)
+     - 0.268% (2.89 mV)
+   * - 1.0
+     - 5
+     - 118.25 mW
+     - 63.23 mW
+     - 0.232% (2.51 mV)
+     - 0.256% (2.77 mV)
+   * - 1.1
+     - 1
+     - **137.18 mW**
+     - 82.93 mW
+     - **0.272% (2.93 mV)**
+     - **0.304% (3.29 mV)**
+   * - 1.1
+     - 2
+     - 123.48 mW
+     - 66.95 mW
+     - 0.242% (2.61 mV)
+     - 0.268% (2.89 mV)
+   * - 1.1
+     - 3
+     - 123.65 mW
+     - 66.95 mW
+     - 0.242% (2.61 mV)
+     - 0.268% (2.90 mV)
+   * - 1.1
+     - 4
+     - 122.79 mW
+     - 66.93 mW
+     - 0.242% (2.61 mV)
+     - 0.268% (2.89 mV)
+   * - 1.1
+     - 5
+     - 118.44 mW
+     - 63.23 mW
+     - 0.232% (2.51 mV)
+     - 0.257% (2.77 mV)
+   * - derivative
+     - 1
+     - **165.66 mW**
+     - 111.02 mW
+     - **0.292% (3.16 mV)**
+     - **0.415% (4.48 mV)**
+   * - derivative
+     - 2
+     - 146.68 mW
+     - 89.63 mW
+     - 0.256% (2.77 mV)
+     - 0.358% (3.87 mV)
+   * - derivative
+     - 3
+     - 146.82 mW
+     - 89.63 mW
+     - 0.257% (2.77 mV)
+     - 0.358% (3.87 mV)
+   * - derivative
+     - 4
+     - 145.95 mW
+     - 89.61 mW
+     - 0.256% (2.77 mV)
+     - 0.358% (3.86 mV)
+   * - derivative
+     - 5
+     - 139.32 mW
+     - 83.75 mW
+     - 0.244% (2.63 mV)
+     - 0.339% (3.66 mV)
+
+The worst cells do not move between stretches. In both releases the worst
+VDD cell is ``clkbuf_2_0_0__00931_`` in the west strip (406, 2,234 um) in
+every stretch, and so is the worst VSS cell in stretch 1 (406, 2,237 um).
+In stretches 2 to 5 the worst VSS cell is ``clkbuf_3_0_0__00931_``, in the
+same strip (430, 1,951 um). In the derivative the worst VDD cell is
+``clkbuf_2_0_0_clk_tap_upper_channel`` at the west end of the centre
+channel (1,283, 3,176 um), and the worst VSS cell
+``clkbuf_leaf_10_clk_tap_upper_channel`` in the west strip (433, 3,141 um),
+in every stretch.
+
+Stretch 1 is the heaviest at every level, on power and on both rails. Every
+macro writes in every cycle of it, while the read-write stretches alternate a
+read and a write, and a write costs more than a read in every macro's Liberty
+view. The macros draw 19% less in stretches 2 to 4 than in stretch 1 at
+every level, and the rest of the chip only about 2.5 mW more. Stretch 5 ends
+with 256 cycles of reads alone and is the lightest.
+
+The derivative's window therefore stays stretch 1. Its bench names that
+stretch (``BIST_WINDOW_STRETCH``) and prints its bounds again as
+``bist_window_start_ns`` and ``bist_window_end_ns``, so the derivative's
+configuration is unchanged. The probe build checks each printed stretch and
+the window against the RTL. With the window printed one cycle late it failed:
+
+::
+
+  778900.0 ns CHECK FAILED bist window printed as 776345.0 to 778895.0 ns, stretch 1 ran from 776335.0 to 778895.0 ns
+  BIST PROBES FAIL
+
+and with stretch 4 placed one edge late it failed on that stretch. The
+release probe failed when it was told to expect 2,048 words in each delay
+buffer (``macro 0 accessed at 1024 addresses, 2048 expected``, 8 errors).
+
+The releases' figures over each stretch are analyses of record beside their
+signed-off figures, which average the activity over the whole test
+(103.93 mW for release 1.0 and 104.10 mW for release 1.1). Their
+configurations are unchanged. Scaled to 1.25 times the power of stretch 1,
+the worst rail of every level stays far inside the limit of 2%, at 0.52% at
+most (derivative, VSS).
+
+Not checked: the activity comes from the bench's run without cell delays, so
+glitch power is left out, and the pads' own current is left out of the drop.
 
 Released floorplan
 ==================

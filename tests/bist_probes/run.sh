@@ -39,7 +39,7 @@ run() {
   name=$1
   shift
   $build/obj/Vima_chip_tb +test=bist +period_ns=10 "$@" > $build/$name.log 2>&1
-  grep -h "^FIGURE bist_window\|^probe: all\|fail bits\|CHECK FAILED" $build/$name.log
+  grep -h "^FIGURE bist_stretch\|^FIGURE bist_window\|^probe: all\|fail bits\|CHECK FAILED" $build/$name.log
   if grep -q "^BENCH PASS" $build/$name.log && ! grep -q "BENCH FAIL" $build/$name.log; then
     echo "bist probes $name: pass"
   else

@@ -325,3 +325,12 @@ ld-faults:
 	  echo "$$check exit $$code" >> $(LD_FAULTS)/faults.status; \
 	  [ $$code -eq 0 ] || status=1; \
 	done; cat $(LD_FAULTS)/faults.status; exit $$status
+
+# the lods run's late start read against the specification's exact lag, 289 or 290 in every read of
+# a link that lies 289 whole cells behind from the start; a listed miss, because such a link reads 288
+# in part of the reads, so the target stays out of the own checks and fails while the miss stands
+.PHONY: ld-late-start-exact
+ld-late-start-exact: ld-bist-probes
+	@$(LD)/bist_probes/obj/Vima_chip_tb +test=lods +exact_lag > $(LD)/bist_probes/exact_lag.log 2>&1; \
+	  grep -h "late from the start\|CHECK FAILED" $(LD)/bist_probes/exact_lag.log; \
+	  grep -q "^BENCH PASS" $(LD)/bist_probes/exact_lag.log && ! grep -q "BENCH FAIL" $(LD)/bist_probes/exact_lag.log

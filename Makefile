@@ -297,15 +297,20 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 # must lie on the finished layout's own feed before the command runs; release 1.0's own checks are
 # run and reported, release 1.1's must pass; SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv after a change that moves them; signoff-release, signoff-eco and
-# signoff-long-delay are its three parts. With make -j3 the levels run side by side: the layouts
-# keep FLOW_THREADS, at which they repeat exactly, and each sign-off takes SIGNOFF_THREADS; every
-# level's own checks write under its own build folder
+# signoff-long-delay are its three parts. With make -j2 the releases run one after the other beside
+# the derivative, since three whole sign-offs at once would not fit in memory (their DRC alone takes
+# up to 16 GB at the derivative's size). The layouts keep FLOW_THREADS, at which they repeat
+# exactly, each sign-off takes SIGNOFF_THREADS, and every level's own checks write under its own
+# build folder
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate fourstate-final bscan-random bscan-random-final \
   latency pin-list views tristate-load
-.PHONY: signoff-release signoff-eco signoff-long-delay
-signoff: signoff-release signoff-eco signoff-long-delay
+.PHONY: signoff-release signoff-eco signoff-long-delay signoff-releases
+signoff-releases:
+	-$(MAKE) --no-print-directory signoff-release
+	-$(MAKE) --no-print-directory signoff-eco
+signoff: signoff-releases signoff-long-delay
 	@cat $(BUILD)/signoff.status $(ECO)/signoff.status $(LD)/signoff.status
 	@grep -q "signoff exit 0" $(BUILD)/signoff.status && grep -q "signoff exit 0" $(ECO)/signoff.status && \
 	  grep -q "own checks exit 0" $(ECO)/signoff.status && grep -q "floorplan check exit 0" $(ECO)/signoff.status && \

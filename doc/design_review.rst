@@ -362,3 +362,103 @@ because the configuration's allowances take a written reason.
      - clean rebuilds of releases 1.0 and 1.1 with finished DEFs
        byte-identical to the last recorded release run (full sign-off
        record)
+
+Findings of the derivative's first pass
+=======================================
+
+The derivative's first full pass (commit c678020) failed LVS and left thin
+margins and untested cases, each traced to its cause below. Each fix is
+shown by the release run of release 2.0 or by the run that the last column
+names (``runs/long_delay_release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The layout extraction of the 16.4 mm² GDS takes about 74 minutes and
+       the sign-off stops it at 60, so LVS of the whole run fails by a
+       time-out.
+     - high
+     - The configuration triples every time-out (``patience = 3``).
+     - LVS in the whole sign-off of release 2.0
+   * - L2
+     - The framer's input registers capture the pins against the latency of
+       the framer clock multiplexer's ``clk`` input in shift and BIST, which
+       hung on a leaf of the lower channel's tap below its delay chain. The
+       hold cells for it at the fast corner cost about 2.7 times their
+       delay at the slow corner, out of the func budget of the same inputs
+       (+0.036 ns setup, +0.077 ns hold). The delay chains ended on a
+       ``sg13g2_buf_2`` that drove the whole tap or feeder net, the upper
+       macro feeder at 0.7 ns of slew.
+     - high
+     - The multiplexer's ``clk`` input is fed from the tap driver's output
+       above the chain, and every chain ends on its ``sg13g2_buf_16``.
+       Feeding it from the trunk net above the tap driver was tried too. It
+       gained 0.04 ns over the tap driver's output, and its load on the trunk
+       delayed every later station and the macro feeders.
+     - framer input slacks of every mode at both corners, beside release
+       1.1's, in the release run
+   * - L3
+     - The power-virus window was the March's first element. The
+       read-write elements' stretches of concurrent access (512 and 768
+       cycles) were not analysed.
+     - medium
+     - The bench prints all five stretches and the probes check them.
+       Power and drop over each stretch of all three levels show the first
+       (up w0) to be the heaviest, since every macro writes in every cycle.
+     - ``make power-stretches`` (power virus record); ir of the release run
+   * - L4
+     - Mutant 23 (saturation of LINK_STATUS bits 31:24) survives because no
+       link but link 0 leads by 256 cells, and mutant 29 (a delay buffer's
+       BIST read enable stuck at 1) because the kit's model returns the
+       written word on a write-through.
+     - medium
+     - A late start of link 2 at 289 cells in ``lods``, and a model of the
+       2048x64 macro around the kit's array that stops a run on a
+       write-through, which the kit's datasheet defines as read and write
+       enables together.
+     - mutants of the release run (28 of 30)
+   * - L5
+     - A link 289 cells behind from the start of its group's life was never
+       run.
+     - medium
+     - The late start of ``lods`` runs it. It stays out of the set with
+       LODS as specified, but its lag reads 288 in part of the reads where
+       the specification gives 289 or 290.
+     - bench of the release run; ``make ld-late-start-exact`` fails, a
+       listed miss
+   * - L6
+     - The kit's extra DRC rules were not run on the derivative.
+     - medium
+     - The full deck with its extra rules on the final GDS.
+     - ``signoff run --only drc`` with ``extra_rules = true``
+   * - L7
+     - Six spare scan flops stand under a via stack of the grid, where a
+       metal-only change might not reach their pins.
+     - medium
+     - In the east strip no clear span takes the 16.8 µm flop, so it stands
+       where the least of it lies under a stack. A trial route to every
+       spare pin proves access, and the spare-cell list is a hand-off view.
+     - ``make ld-spare-access`` in the own checks of the release run
+   * - L8
+     - The specification set an all-cell count of an early RTL (42,156)
+       beside the derivative's logic-cell count, which itself held 520 of
+       the 715 spare instances.
+     - low
+     - One counting rule for every level, by unit, with the cause of each
+       unit's change over 2%.
+     - ``scripts/cell_count.py`` (specification, cell count by unit)
+   * - L9
+     - The bench's twelve runs take 58 s of CPU against the 40 s aim.
+     - low
+     - None. The sign-off already runs the twelve runs side by side, and
+       the figure is their sum of CPU time, which side-by-side runs do not
+       lower. One simulation cannot hold two runs, since each needs its own
+       reset and configuration.
+     - listed open

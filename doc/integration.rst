@@ -58,6 +58,16 @@ which is not committed. ``NUM_GROUPS`` is passed to make and is 2 unless set.
        LEF, netlist, SPEF at the slow and fast corners, a Liberty model of
        every mode at both corners, and the constraints of every mode as
        written by the timer
+   * - hand-off views of the derivative
+     - ``make ld-views``
+     - ``build/ld-checks/views/``, from the derivative's finished database
+       and its sign-off's drop analysis: the same views as above, and the
+       pin list (compared with ``runs/ima_chip_pins.csv`` in order, pads
+       and cells), the BSDL file, the drop analysis' voltage tables of both
+       rails with the worst of each floorplan area (``ir/hot_spots.txt``),
+       and the spare-cell list ``ima_chip_long_delay_spares.csv`` (group,
+       instance, master, place, orientation and the tie of each input),
+       which a metal-only change reads
    * - picture of the placed layout
      - ``make picture``
      - ``runs/ima_chip_placed.png``
@@ -424,32 +434,31 @@ the sign-off reports:
   same script, drops such pieces: 2,040 on the first ECO and 2,048 on the
   final one (run 6).
 
-The derivative ``ima_chip_long_delay`` is not signed off either. Its first
-full pass (``runs/long_delay_first_pass.rst``) left these open:
+The derivative ``ima_chip_long_delay`` (release 2.0) leaves these open after
+its release run (``runs/long_delay_release.rst``):
 
 - The tri-state pads' load, as in both releases (``signoff/pending``).
-- LVS of the first pass was stopped by the sign-off's 60-minute time-out in
-  the layout extraction of the 16.4 mm² GDS, which takes 74 minutes. The
-  configuration now triples every time-out (``patience = 3``), and LVS on
-  the same layout passed with it in a run of its own.
-- The framer input window is the tightest timing on both sides: +0.036 ns
-  setup at the slow corner and +0.077 ns hold at the fast one. Hold margins
-  raised on those paths alone cost more setup than they gained.
-- The bench's twelve runs take 58 s against the aim of 40 s. The ``delay``
-  and ``rejoin`` runs must hold 272 to 289 cells of delay, and every cell
-  waits about 92,000 or 61,000 cycles for the late link (``tb/README.rst``).
-- Mutants 5, 8, 91 and 96 survive as in release 1.1. Mutant 23, the
-  saturation at 255 cells of LINK_STATUS bits 31:24, survives because no
-  link but link 0 ever leads by 256 cells, and mutant 29, a BIST read enable
-  of delay buffer 3 stuck at 1, survives because the kit's model returns the
-  written data on a write and the collar does not compare it then.
-- The power-virus window is the March's first element, in which every macro
-  writes. The read-write elements' longer stretches of concurrent access
-  (512 and 768 cycles) were not analysed.
-- A link that lies 289 cells behind from the start of the group's life is
-  specified to stay out of the aligned set; no run starts that way.
+- A link that lies 289 whole cells behind from the start of its group's life
+  stays out of the set with LODS as specified, but its lag reads 288 in 14 of
+  24 reads, where the specification gives 289 or 290. With 43 bytes or more
+  on top of the 289 cells every read gives 289 or 290. The ``lods`` run
+  judges the lag within one cell below and two above, as every delay that the
+  bench reads, and ``make ld-late-start-exact`` holds it to the
+  specification and fails.
+- The bench's twelve runs take about 58 s of CPU against the aim of 40 s.
+  The sign-off already runs them side by side, and the figure is their sum,
+  so only shorter runs would lower it. The ``delay`` and ``rejoin`` runs must
+  hold 272 to 289 cells of delay, and every cell waits about 92,000 or 61,000
+  cycles for the late link (``tb/README.rst``).
+- Mutants 5, 8, 91 and 96 survive as in release 1.1.
+- The write-through check at the macro pins covers the eight 2048x64 delay
+  buffers only. The transmit queue, the two cell buffers and the counter bank
+  keep the kit's models, and the check is not judged in the ``bscan`` run,
+  where extest drives the core's clock and reset from the boundary register.
 - The spare groups are 1.5% of the logic cells, above the plan's 1%, because
   the placed groups keep their reach inside 300 µm with some margin only
-  from 60 groups on.
+  from 60 groups on. The scan flops of the six groups in the east strip stand
+  4.55 µm under the VSS via stack there, since no clear span of that strip
+  takes them; the trial route reaches their pins.
 
 The run records in ``runs/`` give the figures of each layout run.

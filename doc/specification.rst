@@ -2195,6 +2195,12 @@ mesh between the pads and the field, which is 30% longer. From the 0.226% of
 ``ima_chip`` (VSS) that gives about 0.226% × 1.37 × 1.30 = 0.40% at the
 simulated power, an estimate well inside the limit of 1.6% per rail.
 
+The power virus of the sign-off is the first of the five stretches of the
+BIST run in which all 12 macros run, the up w0 element, in which every macro
+writes in every cycle. In the read-write elements' stretches (512 and 768
+cycles) the macros draw about 19% less, and power and drop over each of them
+lie below the first stretch's at every level (``runs/power_virus.rst``).
+
 Clock trunk of the derivative
 -----------------------------
 

@@ -212,10 +212,10 @@ were not run again with the figure names.
      - VSS drop
    * - 1.0
      - 1
-     - **136.68 mW**
+     - 136.68 mW
      - 82.93 mW
-     - **0.271% (2.93 mV)**
-     - **0.304% (3.29 mV)**
+     - 0.271% (2.93 mV)
+     - 0.304% (3.29 mV)
    * - 1.0
      - 2
      - 123.18 mW
@@ -242,10 +242,10 @@ were not run again with the figure names.
      - 0.256% (2.77 mV)
    * - 1.1
      - 1
-     - **137.18 mW**
+     - 137.18 mW
      - 82.93 mW
-     - **0.272% (2.93 mV)**
-     - **0.304% (3.29 mV)**
+     - 0.272% (2.93 mV)
+     - 0.304% (3.29 mV)
    * - 1.1
      - 2
      - 123.48 mW
@@ -272,10 +272,10 @@ were not run again with the figure names.
      - 0.257% (2.77 mV)
    * - derivative
      - 1
-     - **165.66 mW**
+     - 165.66 mW
      - 111.02 mW
-     - **0.292% (3.16 mV)**
-     - **0.415% (4.48 mV)**
+     - 0.292% (3.16 mV)
+     - 0.415% (4.48 mV)
    * - derivative
      - 2
      - 146.68 mW
@@ -412,10 +412,10 @@ from the runs' voltage tables (filler cells left out).
      - 2.36
    * - west strip
      - the framer-side clock tree (``clkbuf_*__00931_``)
-     - **3.13**
+     - 3.13
      - 3.70
-     - **2.25**
-     - **2.44**
+     - 2.25
+     - 2.44
    * - east strip
      - the ``utp_clk`` tree's first branches (``clkbuf_2_0_0__00879_``)
      - 2.48
@@ -425,7 +425,7 @@ from the runs' voltage tables (filler cells left out).
    * - lower pin channel
      - write and read registers, collars, the lower tap's tree
      - 2.77
-     - **4.18**
+     - 4.18
      - 1.96
      - 2.32
    * - upper pin channel
@@ -597,18 +597,18 @@ area, read from the runs' ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
    * - centre channel, west end of the rows (x 1250 to 1300 um, y 1690 to 2690 um)
      - pin-channel logic and the framer-side clock tree (``clkbuf_1_0_0__00931_``); VSS rails 70 um from the nearest VSS stack
      - 2.77
-     - **4.67**
+     - 4.67
      - 2.03
      - 2.42
    * - centre channel, east end of the rows (x 1380 to 1420 um)
      - the root of the ``utp_clk`` tree (``clkbuf_0__00879_``) and rebuffers; VSS rails 95 um from a stack
      - 2.92
      - 4.37
-     - **2.40**
+     - 2.40
      - 2.41
    * - east strip (x 2234 to 2270 um, beside buffers 4 to 7)
      - the ``utp_clk`` tree's first branch (``clkbuf_1_0_0__00879_``); no stack of either net over the strip's rows
-     - **2.99**
+     - 2.99
      - 4.01
      - 1.92
      - 2.34

@@ -2409,4 +2409,5 @@ clock insertion check measured the finished layout of the first full pass at
 every clock pin of ``clk`` in every mode at the slow corner: 2.102 to
 3.192 ns, the latest at a delay buffer's read register in the upper pin
 channel, which is inside the budget's 3.229 ns and 0.308 ns inside the
-limit.
+limit. With every chain ending on its strong buffer, release 2.0 measures
+1.688 to 3.064 ns, the latest in the transmit scheduler.

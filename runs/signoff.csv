@@ -39,23 +39,33 @@ ima_chip_eco1,timed_endpoints,151064
 ima_chip_eco1,wire_length_um,5.4576e+06
 ima_chip_long_delay,bench_bist_end_ns,1.00705e+06
 ima_chip_long_delay,bench_bist_start_ns,776851
+ima_chip_long_delay,bench_bist_stretch1_end_ns,778895
+ima_chip_long_delay,bench_bist_stretch1_start_ns,776335
+ima_chip_long_delay,bench_bist_stretch2_end_ns,801935
+ima_chip_long_delay,bench_bist_stretch2_start_ns,796815
+ima_chip_long_delay,bench_bist_stretch3_end_ns,842895
+ima_chip_long_delay,bench_bist_stretch3_start_ns,837775
+ima_chip_long_delay,bench_bist_stretch4_end_ns,919695
+ima_chip_long_delay,bench_bist_stretch4_start_ns,914575
+ima_chip_long_delay,bench_bist_stretch5_end_ns,963215
+ima_chip_long_delay,bench_bist_stretch5_start_ns,955535
 ima_chip_long_delay,bench_bist_window_end_ns,778895
 ima_chip_long_delay,bench_bist_window_start_ns,776335
 ima_chip_long_delay,bench_differential_delay_cells,288
 ima_chip_long_delay,bench_rx_cells_per_100k_cycles,914
 ima_chip_long_delay,bench_workload_end_ns,6.90748e+06
 ima_chip_long_delay,bench_workload_start_ns,5.90748e+06
-ima_chip_long_delay,cell_area_um2,1.35213e+06
+ima_chip_long_delay,cell_area_um2,1.33895e+06
 ima_chip_long_delay,core_area_um2,1.02186e+07
 ima_chip_long_delay,die_area_um2,1.63631e+07
-ima_chip_long_delay,excepted_endpoints,40860
+ima_chip_long_delay,excepted_endpoints,40892
 ima_chip_long_delay,exceptions,43
-ima_chip_long_delay,hold_slack_ns,0.077299
+ima_chip_long_delay,hold_slack_ns,0.111215
 ima_chip_long_delay,max_delays_ns,10
 ima_chip_long_delay,multicycles,3
 ima_chip_long_delay,period_ns,10
-ima_chip_long_delay,power_mw,165.656
-ima_chip_long_delay,setup_slack_ns,0.036326
+ima_chip_long_delay,power_mw,165.995
+ima_chip_long_delay,setup_slack_ns,0.428813
 ima_chip_long_delay,synth_cells,42035
-ima_chip_long_delay,timed_endpoints,152593
-ima_chip_long_delay,wire_length_um,5.48859e+06
+ima_chip_long_delay,timed_endpoints,152585
+ima_chip_long_delay,wire_length_um,5.49161e+06

@@ -153,6 +153,33 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - 13 tracks on 13 edges at global route, none after detailed routing
      - 0 router markers; kit DRC clean; LVS stopped by its 60-minute time-out, clean in a run of its own with the time-out tripled (2c2d834)
      - 1,352,134 (55.0% utilization, finished)
+   * - derivative: framer clock mux's clk input at the tap driver's output
+     - trial on 82b5cac
+     - GDS, ``signoff run --only slack``
+     - +0.071 (delay buffer 3's read data) / +0.188 (framer inputs)
+     - 0
+     - +0.107 (func, fast corner)
+     - -
+     - -
+     - -
+   * - derivative: the same input on the trunk net above the tap driver
+     - trial on 82b5cac
+     - GDS, ``signoff run --only slack``
+     - +0.022 (delay buffer 3's read data) / +0.228 (framer inputs)
+     - 0
+     - +0.140 (func, fast corner)
+     - -
+     - -
+     - -
+   * - derivative, release 2.0: input at the tap driver's output, chains ending on their strong buffer
+     - 2a4d742
+     - GDS, whole sign-off from a clean checkout (``make -j2 signoff``, all three levels)
+     - +0.429 (bscan) / +0.630 (func and bist, the framer inputs)
+     - 0
+     - +0.111 (every mode, fast corner)
+     - 6 tracks at global route, none after detailed routing
+     - 0 router markers; kit DRC clean; LVS clean with the tripled time-out
+     - 1,338,953 (54.9% utilization, finished)
 
 Bench and mutant runs
 ---------------------
@@ -175,6 +202,12 @@ Bench and mutant runs
    * - mutants after better tests
      - 768120c
      - 26 of 30 and 15 of 20 caught
+   * - derivative: mutants after the late start in lods and the write-through model
+     - b2ccc84 (2a4d742 in the release run)
+     - 28 of 30 and 18 of 20 caught; 23 in ``lods``, 29 in ``bist_stopped``
+   * - derivative: ``lods`` with the specification's exact lag (``make ld-late-start-exact``)
+     - b2ccc84
+     - fails, a listed miss: 10 of 24 reads of a link 289 cells late from the start give 289 or 290, the rest 288
 
 Records
 -------
@@ -190,6 +223,7 @@ Records
 - `full_signoff.rst`: the whole sign-off, run by ``make signoff`` from clean checkouts.
 - `eco1.rst`: the functional ECO of release 1.1 on release 1.0's routed database, its trials, goals and figures.
 - `exceptions.rst`: the endpoints under each timing exception of every mode.
-- `power_virus.rst`: the feed from the twelve core pads, the hot spots of the BIST workload before and after, what changed in the grid and the tree, and the window in which all twelve macros run.
+- `power_virus.rst`: the feed from the twelve core pads, the hot spots of the BIST workload before and after, what changed in the grid and the tree, the window in which all twelve macros run, and power and drop over each of the five stretches of concurrent access at every level.
 - `long_delay_first_pass.rst`: the derivative's first whole sign-off and own checks, its failures by class, its figures and hot spots.
 - `long_delay_checks.rst`: the derivative's own checks and a bad input that each fails on.
+- `long_delay_release.rst`: release 2.0 of the derivative from one clean ``make -j2 signoff`` of all three levels, its verdicts, own checks, framer trials, figures, views and the releases' unchanged hashes.

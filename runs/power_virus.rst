@@ -336,9 +336,11 @@ buffer (``macro 0 accessed at 1024 addresses, 2048 expected``, 8 errors).
 The releases' figures over each stretch are analyses of record beside their
 signed-off figures, which average the activity over the whole test
 (103.93 mW for release 1.0 and 104.10 mW for release 1.1). Their
-configurations are unchanged. Scaled to 1.25 times the power of stretch 1,
-the worst rail of every level stays far inside the limit of 2%, at 0.52% at
-most (derivative, VSS).
+configurations are unchanged. The worst rail of every level stays far
+inside the specification's 1.6%, at 0.415% at most (derivative, VSS, stretch
+1 on the first pass's layout). On the release layout of the derivative
+(2a4d742) stretch 1 draws 166.0 mW and drops VDD 0.28% and VSS 0.41% in the
+release run (``runs/long_delay_release.rst``).
 
 Not checked: the activity comes from the bench's run without cell delays, so
 glitch power is left out, and the pads' own current is left out of the drop.

@@ -18,7 +18,7 @@ Verdicts
 
     SIGNOFF OPEN ima_chip (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN ima_chip_long_delay (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
-    @ECO_VERDICT@
+    SIGNOFF OPEN ima_chip_eco1 (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
 
 The one open row at every level is the tri-state pads' load of
 ``signoff/pending`` (10.25 pF against the kit's tables, which end at 10 pF).
@@ -61,7 +61,19 @@ floorplan check on the finished layout:
 Wall time and memory
 --------------------
 
-@WALL@
+The run took 2 hours 35 minutes of wall time (21:01 to 23:37, exit 0).
+Both layouts were at their GDS after 7 minutes; the derivative's sign-off
+then took about 1 hour 45 minutes (LVS 103 minutes with the layout
+extraction, DRC 88), its own checks 17 minutes, and release 1.0's sign-off
+and own checks ran beside it, followed by the ECO and release 1.1's
+sign-off and own checks. The largest process (the derivative's sign-off)
+reached 20.6 GB, and the machine's used memory, sampled every 15 s, reached
+48.2 GB of 48.3 GB once, at 21:37, while both levels built their gate-level
+and mutant simulations; nothing was killed. From 21:43 a guard outside the
+run would have held the newest compiler or simulator process above 45 GB,
+and it never had to act. A first attempt of the same run at 20:32 stopped
+after 26 minutes when the disk filled with the development builds, and was
+started again from an empty build folder once they were cleared.
 
 Releases 1.0 and 1.1 unchanged
 ------------------------------
@@ -69,11 +81,29 @@ Releases 1.0 and 1.1 unchanged
 The releases' netlists and finished DEFs are byte-identical to those of
 run 6 (``runs/full_signoff.rst``):
 
-@HASHES@
+::
+
+    level  file                     MD5                               SHA-256
+    1.0    synthesized netlist      c8ef36482649aec94f7b78ced9d48122  5fd127adea18018502b93e20d44959e35ade87690065b89fb12770b1a98e7f2b
+    1.0    finished netlist         2d6638fd36a7852ecd63a6add0bf4f4c  8a38eb56f233ce528b50331b9b7ce086757d2ea07ec96ee6930a04dc553584fb
+    1.0    finished DEF             b076f3f133176c36a854f267985f74a5  99b3d76a3357e6e04474aabaed1a061c4fb6155d0054294d9c8e41152e16b93d
+    1.1    synthesized netlist      c5629938c1e3812e957019161b014d34  6284acfbab37e1e761468545670a171405872fcaf451804070761c1d640ad9d3
+    1.1    finished netlist         822de5a2a08ce5c5406167741957b5a9  e0837436c44416a8b5e6738c72a5d7350acc255d3e84198fb9c9c6827d1e3eff
+    1.1    finished DEF             8222df510b145afc3e2310c41d699c87  30b6d2df6452b30185347897be51fcbea731814702a6ed299e2a47d3ea942bd7
+    2.0    synthesized netlist      1fc64f1c473fd71220dd3c4df995fe21  1f6dc028b157f76cccccfa7c94a4f141ea5294ce409736b0e81f35a025f66013
+    2.0    finished netlist         84ed050d230a99c5626e0fd046f2f945  e1346957f939b686049fb32181752306d9756839e3ae86960625603a5c3fa129
+    2.0    finished DEF             d34fb42340a96146bb3192c77cbab9f0  4d79453c0713d561fb02276fcc4500861d36ac577ed09ad405321ae1c1038934
+
+The configurations of both releases are unchanged, and the run compared
+their figures with ``runs/signoff.csv`` without recording, so ``record``
+passes for both where run 6, which recorded, had it not applicable.
 
 Release 1.0's figures are those of run 6: setup +0.208 ns, hold +0.115 ns,
 IR 0.226% at 103.9 mW, 917 cells per 100,000 cycles, 28 of 30 and 17 of 20
-mutants. @ECO_FIGURES@
+mutants. Release 1.1's are those of run 6 too: setup +0.259 ns (shift recovery),
+register setup +0.394 ns, hold +0.113 ns, IR 0.226% at 104.1 mW, 914 cells
+per 100,000 cycles, 28 of 30 and 18 of 20 mutants, and its own checks and
+floorplan check (56.6%, chains of 1,461 to 1,469 flops) pass.
 
 Figures of the derivative
 -------------------------

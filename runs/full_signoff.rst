@@ -1026,3 +1026,17 @@ rebuild on cd3090c equal those of run 6 (18,747,475 and 18,836,894
 records). The sign-off of the two releases was not run again, since its inputs
 (netlists, DEFs, configurations, limits and constraints) are unchanged, and
 both keep the verdicts of run 6.
+
+Run 7: commit 2a4d742, all three levels
+---------------------------------------
+
+``make -j2 signoff FLOW_THREADS=8 SIGNOFF_THREADS=7
+LD_SIGNOFF_FLAGS=--record`` in a clean clone of 2a4d742 beside the checkout,
+with an empty build folder, built and signed off release 1.0, release 1.1
+and the derivative, the releases one after the other beside the derivative,
+in 2 hours 35 minutes (``runs/long_delay_release.rst``). Releases 1.0 and
+1.1 give SIGNOFF OPEN with 29 and 30 checks passed, only electrical open,
+and their synthesized and finished netlists and finished DEFs equal run 6's
+byte for byte. Their own checks pass, and release 1.1's floorplan check
+passes. The derivative, release 2.0, gives SIGNOFF OPEN with 28 passed and
+only electrical open, and its own checks and floorplan check pass.

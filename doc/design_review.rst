@@ -437,7 +437,8 @@ names (``runs/long_delay_release.rst``).
      - The kit's extra DRC rules were not run on the derivative.
      - medium
      - The full deck with its extra rules on the final GDS.
-     - ``signoff run --only drc`` with ``extra_rules = true``
+     - ``signoff run --only drc`` with ``extra_rules = true`` on the
+       release GDS: PASS, 0 markers
    * - L7
      - Six spare scan flops stand under a via stack of the grid, where a
        metal-only change might not reach their pins.

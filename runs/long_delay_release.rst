@@ -148,7 +148,8 @@ Figures of the derivative
    * - static drop at that power
      - VDD 0.28% (3.05 mV), VSS 0.41% (4.45 mV), limit 1.6%
    * - DRC with the kit's extra rules
-     - @EXTRA_DRC@
+     - PASS: 0 markers in every deck and rule group, extra rules
+       included (below)
    * - LVS
      - clean: 398,409 instances, 69,339 nets, 72 ports
    * - scan chains
@@ -160,6 +161,37 @@ Figures of the derivative
        1,495 pins, 0 without wire, 0 routing violations)
    * - coverage, mutants
      - 98.1% of lines, 96.0% of branches; 28 of 30 and 18 of 20
+
+The kit's full deck
+-------------------
+
+The sign-off leaves the kit's extra rules out at this size, so they were run
+as for release 1.1's ECO GDS: ``signoff run --only drc -j 6`` with its own
+``--out`` and a copy of the configuration, outside the repository, that sets
+``extra_rules = true`` and reads the release run's own netlist, DEF and GDS.
+It gave PASS in 83 minutes (4,991 s). The 1,052 Pad.fR markers where a bond
+pad meets its pad cell lie inside black boxes, and the sign-off notes them
+and does not count them, as in release 1.1.
+
+.. list-table:: Kit deck with its extra rules, release GDS of 2a4d742
+   :header-rows: 1
+
+   * - group
+     - rules
+     - markers
+   * - front end, back end and wells (main rules) and density
+     - 591 and density
+     - 0
+   * - front end (seal ring, NWell, Activ, gate, implants, contacts,
+       devices, Activ and GatPoly fill)
+     - 179
+     - 0
+   * - metal, via, fill and slit rules of Metal1 to TopMetal2
+     - 88
+     - 0
+   * - latch-up LU.a, LU.c, LU.c1, LU.d, LU.d1
+     - 5
+     - 0
 
 Framer input window
 -------------------

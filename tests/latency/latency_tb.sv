@@ -8,9 +8,11 @@ module latency_tb;
   localparam real SPI_HALF_NS = 40.0;
   localparam real DRIVE_DELAY_NS = 4.0;
   localparam int MAX_CELLS = 32;
+  localparam int MAX_SENT = 256;
   localparam int CASE_BYTES = 52;
   localparam int LINE_BYTES = 53;
   localparam int LINKS = 2;
+  localparam int SKIP_ROUNDS = 7;
   localparam int TX_LATENCY = 3;
   localparam logic [7:0] IMA_ID = 8'h5A;
   localparam int GAP_CYCLES = 2000;
@@ -101,9 +103,30 @@ module latency_tb;
     forever #(TCK_PERIOD_NS / 2) tck = !tck;
   end
 
+  // load: 0 group 0 alone on links 0 and 1; 1 group 1 on links 2 to 7 beside it; 2 groups 1 to 3 on
+  // two links each, which needs the chip built with eight groups. the framer bus serves two links
+  // without load and all eight with it. links 0 and 1 keep the first two slots of each round of eight,
+  // the other links take the other six in an order drawn anew each round, and they are left out in one
+  // round of SKIP_ROUNDS, so their cells slide past those of group 0 and their reads meet its reads at
+  // every phase
+  int load;
+  int bus_links;
+  int rounds;
+
+  initial begin
+    if (!$value$plusargs("load=%d", load)) begin
+      load = 0;
+    end
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 1;
+    end
+    bus_links = load == 0 ? LINKS : 8;
+  end
+
   // cells of the case file
   logic [7:0] cell_bytes [MAX_CELLS * CASE_BYTES];
   int cell_count;
+  int sent_count;
   int limit;
 
   function automatic logic [31:0] last_half(int number);
@@ -154,7 +177,11 @@ module latency_tb;
         fail($sformatf("cell %0d: its last four payload bytes occur again in the cell", c));
       end
     end
-    $display("%0d cells from %s, limit %0d cycles", cell_count, case_file, limit);
+    sent_count = cell_count * rounds;
+    if (sent_count > MAX_SENT) begin
+      fail($sformatf("%0d cells to send, more than %0d", sent_count, MAX_SENT));
+    end
+    $display("%0d cells from %s sent %0d times, load %0d, limit %0d cycles", cell_count, case_file, rounds, load, limit);
   end
 
   // core cycle count
@@ -169,7 +196,7 @@ module latency_tb;
   end
 
   // framer loopback without delay
-  logic [7:0] line [LINKS][$];
+  logic [7:0] line [8][$];
   int fr_cycle;
   int request_link [8];
   bit request_valid [8];
@@ -196,37 +223,60 @@ module latency_tb;
     end
   end
 
+  int order [8];
+  int shuffle_seed;
+
+  initial begin
+    shuffle_seed = 7;
+    for (int i = 0; i < 8; i++) begin
+      order[i] = i;
+    end
+  end
+
   always @(posedge fr_clk) begin
     int link;
     bit valid;
     logic [7:0] data;
+    bit served;
     fr_cycle = fr_cycle + 1;
-    link = fr_cycle % LINKS;
+    if (fr_cycle % bus_links == 0 && bus_links == 8) begin
+      for (int i = 7; i > LINKS; i--) begin
+        int j;
+        int swap;
+        j = LINKS + int'($urandom(shuffle_seed) % (i - LINKS + 1));
+        shuffle_seed = shuffle_seed + 1;
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    end
+    link = order[fr_cycle % bus_links];
+    served = link < LINKS || (fr_cycle / bus_links) % SKIP_ROUNDS != SKIP_ROUNDS - 1;
     valid = 0;
     data = 8'h00;
-    if (line[link].size() > 0) begin
+    if (served && line[link].size() > 0) begin
       data = line[link].pop_front();
       valid = 1;
     end
-    request_valid[fr_cycle & 7] = 1;
+    request_valid[fr_cycle & 7] = served;
     request_link[fr_cycle & 7] = link;
     #(DRIVE_DELAY_NS);
-    fr_tx_req = 1'b1;
+    fr_tx_req = served;
     fr_tx_link = 3'(link);
     fr_rx_valid = valid;
     fr_rx_link = 3'(link);
     fr_rx_data = data;
   end
 
-  // last byte at the framer input register
+  // last byte captured in the framer input register on the west bus
   // payload bytes 6 to 47 descramble from the cell's own line bits, so no delineation is needed here
-  logic [7:0] history [LINKS][LINE_BYTES];
+  logic [7:0] history [8][LINE_BYTES];
   int pending;
   int start_cycle;
   int start_link;
   bit seen;
   bit written;
-  int latency [MAX_CELLS];
+  int latency [MAX_SENT];
 
   function automatic bit cell_matches(int link, int number);
     logic [383:0] scrambled;
@@ -254,16 +304,20 @@ module latency_tb;
     written = 0;
   end
 
+  // the framer input register takes a byte at each rising edge of the framer clock, which is a rising
+  // edge of clk, and holds it through the clk cycle after it, where capture is high. cycle then counts
+  // the capturing edge, and a write presented in the cycle before edge cycle + 1 is done at that edge
+  int pending_case;
+
   always @(negedge clk) begin
-    if (dut.u_core.u_framer_if.rx_strobe && dut.u_core.u_framer_if.rx_valid
-        && int'(dut.u_core.u_framer_if.rx_link) < LINKS) begin
+    if (dut.u_core.u_framer_if.capture && dut.u_core.u_framer_if.pad_rx_valid) begin
       int link;
-      link = int'(dut.u_core.u_framer_if.rx_link);
+      link = int'(dut.u_core.u_framer_if.pad_rx_link);
       for (int b = 0; b < LINE_BYTES - 1; b++) begin
         history[link][b] = history[link][b + 1];
       end
-      history[link][LINE_BYTES - 1] = dut.u_core.u_framer_if.rx_data;
-      if (pending >= 0 && !seen && cell_matches(link, pending)) begin
+      history[link][LINE_BYTES - 1] = dut.u_core.u_framer_if.pad_rx_data;
+      if (pending >= 0 && !seen && link < LINKS && cell_matches(link, pending_case)) begin
         seen = 1;
         start_cycle = cycle;
         start_link = link;
@@ -271,7 +325,7 @@ module latency_tb;
     end
     if (pending >= 0 && seen && !written && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_MEN
         && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_WEN
-        && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_DIN == last_half(pending)) begin
+        && dut.u_core.u_rx_queue.u_rx_cell_buffer.u_macro.A_DIN == last_half(pending_case)) begin
       written = 1;
       latency[pending] = cycle + 1 - start_cycle;
     end
@@ -369,11 +423,11 @@ module latency_tb;
           end
         end
         utp_rx_enb_n = 1'b1;
-        if (received >= cell_count) begin
+        if (received >= sent_count) begin
           fail("utopia receive: more cells than were sent");
         end
         for (int b = 0; b < LINE_BYTES; b++) begin
-          if (b != 4 && taken[b] !== cell_bytes[received * CASE_BYTES + (b < 4 ? b : b - 1)]) begin
+          if (b != 4 && taken[b] !== cell_bytes[(received % cell_count) * CASE_BYTES + (b < 4 ? b : b - 1)]) begin
             fail($sformatf("utopia receive: cell %0d byte %0d is 0x%02h", received, b, taken[b]));
           end
         end
@@ -394,6 +448,8 @@ module latency_tb;
     logic [31:0] chip_id;
     int worst;
     int start;
+    int groups;
+    int count [64];
     if (!$value$plusargs("chip_id=%h", chip_id)) begin
       chip_id = 32'h1A1A_0001;
     end
@@ -415,46 +471,60 @@ module latency_tb;
     // counter clear sweep
     repeat (1000) @(posedge clk);
 
-    // one group of links 0 and 1
+    // group 0 on links 0 and 1, the other groups on the links above
     spi_read(16'h0000, value);
     if (value != chip_id) begin
       fail($sformatf("CHIP_ID reads 0x%08h", value));
     end
-    spi_write(16'h0020, 32'h0000_0001);
-    spi_write(16'h0021, 32'h0000_0001);
-    spi_write(16'h0010, {13'd0, 3'(LINKS), IMA_ID, 8'h01});
-
-    start = cycle;
-    forever begin
-      spi_read(16'h0040, value);
-      // bit 4 is set in the operational state alone, whatever the state's code
-      if (value[4]) begin
-        break;
-      end
-      if (cycle - start > SYNC_TIMEOUT_CYCLES) begin
-        logic [31:0] link_0;
-        logic [31:0] link_1;
-        spi_read(16'h0030, link_0);
-        spi_read(16'h0031, link_1);
-        fail($sformatf("group 0 not operational after %0d cycles (GROUP_STATUS 0x%08h, LINK_STATUS 0x%08h 0x%08h)",
-                       cycle - start, value, link_0, link_1));
-      end
-      repeat (5000) @(posedge clk);
+    groups = load == 0 ? 1 : (load == 1 ? 2 : 4);
+    for (int l = 0; l < bus_links; l++) begin
+      int group;
+      group = l < LINKS ? 0 : (load == 1 ? 1 : l / 2);
+      spi_write(16'h0020 + 16'(l), {25'd0, 3'(group), 4'h1});
     end
-    $display("group 0 operational at cycle %0d", cycle);
+    for (int g = 0; g < groups; g++) begin
+      int members;
+      members = g == 0 || load == 2 ? LINKS : 8 - LINKS;
+      spi_write(16'h0010 + 16'(g), {13'd0, 3'(members), IMA_ID + 8'(g), 8'h01});
+    end
+
+    for (int g = 0; g < groups; g++) begin
+      start = cycle;
+      forever begin
+        spi_read(16'h0040 + 16'(g), value);
+        // bit 4 is set in the operational state alone, whatever the state's code
+        if (value[4]) begin
+          break;
+        end
+        if (cycle - start > SYNC_TIMEOUT_CYCLES) begin
+          logic [31:0] link_0;
+          logic [31:0] link_1;
+          spi_read(16'h0030, link_0);
+          spi_read(16'h0031, link_1);
+          fail($sformatf("group %0d not operational after %0d cycles (GROUP_STATUS 0x%08h, LINK_STATUS 0x%08h 0x%08h)",
+                         g, cycle - start, value, link_0, link_1));
+        end
+        repeat (5000) @(posedge clk);
+      end
+      $display("group %0d operational at cycle %0d", g, cycle);
+    end
 
     // the announced active set reaches the merge one frame later
-    repeat (2 * 128 * LINE_BYTES * 2 * LINKS) @(posedge clk);
+    repeat (2 * 128 * LINE_BYTES * 2 * bus_links) @(posedge clk);
 
     worst = 0;
-    for (int c = 0; c < cell_count; c++) begin
+    for (int n = 0; n < 64; n++) begin
+      count[n] = 0;
+    end
+    for (int c = 0; c < sent_count; c++) begin
       seen = 0;
       written = 0;
       pending = c;
-      if (c % 2 == 1) begin
+      pending_case = c % cell_count;
+      if (load == 0 ? c % 2 == 1 : c % 4 == 1) begin
         take_frame_start();
       end
-      send_cell(c);
+      send_cell(c % cell_count);
       start = cycle;
       while (!written) begin
         @(posedge clk);
@@ -468,18 +538,25 @@ module latency_tb;
       if (latency[c] > worst) begin
         worst = latency[c];
       end
-      repeat (GAP_CYCLES) @(posedge clk);
+      count[latency[c] < 64 ? latency[c] : 63]++;
+      // with load the gap varies, so the cells take both links and every position
+      repeat (GAP_CYCLES + (load == 0 ? 0 : (c * 97) % 1000)) @(posedge clk);
     end
 
     start = cycle;
-    while (received < cell_count) begin
+    while (received < sent_count) begin
       @(posedge clk);
       if (cycle - start > CELL_TIMEOUT_CYCLES) begin
-        fail($sformatf("utopia receive: %0d of %0d cells", received, cell_count));
+        fail($sformatf("utopia receive: %0d of %0d cells", received, sent_count));
       end
     end
 
-    $display("maximum latency %0d cycles over %0d cells", worst, cell_count);
+    for (int n = 0; n < 64; n++) begin
+      if (count[n] != 0) begin
+        $display("latency %0d cycles: %0d cells", n, count[n]);
+      end
+    end
+    $display("maximum latency %0d cycles over %0d cells", worst, sent_count);
     if (worst > limit) begin
       fail($sformatf("latency %0d cycles above the limit of %0d", worst, limit));
     end

@@ -702,7 +702,12 @@ indexed by the two low bits of the IFSN.
 The cursors share one read port of the delay buffers. The port grants one read
 at most once in two cycles, round robin over the groups that have a readable
 word, and no group waits on another group's cell. A cursor issues its next read
-only after the previous one has returned. The receive cell buffer takes one
+only after the previous one has returned. A read of a word of the cell being
+cut through is urgent. It is requested in the cycle in which the word is
+presented for writing, because the delay buffer holds a read one cycle behind
+a write to its macro, and it is granted ahead of the round robin, which it
+leaves where it was. At the framer bus's full rate words are presented at most
+once in two cycles, so one group at a time has an urgent read. The receive cell buffer takes one
 64-bit word in two cycles, so one spare entry in its write pipeline is enough.
 
 If a group has no space in the receive cell buffer at word 0 of a user cell,
@@ -715,8 +720,8 @@ Receive latency
 For a group with no differential delay on an idle chip (all other cells filler
 or ICP cells), the last byte of a cell captured on the framer bus reaches the
 receive cell buffer within 11 core cycles. This needs the cut-through merge.
-The table counts ``clk`` edges from the edge that registers the last byte in
-the core.
+The table counts ``clk`` edges from the rising edge of ``fr_clk_int``, itself
+a ``clk`` edge, that captures the last byte from the framer bus.
 
 .. list-table:: Receive latency
    :header-rows: 1
@@ -725,30 +730,38 @@ the core.
    * - Edge
      - The last word
    * - 0
-     - last byte registered in the core copy of the framer input register
+     - last byte captured in the framer input register
    * - 1
-     - descrambled, delineation and ICP state updated
+     - last byte copied into the ``clk`` domain
    * - 2
-     - word 6 complete, write presented and link progress updated
+     - descrambled, delineation and ICP state updated
    * - 3
-     - write registered at the delay-buffer pins, cursor ready
+     - word 6 complete, write presented, link progress updated and urgent
+       read requested
    * - 4
-     - written into the delay buffer, read request registered
+     - write registered at the delay-buffer pins, read request registered
    * - 5
-     - read sampled by the macro
+     - written into the delay buffer, read issued after its wait
    * - 6
-     - read data registered beside the macro
+     - read sampled by the macro
    * - 7
-     - eight-way bank select registered
+     - read data registered beside the macro
    * - 8
-     - high half registered at the receive cell buffer pins
+     - eight-way bank select registered
    * - 9
-     - high half written, low half registered at the pins
+     - high half registered at the receive cell buffer pins
    * - 10
+     - high half written, low half registered at the pins
+   * - 11
      - low half written, cell shown to the UTOPIA side
 
-A grant to another group in cycle 3 delays the read by one cycle, which still
-meets the limit. The receive latency check measures 10 cycles.
+The read of word 6 is urgent (see `Merge`_). A grant to another group at edge
+3 or 4 delays its request register by one cycle, to edge 5, where the read
+would have waited behind the write anyway, so the count holds while other
+groups read. The receive latency check counts 11 cycles for every cell, with
+group 0 alone, beside a second group on links 2 to 7, and with eight groups
+built beside three more groups of two links, where the other groups carry
+filler and ICP cells and slide past group 0 at every phase.
 
 Merge lag and differential delay
 --------------------------------
@@ -758,11 +771,16 @@ until the cursor has finished position A. It is largest when the slowest link
 comes first in LID order and the k later links of the group carry user cells
 while B groups compete for the read port. A read then takes 6 cycles from grant
 to grant, plus 2 cycles for each other busy group, and each cell costs 7 reads
-and 4 cycles to locate. The lag is k × (7 × (6 + 2 (B − 1)) + 4) cycles. The
-slowest link, the k later links and at least one link in each other busy group
-share the eight links, so k + B is at most 8. The lag is largest at k = 5 and B
-= 3 with 370 cycles (3.7 µs), and with the delivered two groups at k = 6 and B
-= 2 with 360 cycles. A cell lasts at least 848 cycles at the full framer-bus
+and 4 cycles to locate, which gives L0 = k × (7 × (6 + 2 (B − 1)) + 4) cycles.
+The slowest link, the k later links and at least one link in each other busy
+group share the eight links, so k + B is at most 8. L0 is largest at k = 5 and
+B = 3 with 370 cycles, and with the delivered two groups at k = 6 and B = 2
+with 360 cycles. Each urgent read of another group adds 2 cycles. It needs a
+word completed on a link, and in L cycles at most L / 16 + 7 words are
+completed, since the framer bus carries one byte in two cycles and each of the
+eight links can hold 7 bytes of a word when L begins. The lag L is therefore at
+most 8 / 7 × (L0 + 14), 439 cycles (4.4 µs), and 428 cycles with the delivered
+two groups. A cell lasts at least 848 cycles at the full framer-bus
 rate and 22,080 cycles (220.8 µs) at E1 with 30 payload timeslots, so the
 cursor finishes a position before the slowest link completes the next.
 
@@ -1541,7 +1559,7 @@ the lost time, and the path from the read register to the bank-select register
 holds only the AND-OR. ``A_DLY`` is tied high as in release 1.1. The write
 priority, the single wait of a read and the read return of three cycles after
 the request register (four after a wait) are unchanged, so the receive latency
-table below keeps its 10 edges.
+table below keeps its 11 edges.
 
 Merge and overwrite test
 ------------------------
@@ -1558,7 +1576,8 @@ group's counter of kind 7. A cell located at most 290 positions back is read.
 It cannot be overwritten before the cursor has read word 6, because the link
 must finish the cell that it is writing and then one whole further cell before
 it writes into that slot again, which takes at least 848 cycles, against at
-most 144 cycles for the seven reads. No cell is therefore read while it is
+most 181 cycles for the seven reads (144 cycles with seven other groups in the
+round robin, and the urgent reads of `Merge lag and differential delay`_). No cell is therefore read while it is
 being overwritten, whatever MAX_DELAY and WATCHDOG are set to. Release 1.1
 treated a cell as overwritten only from 146 positions back, so a cell 145
 positions back could be read while it was overwritten.
@@ -1567,7 +1586,7 @@ Merge lag and differential delay of the derivative
 --------------------------------------------------
 
 The pipeline and the read port are those of release 1.1, so the longest merge
-lag is 370 cycles (360 with the delivered two groups), well under one cell
+lag is 439 cycles (428 with the delivered two groups), well under one cell
 time.
 
 A fast link's cell at position A is overwritten when that link starts position
@@ -1655,7 +1674,7 @@ Receive latency of the derivative
 ---------------------------------
 
 The receive pipeline is that of release 1.1, and the latency stays within 11
-cycles.
+cycles, counted as in `Receive latency`_.
 
 .. list-table:: Receive latency of the derivative
    :header-rows: 1
@@ -1664,26 +1683,29 @@ cycles.
    * - Edge
      - The last word
    * - 0
-     - last byte registered in the core copy of the framer input register
+     - last byte captured in the framer input register
    * - 1
-     - descrambled, delineation and ICP state updated
+     - last byte copied into the ``clk`` domain
    * - 2
-     - word 6 complete, write presented and link progress updated
+     - descrambled, delineation and ICP state updated
    * - 3
-     - write registered at the delay-buffer pins, cursor ready
+     - word 6 complete, write presented, link progress updated and urgent
+       read requested
    * - 4
-     - written into the delay buffer, read request registered
+     - write registered at the delay-buffer pins, read request registered
    * - 5
-     - read sampled by the macro
+     - written into the delay buffer, read issued after its wait
    * - 6
-     - read data registered beside the macro
+     - read sampled by the macro
    * - 7
-     - eight-way bank select registered
+     - read data registered beside the macro
    * - 8
-     - high half registered at the receive cell buffer pins
+     - eight-way bank select registered
    * - 9
-     - high half written, low half registered at the pins
+     - high half registered at the receive cell buffer pins
    * - 10
+     - high half written, low half registered at the pins
+   * - 11
      - low half written, cell shown to the UTOPIA side
 
 The read data from the upper pin channel travel about 2.5 mm to the receive

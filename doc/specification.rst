@@ -884,12 +884,8 @@ Throughput
 ==========
 
 The framer bus carries one byte per ``fr_clk`` cycle in each direction, in any
-link order, which is 943 cells per 100,000 core cycles. With all eight links in
-loopback at that rate and the ATM layer offering and taking cells at its full
-rate, the chip delivers at least 850 user cells per 100,000 core cycles on the
-UTOPIA receive port, with no cell lost. The testbench reports the figure as
-``FIGURE rx_cells_per_100k_cycles`` from its sustained workload, which measures
-917 with no cell lost.
+link order, which is 943 cells per 100,000 core cycles. One cell in 128 on each
+link is an ICP cell, so the links carry up to 936 user cells in that time.
 
 The UTOPIA port runs at one byte per ``utp_clk`` cycle. On receive each cell
 needs a new selection, so a cell takes at least 54 ``utp_clk`` cycles and the
@@ -898,6 +894,15 @@ next cell is fetched while its current cell goes out, so the same group can
 follow itself at that rate. On transmit cells may follow back to back and the
 port carries up to 943. The merge read port (one 64-bit word per two cycles)
 and the mover (about 40 cycles per cell) are well above these rates.
+
+With all eight links in loopback at the full framer rate and the ATM layer
+offering and taking cells at its full rate, the UTOPIA receive port is
+therefore the limit. The chip delivers at least 850 user cells per 100,000 core
+cycles on that port. The user cells beyond what the port takes fill the group's
+share of the receive cell buffer, and the merge then drops them whole and
+counts them as full drops (group counter of kind 5). The testbench reports the
+delivered figure as ``FIGURE rx_cells_per_100k_cycles`` from its sustained
+workload, which measures 914.
 
 Memories
 ========

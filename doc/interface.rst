@@ -291,17 +291,19 @@ Transfer
    chip's groups is selected. ``utp_tx_soc`` marks the first byte. The fifth
    byte is ignored, because the chip computes the HEC. The ATM layer may pause
    by raising ``utp_tx_enb_n`` and resume by lowering it again with the same
-   address. The cell is committed after its 53rd byte, and a new cell may
-   start with ``utp_tx_soc`` in the next cycle.
+   address. A cell is committed at the edge after its 53rd byte, unless that
+   edge takes a 54th byte without ``utp_tx_soc``, which drops the cell whole.
+   Further bytes without ``utp_tx_soc`` are ignored. A new cell may start with
+   ``utp_tx_soc`` in the cycle after the 53rd byte.
 
 Dropped cells
    A partial cell is dropped when a new ``utp_tx_soc`` comes before its 53rd
-   byte, when another address is selected before it ends, and when a 54th
-   byte follows without ``utp_tx_soc``. A cell that starts while its group
-   has no room is dropped whole. A cell that ends before its 53rd byte, by
-   a new ``utp_tx_soc`` or another selection, is a short cell and is counted
-   in its group's counter of kind 8. A cell with a 54th byte, a cell dropped
-   for lack of room and a cell cut by a reset are not counted.
+   byte and when another address is selected before it ends. A cell that
+   starts while its group has no room is dropped whole. A cell that ends
+   before its 53rd byte, by a new ``utp_tx_soc`` or another selection, is a
+   short cell and is counted in its group's counter of kind 8. A cell with a
+   54th byte, a cell dropped for lack of room and a cell cut by a reset are
+   not counted.
 
 Tri-state rules
 ---------------
@@ -586,7 +588,8 @@ stay at zero.
    * - k
      - Event
    * - 0
-     - cell received with a correct HEC while delineated, idle cells included
+     - cell received with a correct HEC while delineated, from the cell whose
+       correct HEC completes delineation, idle cells included
    * - 1
      - header error while delineated
    * - 2
@@ -613,7 +616,8 @@ stay at zero.
    * - 0
      - user cell forwarded into the receive cell buffer
    * - 1
-     - cell taken from the receive cell buffer by the UTOPIA receive side
+     - cell taken from the receive cell buffer by the UTOPIA receive side,
+       including a transfer ended early
    * - 2
      - cell moved from the transmit cell buffer into the transmit queue
    * - 3

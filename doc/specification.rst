@@ -283,6 +283,16 @@ to see the outputs released. Two ``utp_clk`` cycles (40 ns) are enough, and the
 two ``clk`` cycles later. Either order is safe, because each side starts from
 cleared pointers.
 
+The chip forgets the selection. After the interface reset the ATM layer
+selects the PHY again before it sends. Bytes sent under an earlier selection
+are ignored. The first poll that the port answers is the one whose address is
+sampled at the fifth ``utp_clk`` rising edge after the pulse ends. The reset
+synchronizer releases the ``utp_clk`` domain at the second edge, and the UTOPIA
+base address and group enables then take two edges through their own
+synchronizer, which the pulse also clears. The end of the pulse is asynchronous
+to ``utp_clk``, so the first edge can miss it, and the first answered poll is
+then sampled at the sixth edge.
+
 The BIST hold is asserted by the BIST controller when the MBIST instruction is
 loaded, and lasts until the exit sequence has restored the functional clocks
 (see `Memory BIST`_). It resets the same functional domains as ``rst_n`` but
@@ -654,11 +664,14 @@ A link that leaves the set becomes unusable. The merge cursor, which waits on
 the slowest usable link, then skips it at the position it waited at and reads
 the other links from there. Their cells at that position are at most MAX_DELAY
 + 1 positions old, within the largest tolerated differential delay (see `Merge
-lag and differential delay`_), so none of them is lost. The user cells that the
-far end sends on the late link until it sees the link's Rx state are lost. In
-release 1.0, which had no hysteresis, a link whose distance stayed at
-MAX_DELAY could leave and rejoin the set from one round to the next as the
-positions moved by a cell. When a link rejoins behind
+lag and differential delay`_), so none of them is overwritten. The cursor then
+releases a backlog of up to MAX_DELAY + 1 positions faster than the UTOPIA side
+takes cells. The user cells of the backlog beyond the group's share of the
+receive cell buffer are dropped whole and counted as full drops (group counter
+of kind 5). The user cells that the far end sends on the late link until it
+sees the link's Rx state are lost. In release 1.0, which had no hysteresis, a
+link whose distance stayed at MAX_DELAY could leave and rejoin the set from one
+round to the next as the positions moved by a cell. When a link rejoins behind
 the cursor's position, the cursor waits for it as for any usable link, for up
 to MAX_DELAY cell times, and loses no cell.
 
@@ -803,7 +816,8 @@ Transmit path
 =============
 
 The UTOPIA transmit side writes 14 words per cell into a free slot of the
-transmit cell buffer and commits the cell after its 53rd byte. A short cell,
+transmit cell buffer and commits the cell under the rule given in the
+Ajaccio-IMA interface manual (UTOPIA port, Transmit side). A short cell,
 which ends by a new start of cell or another selection before its 53rd byte,
 is dropped and flips its group's toggle on ``utp_clk``. The toggles cross into
 ``clk`` through a two-stage synchronizer beside the transmit pointers, and
@@ -821,15 +835,18 @@ after each cell so that the registered admission sees it.
 
 The scheduler keeps for each group its next position (F, p) and, for each link,
 a queue of four assigned positions. When a link needs a cell and its queue is
-empty, the scheduler assigns position (F, p) to all links of the group at once,
-in LID order. The link whose offset is p gets its ICP cell. The others get user
-cells in LID order while the group's transmit queue has cells and the link is
-in the frame's active set, and filler cells otherwise. At the start of each
+empty, the scheduler assigns position (F, p) to every link of the group. The
+link whose offset is p gets its ICP cell. The others get user cells in LID
+order while the group's transmit queue has cells and the link is in the frame's
+active set, and filler cells otherwise. The links of a position are assigned
+one per cycle in LID order, so a cell that reaches the queue meanwhile can
+follow filler cells on lower links of that position. At the start of each
 frame the scheduler latches the set of links with Tx state active. ICP cells of
 frame F announce that set, and user cells of frame F + 1 go to it while the
 group is operational. The ICP cells report the links of the announced set as
-active and the other links with Tx state active as usable, so all ICP cells of
-a frame announce the same set.
+active and the other links with Tx state active as usable. A link removed
+during a frame is reported as not in group from the next ICP cell on.
+Otherwise all ICP cells of a frame announce the same set.
 
 The transmit engine keeps a context per link, prefetches the header and the
 words of a user cell from the transmit queue, and returns the queue slot after
@@ -1053,7 +1070,9 @@ it after the next announcement.
 A watchdog covers a link that stops without an alarm. If a cursor waits on one
 link for WATCHDOG cycles without a word written on it, it skips that link at
 that position, discarding a partly forwarded cell. The link is then held in
-LODS until two ICP cells have arrived on it. WATCHDOG must exceed the longest
+LODS until two ICP cells have arrived on it. The other links go on writing
+while the cursor waits, and the backlog is released and its excess dropped as
+after a late link (see `Alignment`_). WATCHDOG must exceed the longest
 gap between two word writes of a working link, which at E1 is 8 payload bytes
 spread over at most 9 timeslots (35.2 µs). The reset value of 4096 cycles (41
 µs) meets this for E1, and slower lines need a larger value. A value of 0 turns

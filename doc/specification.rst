@@ -776,6 +776,35 @@ group 0 alone, beside a second group on links 2 to 7, and with eight groups
 built beside three more groups of two links, where the other groups carry
 filler and ICP cells and slide past group 0 at every phase.
 
+The cell is announced on ``utp_clk``, which is asynchronous to ``clk``.
+Counting ``utp_clk`` rising edges from the first one after edge 11, an idle
+UTOPIA receive side answers a poll of the group's address sampled at edge 6
+with ``utp_rx_clav`` = 1. The write pointer crosses in Gray code through a
+two-stage synchronizer, and the head of the cell (words 0 and 1 in the receive
+cell buffer, with the header and HEC) is fetched before ``utp_rx_clav`` can
+announce it. When the first synchronizer stage misses a pointer that changes
+just before its edge, every later step comes one edge later, and the poll is
+answered at edge 7.
+
+.. list-table:: From the receive cell buffer to ``utp_rx_clav``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``utp_clk`` edge
+     - The cell
+   * - 1
+     - write pointer taken by the first synchronizer stage
+   * - 2
+     - write pointer in the second stage, cell available to the UTOPIA side
+   * - 3
+     - word 0 of the head read from the receive cell buffer
+   * - 4
+     - word 0 registered, word 1 read
+   * - 5
+     - HEC byte registered, head complete
+   * - 6
+     - poll address sampled, ``utp_rx_clav`` driven high until edge 7
+
 Merge lag and differential delay
 --------------------------------
 

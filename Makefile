@@ -229,9 +229,13 @@ tristate-load:
 	done
 
 # own checks
-.PHONY: latency fourstate scan-shift bist-escape bist-escape-netlist
+.PHONY: latency latency-release fourstate scan-shift bist-escape bist-escape-netlist
 latency: $(CHECK_RTL)
 	RTL_DIR=$(dir $(CHECK_RTL))rtl LATENCY_BUILD=$(CHECK_DIR)/latency tests/latency/run.sh
+
+# release 1.0's RTL, which misses the limit while other groups read (a listed miss, in signoff/pending)
+latency-release:
+	RTL_DIR=rtl LATENCY_BUILD=build/latency_release tests/latency/run.sh
 fourstate: $(CHECK_RTL)
 	SIMULATE="$(SIMULATE)" FOURSTATE_BUILD=$(CHECK_DIR)/fourstate_check tests/fourstate/run.sh $(dir $(CHECK_RTL))rtl
 fourstate-final: $(CHECK_DIR)/finish/finish.odb

@@ -36,6 +36,11 @@ if {$count == 0} {
   global_route -start_incremental
 }
 repair_design
+
+# setup at the slow corner once more, by larger cells alone, since the hold cells of the fast corner
+# can leave a framer input a little late (fr_rx_data[6] at -0.113 ns behind a mux2_1 that drives the
+# wire to its register); a larger cell is faster at the fast corner too, by about half as much as here
+repair_timing -setup -sequence size -skip_size_down -setup_margin 0.05
 detailed_placement
 global_route -end_incremental
 set reports [file dirname $::env(STAGE_OUT)]

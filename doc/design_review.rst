@@ -471,7 +471,10 @@ Simulation at the chip's pins, against IMA 1.1 and the requirements, found
 seven faults that release 1.1 and the derivative share. Each is mended at
 its cause by a patch in ``eco/``, and each has a bench check that fails on
 release 1.1's RTL as released and passes with the patch
-(``runs/rtl_repairs.rst``). Both levels were laid out anew with the repairs.
+(``runs/rtl_repairs.rst``). Counting the receive latency from the capture on
+the framer bus, with other groups reading, found an eighth (P8), whose check is
+the receive latency check (``runs/receive_latency.rst``). Both levels were laid
+out anew with the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +542,14 @@ release 1.1's RTL as released and passes with the patch
        and short cells cross as toggles that the interface reset leaves
        alone.
      - ``resets``
+   * - P8
+     - The receive latency was counted from the core's copy of the framer
+       input register, one edge after the capture on the bus, and a read
+       granted to another group as the last word became ready held that word
+       back two cycles: 13 cycles with a second group reading and 15 with
+       four groups, against 11.
+     - high
+     - The read of a word being cut through is requested as its write is
+       presented and is granted ahead of the round robin. Release 1.0 keeps
+       the miss.
+     - ``make latency``, ``make ld-latency``

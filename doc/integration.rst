@@ -464,6 +464,12 @@ the sign-off reports:
 - The bench's run ``rate`` at eight groups passes on release 1.1 as first
   released as well, so the failing check of the transmit shares is the
   workload built at eight groups (``make groups``).
+- The receive latency of one cycle's delay at most behind another group's
+  read rests on the urgent read's argument (see the specification's Merge)
+  and on the latency check's 480 cells with load at each level. No proof of
+  it was run. Release 1.0, without the urgent read, takes 13 cycles beside a
+  second group and 15 with four groups at eight built, against 11
+  (``signoff/pending``).
 
 The derivative ``ima_chip_long_delay`` leaves these open after run 8 of its
 repaired RTL (``runs/full_signoff.rst``; release 2.0 in

@@ -263,8 +263,9 @@ ld-fault-bscan-random-final: $(LD_FAULT_BSDL)
 
 # the receive latency against a budget one cycle below the measured one
 ld-fault-latency: ld-latency
-	@worst=$$(sed -n 's/^maximum latency \([0-9]*\) cycles.*/\1/p' $(LD_CHECKS)/latency/pass.log); \
-	  [ -n "$$worst" ] || { echo "faults: no latency in $(LD_CHECKS)/latency/pass.log"; exit 1; }; \
+	@worst=$$(cat $(LD_CHECKS)/latency/alone.log $(LD_CHECKS)/latency/two_groups.log $(LD_CHECKS)/latency/eight_groups.log | \
+	  sed -n 's/^maximum latency \([0-9]*\) cycles.*/\1/p' | sort -n | tail -1); \
+	  [ -n "$$worst" ] || { echo "faults: no latency in the logs of $(LD_CHECKS)/latency"; exit 1; }; \
 	  echo "faults: latency budget $$((worst - 1)) cycles against the measured $$worst"; \
 	  $(call ld_must_fail,ld-latency,LD_LATENCY_LIMIT=$$((worst - 1)),above the limit)
 

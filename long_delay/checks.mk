@@ -23,7 +23,7 @@ ld_tests = DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) SIMULATE="$(SIMULATE)"
 
 .PHONY: ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load \
-  ld-check-feed ld-spare-access ld-own-checks bsdl-ld bsdl-check-ld
+  ld-check-feed ld-spare-access ld-antenna ld-own-checks bsdl-ld bsdl-check-ld
 
 # insertion delay of clk at every clock pin in every mode at the slow corner, clock slew at both
 ld-clock-insertion:
@@ -74,6 +74,16 @@ ld-bscan-random: $(LD_SRC)/design.json
 ld-bscan-random-final: $(LD_SRC)/design.json
 	@$(ld_tests) BSCAN_SOURCES=$(LD_CHECK_SOURCES) BSCAN_BUILD=$(LD_CHECKS)/bscan_random $(if $(LD_BSDL),BSCAN_BSDL=$(LD_BSDL)) $(if $(LD_BSCAN_SEEDS),BSCAN_SEEDS="$(LD_BSCAN_SEEDS)") \
 	  tests/bscan_random/run.sh $(LD_CHECK_NETLIST)
+
+# antenna rules on the finished layout by the layout tool's check, which takes a macro pin's gate area
+# on the layer that the LEF names; it stands in for the sign-off's antenna check on a receive cell
+# buffer address pin (signoff/pending)
+ld-antenna:
+	$(call ld_need,$(LD_FINISH).odb)
+	@mkdir -p $(LD_CHECKS)/antenna
+	@STAGE_IN=$(abspath $(LD_FINISH).odb) REPORT=$(abspath $(LD_CHECKS))/antenna/antenna.rpt $(LAYOUT) scripts/antenna_check.tcl \
+	  > $(LD_CHECKS)/antenna/antenna.log 2>&1; status=$$?; \
+	  grep -h "^antenna" $(LD_CHECKS)/antenna/antenna.log || tail -5 $(LD_CHECKS)/antenna/antenna.log; exit $$status
 
 # receive latency on the rtl, against the specification's 11 cycles unless LD_LATENCY_LIMIT gives another;
 # the bench first reads the derivative's own CHIP_ID
@@ -165,7 +175,7 @@ ld-power-up:
 # every check above, each to its end, with a status line each
 LD_OWN_CHECKS := ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load ld-check-feed \
-  ld-bist-probes ld-spare-access ld-groups ld-power-up
+  ld-bist-probes ld-spare-access ld-groups ld-power-up ld-antenna
 ld-own-checks:
 	@mkdir -p $(LD_CHECKS)
 	@: > $(LD_CHECKS)/own_checks.status
@@ -200,7 +210,7 @@ ld_must_fail = rm -rf $(LD_FAULTS)/$(1); mkdir -p $(LD_FAULTS); $(MAKE) --no-pri
 
 LD_FAULT_CHECKS := $(addprefix ld-fault-,clock-insertion exception-endpoints scan-shift bist-escape bist-escape-netlist \
   fourstate fourstate-final bscan-random bscan-random-final latency pin-list views tristate-load check-feed bsdl \
-  spare-access)
+  spare-access antenna)
 .PHONY: $(LD_FAULT_CHECKS) ld-faults
 
 # the first trunk stage on the kit's smallest inverter
@@ -260,6 +270,10 @@ ld-fault-bscan-random: $(LD_FAULT_BSDL)
 	@$(call ld_must_fail,ld-bscan-random,LD_BSDL=$(abspath $(LD_FAULT_BSDL)) LD_BSCAN_SEEDS=1,CHECK FAILED round [0-9]+: cell [01] ,$(LD_FAULTS)/ld-bscan-random/bscan_random/rtl/seed_*.log)
 ld-fault-bscan-random-final: $(LD_FAULT_BSDL)
 	@$(call ld_must_fail,ld-bscan-random-final,LD_BSDL=$(abspath $(LD_FAULT_BSDL)) LD_BSCAN_SEEDS=4,CHECK FAILED round [0-9]+: cell [01] ,$(LD_FAULTS)/ld-bscan-random-final/bscan_random/netlist/seed_*.log)
+
+# the finished layout with its antenna diodes taken out
+ld-fault-antenna:
+	@$(call ld_must_fail,ld-antenna,ANTENNA_FAULT=diodes,antenna check: [1-9][0-9]* net)
 
 # the receive latency against a budget one cycle below the measured one
 ld-fault-latency: ld-latency

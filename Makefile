@@ -69,9 +69,11 @@ finish_in := eco_hold
 # each session times one corner, the slow one unless the stage names the fast one
 eco_fast_corner := fast
 eco_hold_corner := fast
+eco_rehold_corner := fast
 
 # stages that time every mode at both corners
-$(foreach stage,repair_cts global_route detail_route eco_setup eco eco_fast eco_hold,$(eval $(stage)_sources := flow/scenes.tcl))
+$(foreach stage,repair_cts global_route detail_route eco_setup eco eco_fast eco_hold eco_slew,$(eval $(stage)_sources := flow/scenes.tcl))
+eco_rehold_sources := flow/scenes.tcl
 
 # $(1) stage, $(2) build folder, $(3) netlist, $(4) settings of the level, $(5) the stage before it
 # where the level's own stage list differs
@@ -372,12 +374,13 @@ $(ECO_NETLIST): $(ECO)/synth/inputs.sum
 	@grep -h "^synthesis:" $(@D)/synth.log
 
 # layout stages of release 1.1, release 1.0's scripts on release 1.1's netlist, in release 1.0's
-# core and die, since the two releases share one package; a slew round at the slow corner follows the
-# last hold round
+# core and die, since the two releases share one package; a slew and setup round at the slow corner
+# follows the last hold round, and a hold round at the fast corner follows it
 ECO_CORE_SIZE := CORE_SIZE="1908.96 3507.84"
 $(foreach stage,$(filter-out finish,$(STAGES)),$(eval $(call layout_stage,$(stage),$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE))))
 $(eval $(call layout_stage,eco_slew,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_hold))
-$(eval $(call layout_stage,finish,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_slew))
+$(eval $(call layout_stage,eco_rehold,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_slew))
+$(eval $(call layout_stage,finish,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_rehold))
 
 $(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py eco/fill_rules.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
 $(ECO_GDS): $(ECO)/gds/inputs.sum

@@ -410,7 +410,8 @@ ld-src: $(LD_SRC)/design.json
 LD_SCRIPTS := $(LD)/scripts
 LD_FLOW_PATCHES := $(sort $(wildcard long_delay/flow/*.patch))
 LD_STAGE_SCRIPTS := $(sort $(wildcard long_delay/*.tcl))
-LD_FLOW_FILES := $(sort $(wildcard flow/* constraints/*))
+# release 1.1's last hold round is no stage of the derivative
+LD_FLOW_FILES := $(filter-out flow/eco_rehold.tcl,$(sort $(wildcard flow/* constraints/*)))
 $(eval $(call stamp,$(LD_SCRIPTS).sum,$(LD_FLOW_FILES) $(LD_FLOW_PATCHES) $(LD_STAGE_SCRIPTS) scripts/long_delay_layout.py,))
 $(LD_SCRIPTS)/flow/setup.tcl: $(LD_SCRIPTS).sum
 	python3 scripts/long_delay_layout.py $(LD_SCRIPTS) $(LD_FLOW_PATCHES) $(LD_STAGE_SCRIPTS)

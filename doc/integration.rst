@@ -386,7 +386,7 @@ the ``rst_n`` cell is preloaded with 1.
 Open items
 ==========
 
-Release 1.1 is not signed off. Its whole sign-off of run 8
+Release 1.1 is not signed off. Its whole sign-off of run 9
 (``runs/full_signoff.rst``) passes every check but electrical, whose one row
 stands in ``signoff/pending`` with its figure, as it does for release 1.0:
 
@@ -394,8 +394,8 @@ stands in ``signoff/pending`` with its figure, as it does for release 1.0:
   ``utp_rx_clav``, ``utp_tx_clav`` and ``tdo``) see 10.25 pF, the 10 pF board
   load and their own pin, while the kit characterizes its tri-state pads up
   to 10 pF. Their clock-to-out into 10 pF at the slow corner on release 1.1's
-  layout is 7.25 to 9.37 ns after ``utp_clk`` (limit 12 ns) and 8.27 to 8.72 ns after
-  ``tck`` falls (``runs/tristate_pads.rst``).
+  layout is 7.47 to 8.87 ns after ``utp_clk`` (limit 12 ns) and 8.97 to 9.20 ns after
+  ``tck`` falls (run 9, ``runs/tristate_pads.rst``).
 
 Release 1.1 fixes the weaknesses that release 1.0 listed here: boundary
 scan from a random start state (a fault of the bench, no pad is driven in
@@ -421,12 +421,16 @@ the sign-off reports:
   94, and two more: 108, the ICP reference link compare in
   ``ima_link_ctrl`` stuck at 1, and 109, the scheduler's test of a link
   leaving its group stuck at 1 (28 of 30 and 16 of 20 caught, above the
-  goals). No better test was written for 108 and 109 in this run.
+  goals). No better test was written for 108 and 109. Run 9's draw on the RTL
+  with the urgent read leaves 4, 8, 91, 93, 95 and 109 (28 of 30, 16 of 20).
+  Survivor 93, the urgent flag stuck at 0, changes only the receive latency,
+  and the latency check fails on it (12 cycles beside a second group, 15 with
+  eight groups built).
 - The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
   longer reached by any run, since only the stuff fault that ``eco/50``
   removes led there.
-- The bench's twelve runs take 78 s in the sign-off of run 8 (48 s
-  in run 6) against the aim of 40 s. The repairs' checks add about a
+- The bench's twelve runs take 93 s in the sign-off of run 9 (78 s in run
+  8, 48 s in run 6) against the aim of 40 s. The repairs' checks add about a
   million cycles, most of them for the re-added link in ``registers``.
 - Two timing exceptions reach more than their written reasons name
   (``runs/exceptions.rst``). In release 1.0's shift mode, the false path
@@ -464,6 +468,11 @@ the sign-off reports:
 - The bench's run ``rate`` at eight groups passes on release 1.1 as first
   released as well, so the failing check of the transmit shares is the
   workload built at eight groups (``make groups``).
+- Release 1.1's clock insertion delay from the ``clk`` pad reaches 3.506 ns
+  at 55 clock pins on the layout of run 9, 6 ps over the 3.5 ns limit, behind
+  the south tap's last delay buffer of the clock trunk and the clock gate of
+  link 2's receive context (``signoff/pending``). The sign-off's clocks check
+  passes, and ``make clock-insertion`` fails.
 - The receive latency of one cycle's delay at most behind another group's
   read rests on the urgent read's argument (see the specification's Merge)
   and on the latency check's 480 cells with load at each level. No proof of

@@ -86,18 +86,22 @@ Layout
 
 With the urgent read, release 1.1's layout left ``fr_rx_data[6]`` 0.113 ns late
 at the slow corner after the fast corner's hold round, behind a ``mux2_1`` that
-drives the wire to the framer input register. The slew round, the last stage
-of release 1.1, now also repairs setup by sizing cells up, which gave +0.057 ns
-in func and bist at the slow corner, with +0.053 ns of hold in shift at the
-fast corner (26e7a5c, our own timing of the finished layout). The derivative
-met timing without a change (func +0.374 ns, bscan +0.110 ns at the slow
-corner).
+drives the wire to the framer input register. The slew round, release 1.1's
+last stage but one, now also repairs setup by sizing cells up (26e7a5c). That
+took hold from four framer inputs in shift at the fast corner (-0.070 ns at
+sign-off), and the stage ``eco_rehold`` puts one small delay cell in front of
+each of them (3047cd6). Release 1.1's sign-off of run 9 then gives setup
++0.083 ns and hold +0.022 ns (``runs/full_signoff.rst``). The derivative met
+timing without a change.
 
 Not covered
 -----------
 
 - The bound of one cycle's delay rests on the argument above and on 480 cells
   of simulation at each level. No proof of it was run.
+- The sign-off's bench does not see the urgent read: mutant 93 of run 9, the
+  urgent flag stuck at 0, survives the bench, and the latency check fails on
+  it (12 cycles beside a second group, 15 with eight groups built).
 - The argument needs the framer clock at half the core clock. It equals
   ``clk`` only in test mode and during BIST, where no cells are received.
 - The check counts ``clk`` edges to the receive cell buffer. The ``utp_clk``

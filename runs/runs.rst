@@ -207,6 +207,33 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - -
      - 0 router markers; kit DRC clean; LVS clean with the tripled time-out; only the tri-state load open
      - 1,449,354 (56.0% utilization, finished)
+   * - release 1.1 with the urgent read, crossings of the ``rst_n`` cell not listed
+     - 26e7a5c (run 9, first attempt)
+     - GDS, sign-off stopped after crossings failed
+     - -
+     - -
+     - -
+     - -
+     - crossings fail (the consensus path of the ``rst_n`` cell)
+     - -
+   * - release 1.1 with the urgent read, the crossings listed again
+     - b5298e4 (run 9, second attempt)
+     - GDS, sign-off stopped after slack failed
+     - +0.057 / +0.057 (our timing)
+     - 0
+     - -0.070 (shift, fast corner, four framer inputs)
+     - -
+     - slack fails on hold
+     - -
+   * - release 1.1 with the urgent read and ``eco_rehold``
+     - 3047cd6 (run 9)
+     - GDS, whole sign-off
+     - +0.083 / +0.083 (bscan +0.101, shift +0.835)
+     - 0
+     - +0.022 (shift, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open; clock insertion 3.506 ns at 55 pins (own check)
+     - 1,450,812 (58.2% utilization, finished)
 
 Bench and mutant runs
 ---------------------

@@ -480,11 +480,15 @@ the sign-off reports:
   second group and 15 with four groups at eight built, against 11
   (``signoff/pending``).
 
-The derivative ``ima_chip_long_delay`` leaves these open after run 8 of its
-repaired RTL (``runs/full_signoff.rst``; release 2.0 in
+The derivative ``ima_chip_long_delay`` leaves these open after run 9 of its
+RTL with the urgent read (``runs/full_signoff.rst``; release 2.0 in
 ``runs/long_delay_release.rst``):
 
 - The tri-state pads' load, as in both releases (``signoff/pending``).
+- The sign-off's antenna check on net36055 at the receive cell buffer's
+  ``A_ADDR[3]``, which judges its Metal2 wire against a gate that the macro's
+  LEF gives at Metal3 alone, a ``tool:`` row of ``signoff/pending``. ``make
+  ld-antenna`` stands in for it.
 - A link that lies 289 whole cells behind from the start of its group's life
   stays out of the set with LODS as specified, but its lag reads 288 in 14 of
   24 reads, where the specification gives 289 or 290. With 43 bytes or more
@@ -492,18 +496,16 @@ repaired RTL (``runs/full_signoff.rst``; release 2.0 in
   judges the lag within one cell below and two above, as every delay that the
   bench reads, and ``make ld-late-start-exact`` holds it to the
   specification and fails.
-- The bench's twelve runs take 126 s of CPU in run 8 (about 58 s in release
-  2.0's run) against the aim of 40 s, on a machine shared with release
-  1.1's sign-off.
+- The bench's twelve runs take 136 s of CPU in run 9 (126 s in run 8, about
+  58 s in release 2.0's run) against the aim of 40 s, on a machine shared
+  with a CI run.
   The sign-off already runs them side by side, and the figure is their sum,
   so only shorter runs would lower it. The ``delay`` and ``rejoin`` runs must
   hold 272 to 289 cells of delay, and every cell waits about 92,000 or 61,000
   cycles for the late link (``tb/README.rst``).
-- Mutants 5, 8, 91 and 94 (96 of release 2.0's draw) survive as in release
-  1.1, and 108 and 109 of run 8's draw as well: the ICP reference link
-  compare in ``ima_link_ctrl`` stuck at 1, and the scheduler's test of a
-  link leaving its group stuck at 1. No better test was written for the two
-  new ones in this run.
+- Run 9's draw leaves the same six as release 1.1's (4, 8, 91, 93, 95 and
+  109). Survivor 93, the urgent flag stuck at 0, fails the latency check.
+  No better test was written for the others.
 - The write-through check at the macro pins covers the eight 2048x64 delay
   buffers only. The transmit queue, the two cell buffers and the counter bank
   keep the kit's models, and the check is not judged in the ``bscan`` run,

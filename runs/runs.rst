@@ -234,6 +234,15 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - -
      - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open; clock insertion 3.506 ns at 55 pins (own check)
      - 1,450,812 (58.2% utilization, finished)
+   * - derivative with the urgent read
+     - 2e41186 (run 9)
+     - GDS, whole sign-off
+     - +0.132 (bscan) / +0.432 (func), +0.426 (bist)
+     - 0
+     - +0.115 (every mode, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS clean; tri-state load and the antenna check's tool row open
+     - 1,458,095 (56.0% utilization, finished)
 
 Bench and mutant runs
 ---------------------

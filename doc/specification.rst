@@ -874,8 +874,9 @@ frame the scheduler latches the set of links with Tx state active. ICP cells of
 frame F announce that set, and user cells of frame F + 1 go to it while the
 group is operational. The ICP cells report the links of the announced set as
 active and the other links with Tx state active as usable. A link removed
-during a frame is reported as not in group from the next ICP cell on.
-Otherwise all ICP cells of a frame announce the same set.
+during a frame leaves the announced set from the next ICP cell on, which
+reports it as not in group, or in its new state if it has been enabled again
+by then. Otherwise all ICP cells of a frame announce the same set.
 
 The transmit engine keeps a context per link, prefetches the header and the
 words of a user cell from the transmit queue, and returns the queue slot after

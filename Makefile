@@ -374,10 +374,13 @@ $(ECO_NETLIST): $(ECO)/synth/inputs.sum
 	@grep -h "^synthesis:" $(@D)/synth.log
 
 # layout stages of release 1.1, release 1.0's scripts on release 1.1's netlist, in release 1.0's
-# core and die, since the two releases share one package; a slew and setup round at the slow corner
-# follows the last hold round, and a hold round at the fast corner follows it
+# core and die, since the two releases share one package; a stage after the tree ends each delay
+# chain on its strong cells, a slew and setup round at the slow corner follows the last hold round,
+# and a hold round at the fast corner follows it
 ECO_CORE_SIZE := CORE_SIZE="1908.96 3507.84"
-$(foreach stage,$(filter-out finish,$(STAGES)),$(eval $(call layout_stage,$(stage),$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE))))
+$(foreach stage,$(filter-out repair_cts finish,$(STAGES)),$(eval $(call layout_stage,$(stage),$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE))))
+$(eval $(call layout_stage,cts_chain,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),cts))
+$(eval $(call layout_stage,repair_cts,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),cts_chain))
 $(eval $(call layout_stage,eco_slew,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_hold))
 $(eval $(call layout_stage,eco_rehold,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_slew))
 $(eval $(call layout_stage,finish,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_rehold))
@@ -410,8 +413,9 @@ ld-src: $(LD_SRC)/design.json
 LD_SCRIPTS := $(LD)/scripts
 LD_FLOW_PATCHES := $(sort $(wildcard long_delay/flow/*.patch))
 LD_STAGE_SCRIPTS := $(sort $(wildcard long_delay/*.tcl))
-# release 1.1's last hold round is no stage of the derivative
-LD_FLOW_FILES := $(filter-out flow/eco_rehold.tcl,$(sort $(wildcard flow/* constraints/*)))
+# release 1.1's chain order stage and last hold round are no stages of the derivative, whose tree
+# stage orders its chains itself
+LD_FLOW_FILES := $(filter-out flow/eco_rehold.tcl flow/cts_chain.tcl,$(sort $(wildcard flow/* constraints/*)))
 $(eval $(call stamp,$(LD_SCRIPTS).sum,$(LD_FLOW_FILES) $(LD_FLOW_PATCHES) $(LD_STAGE_SCRIPTS) scripts/long_delay_layout.py,))
 $(LD_SCRIPTS)/flow/setup.tcl: $(LD_SCRIPTS).sum
 	python3 scripts/long_delay_layout.py $(LD_SCRIPTS) $(LD_FLOW_PATCHES) $(LD_STAGE_SCRIPTS)

@@ -1335,7 +1335,13 @@ ns and clusters of eight sinks, because the kit's fanout limit of 8 also holds
 on clock nets. The taps reached earlier then get a chain of buffers ahead of
 their tree, so that all four trees end at the latency of the latest one, and
 each cell of a chain is placed two rows above the one before, so that no two
-share a supply rail. The
+share a supply rail. In release 1.1 a stage after the tree moves each chain's
+``sg13g2_buf_16`` to its end, with the ``sg13g2_buf_4`` ahead of it, and then
+adds or removes ``sg13g2_buf_2`` delay cells at the chain's head until the tap
+is back at the latest tap without a chain. The last cell drives the whole tap
+net and its leaf buffers, and a delay cell there adds about 0.4 ns on the
+south tap, enough to carry the registers behind the receive contexts' clock
+gates over 3.5 ns. The
 trunk nets have a rule of 0.8 µm wide Metal4 at 0.8 µm spacing in the centre
 channel, clear of the power-grid work, so that the hot-spot fixes do not need
 to move them.

@@ -507,8 +507,8 @@ out anew with the repairs.
        positions already delivered gave the cursor its position, and its
        cells came out after later ones.
      - high
-     - After the first synchronization the cursor keeps its position, and a
-       link behind it is skipped there.
+     - After the first synchronization the cursor keeps its position for a
+       link behind it but not far behind, and skips that link there.
      - ``links``
    * - P4
      - A link removed and added again within a frame stayed in the latched

@@ -456,9 +456,11 @@ the sign-off reports:
   still gets that position.
 - Received group state codes 10 to 14, which IMA 1.1 reserves, count as a far
   end that has started.
-- After every link of a group was unusable, a link that returns more than
-  255 positions behind the cursor is skipped position by position until the
-  two meet, which costs cells and counts skip events.
+- After every link of a group was unusable, a far end that starts again
+  behind the positions already delivered, but not far behind them in the
+  sense of the specification's Merge, cannot be told from a late link. The
+  merge keeps its position, and the cells that the far end sends up to that
+  position are skipped.
 - The bench's check of the counters across the UTOPIA interface reset covers
   the cells moved and sent (kinds 2 and 3). Cells taken and short cells
   (kinds 1 and 8) are printed and not checked, because the pins do not tell

@@ -679,20 +679,24 @@ Merge
 -----
 
 Each group has its own cursor, which holds a position A and a link. The cursor
-visits the group's links in LID order at each position. When the group is
-enabled, the cursor starts at the position of its first usable link and at its
-lowest link. When no link is usable, it waits for the first link that becomes
-usable. If that link is ahead of A, the cursor moves to the link's position and
-its lowest link as at the start. Otherwise it keeps A and goes on with the link
-that it would have visited next, so the cells of a link behind A are skipped
-and no cell is delivered twice or after a later one. It skips a link
-that is not in the active set announced for the frame of A, that is not usable
-or whose position is not valid, and it passes a link outside the announced set
-only once that link has reached the position, so the cursor never runs ahead of
-the slowest link. While no usable link is announced, all usable links are
-awaited, which keeps the cursor from running ahead at start-up. It waits while
-the link's position is behind A, unless it is more than 255 positions behind
-and the link is skipped, and while the cell at A is held as a stuff candidate.
+visits the group's links in LID order at each position. A link is far behind
+when its position is more than 256 positions behind A, the range of the 8-bit
+slot index, which covers the 146 slots. When the group is enabled, the cursor
+starts at the position of its first usable link and at its lowest link. When
+no link is usable, it waits for the first link that becomes usable. If that
+link is at A or behind A but not far behind, the cursor keeps A and goes on
+with the link that it would have visited next, so the late cells of that link
+are skipped and no cell is delivered twice or after a later one. A link ahead
+of A or far behind, as from a far end that numbers its frames anew, moves the
+cursor to the link's position and its lowest link as at the start. It skips a
+link that is not in the active set announced for the frame of A, that is not
+usable or whose position is not valid, and it passes a link outside the
+announced set only once that link has reached the position, so the cursor
+never runs ahead of the slowest link. While no usable link is announced, all
+usable links are awaited, which keeps the cursor from running ahead at
+start-up. It waits while the link's position is behind A, unless the link is
+far behind and is skipped, and while the cell at A is held as a stuff
+candidate.
 A cell further back than the link's count of committed cells is missing, and
 the link is skipped at that position without a read. The count is sampled with
 the link's slot and position when the cursor locates the cell, compared in the
@@ -1624,10 +1628,11 @@ table below keeps its 11 edges.
 Merge and overwrite test
 ------------------------
 
-The cursor waits on a link whose position is behind A unless it is more than
-512 positions behind, in which case the link is skipped at that position. A
-link that rejoins the aligned set lies at most MAX_DELAY positions behind, so
-it is always awaited.
+The slot index has 9 bits, so a link is far behind when its position is more
+than 512 positions behind A. The cursor skips a far link at that position, and
+moves to it when it is the first link usable after every link of the group was
+unusable. A link that rejoins the aligned set lies at most MAX_DELAY positions
+behind, so it is always awaited.
 
 A cell whose distance from the link's position, taken when the cursor locates
 it, is 291 or more (``DB_SLOTS`` − 1) is treated as overwritten. The link is

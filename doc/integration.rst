@@ -404,12 +404,6 @@ with a bad IFSN or offset and the aligned set at exactly MAX_DELAY
 (``runs/rtl_fixes.rst``). Known weaknesses of release 1.1, none of which
 the sign-off reports:
 
-- A link that lags four cells behind the others on the transmit side loses
-  a position, because its queue of four assigned positions is full. At
-  3.77 cells none is lost, and the bench's runs with a lag of two and 2.5
-  cells check the round-robin order against the reference model and pass.
-  The specification gives no bound on the transmit lag. A deeper queue for
-  each link is more than a local change and is left to a later release.
 - Mutants 5, 7, 91 and 96 of release 1.0's draw (5, 8, 91 and 96 of
   release 1.1's) survive. Each is shown not equivalent at its block's
   ports, and the chip-level proofs give no answer, because the macros are

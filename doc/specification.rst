@@ -873,7 +873,12 @@ link whose offset is p gets its ICP cell. The others get user cells in LID
 order while the group's transmit queue has cells and the link is in the frame's
 active set, and filler cells otherwise. The links of a position are assigned
 one per cycle in LID order, so a cell that reaches the queue meanwhile can
-follow filler cells on lower links of that position. At the start of each
+follow filler cells on lower links of that position. A position is assigned
+only when every link of the group has room for it. While a link of the group
+holds four positions, a link that needs a cell gets an idle cell instead, so no
+link misses a position whatever the order of the framer's requests. A link that
+the framer stops serving therefore holds back its group once its queue is full,
+until it is served again or its enable is cleared. At the start of each
 frame the scheduler latches the set of links with Tx state active. ICP cells of
 frame F announce that set, and user cells of frame F + 1 go to it while the
 group is operational. The ICP cells report the links of the announced set as

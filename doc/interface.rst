@@ -280,7 +280,13 @@ Transmit side
 Polling
    ``utp_tx_clav`` is driven in the cycle after one of the chip's addresses
    is sampled on ``utp_tx_addr``, high when that group has room for a whole
-   cell in the transmit cell buffer.
+   cell in the transmit cell buffer. The answer counts every cell that starts
+   up to and including the edge that samples the address, so a poll during a
+   transfer to the same group asks for room for the next cell. Once a group
+   is answered high, its room is kept until it starts its next cell, whatever
+   cells of other groups start, end or are cut short in between, and every
+   poll of that group until then is answered high. A reset of the UTOPIA
+   side releases the kept room together with the selection.
 
 Selection
    The PHY whose address was on ``utp_tx_addr`` in the last cycle with
@@ -299,11 +305,12 @@ Transfer
 Dropped cells
    A partial cell is dropped when a new ``utp_tx_soc`` comes before its 53rd
    byte and when another address is selected before it ends. A cell that
-   starts while its group has no room is dropped whole. A cell that ends
-   before its 53rd byte, by a new ``utp_tx_soc`` or another selection, is a
-   short cell and is counted in its group's counter of kind 8. A cell with a
-   54th byte, a cell dropped for lack of room and a cell cut by a reset are
-   not counted.
+   starts while its group has no room is dropped whole, which never happens
+   to a cell sent to a group answered high since its last start. A cell that
+   ends before its 53rd byte, by a new ``utp_tx_soc`` or another selection,
+   is a short cell and is counted in its group's counter of kind 8. A cell
+   with a 54th byte, a cell dropped for lack of room and a cell cut by a reset
+   are not counted.
 
 Tri-state rules
 ---------------
@@ -913,9 +920,10 @@ Where requests meet
        The order of polls and selections is free, and a selection takes the
        next cell of that group only.
    * - UTOPIA transmit
-     - polls and a transfer in progress
+     - polls and transfers of several groups
      - ``utp_tx_clav`` for the group of the transfer counts the cell in
-       progress.
+       progress. A transfer never takes the room kept for another group by a
+       high answer.
    * - UTOPIA side
      - interface reset during a transfer
      - The transfer stops, the partial cell is dropped and the outputs are

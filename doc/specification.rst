@@ -283,10 +283,11 @@ to see the outputs released. Two ``utp_clk`` cycles (40 ns) are enough, and the
 two ``clk`` cycles later. Either order is safe, because each side starts from
 cleared pointers.
 
-The chip forgets the selection. After the interface reset the ATM layer
-selects the PHY again before it sends. Bytes sent under an earlier selection
-are ignored. The first poll that the port answers is the one whose address is
-sampled at the fifth ``utp_clk`` rising edge after the pulse ends. The reset
+The chip forgets the selection and the room kept by earlier answers of
+``utp_tx_clav``. After the interface reset the ATM layer polls and selects the
+PHY again before it sends. Bytes sent under an earlier selection are ignored.
+The first poll that the port answers is the one whose address is sampled at
+the fifth ``utp_clk`` rising edge after the pulse ends. The reset
 synchronizer releases the ``utp_clk`` domain at the second edge, and the UTOPIA
 base address and group enables then take two edges through their own
 synchronizer, which the pulse also clears. The end of the pulse is asynchronous
@@ -925,16 +926,32 @@ other groups' unused reservations by at least two.
 
 On transmit, every group reserves one slot and holds at most 9, so the link
 configuration, which is kept on ``clk``, plays no part on ``utp_clk``. A group
-has room for a cell while it holds fewer than 9 cells and the free slots, less
-the one that the cell takes, still cover the other groups' unused reservations.
-One group can therefore take 9 slots whatever ``NUM_GROUPS``, and a group whose
-cells are not moved leaves every other group its reservation. With two groups
-each group can always take 9 slots. The UTOPIA transmit side asserts
-``utp_tx_clav`` for a group only while the group has room for a further cell,
-counting a cell that started in this or the previous cycle. A group's order
-list is written on ``utp_clk`` in the same edge as its write pointer, and the
-mover reads an entry only below the write pointer that has crossed into
-``clk``.
+is covered for its next cell by its reserved slot while it holds no cell, and
+otherwise by a claim, which an answer of ``utp_tx_clav`` = 1 records and the
+group's next accepted start consumes. The free slots cover every covered group
+at every edge. A start of a covered group is always accepted, and any other
+start only while a free slot remains beyond the covered groups. A start that
+cuts a cell short takes over that cell's slot and is judged with the cell
+removed. One group can therefore take 9 slots whatever ``NUM_GROUPS``, and a
+group whose cells are not moved leaves every other group its reservation or
+claim. With two groups each group can always take 9 slots.
+
+A start and a claim reach the buffer one edge after the UTOPIA side registers
+them, in the same stage, the start first. A poll is answered from the buffer's
+registers together with that stage and with a start sampled at the polling edge
+itself. Each of the two starts takes its group's reserved slot or claim, or
+else a free slot beyond the covered groups, and the answer leaves those slots
+out. A group below 9 cells is then answered 1 if it is covered, or if a free
+slot remains beyond the covered groups, and in the second case the answer
+records a claim. To keep the path from the registers to ``utp_tx_clav`` short,
+the answer counts a start that takes over a slot as taking a new one and counts
+slots freed at the polling edge only from the next edge, so at worst it answers
+0 where 1 would have been safe. The claims are reset with the ``utp_clk``
+domain, so none outlives the selection.
+
+A group's order list is written on ``utp_clk`` in the same edge as its write
+pointer, and the mover reads an entry only below the write pointer that has
+crossed into ``clk``.
 
 Throughput
 ==========

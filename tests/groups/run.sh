@@ -16,9 +16,10 @@ grep -q "NUM_GROUPS(8)" $build/ima_chip_tb.sv || { echo "the bench places no ima
 bench_build || { tail -20 $build/build.log; echo "GROUPS FAIL (build)"; exit 1; }
 
 # workload: the sign-off's throughput run; rate: all eight links in one group at full rate, then paced;
-# reserve: a group read at once beside one whose receive share stays full
+# reserve: a group read at once beside one whose receive share stays full; tx_lag: a transmit link
+# of a group held behind another in the framer's request order
 status=0
-for run in workload rate reserve; do
+for run in workload rate reserve tx_lag; do
   bench_run $run +test=$run && grep -q "^8 groups built" $build/$run.log
   code=$?
   grep -h -E "groups built|FIGURE rx_cells|CHECK FAILED" $build/$run.log | head -5

@@ -1,27 +1,36 @@
 diff --git a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -33,2 +33,6 @@
-        deliver them in place of those waiting in its queue.
-+       Its transmit requests can also take a varying order, in which each
-+       cycle serves the link that trails its own set lead in requests
-+       furthest, ties broken at random, so a link whose lead is raised takes
-+       every request until it is that far ahead of the others.
+@@ -29,9 +29,13 @@
+        number of consecutive received cells. It counts the transmit requests
+        that a hold suppressed. An alarm can also rise on a link at a chosen
+        byte of the next ICP cell that another link, or the same one, sends.
+-       that a hold suppressed. It can record the bytes of a link and later
+-       deliver them in place of those waiting in its queue. A link's receive
+-       side can take the bytes that another link sends instead of its own.
++       It can record the bytes of a link and later deliver them in place of
++       those waiting in its queue. A link's receive side can take the bytes
++       that another link sends instead of its own. Its transmit requests can
++       also take a varying order, in which each cycle serves the link that
++       trails its own set lead in requests furthest, ties broken at random, so
++       a link whose lead is raised takes every request until it is that far
++       ahead of the others.
     * - ``line_monitor``
-@@ -45,2 +49,5 @@
+      - Decodes each link's transmit line: HEC delineation, descrambling,
+        OAM label, CRC-10, filler bytes, ICP offset, link ID, IMA ID and fixed
+@@ -44,6 +48,9 @@
+        position assigned before the removal or in a frame after an ICP cell
+        of the link, sent at a position assigned since, that reported it
         active.
 +       While the bench counts the positions of a link, an idle cell takes
 +       none and the frame goes on across it, so a frame short of a cell fails
 +       even where the link also sent idle cells.
     * - ``icp_history``
-@@ -354,4 +361,4 @@
- Throughput and the sharing of the cell buffers must not depend on the number
--of groups, so three runs are made with the chip built at eight groups: the
--workload and the two runs below, which are not in the sign-off's list.
-+of groups, so the workload and the runs below, which are not in the
-+sign-off's list, are made with the chip built at eight groups.
- 
-@@ -373,2 +380,16 @@
+      - The last ICP cell of each group, by IMA ID, over all the group's
+        links in the order the cells leave the chip. Octets 12 to 49 (payload
+@@ -392,6 +399,20 @@
+        cycles, at least 880 must be accepted in 100,000 cycles, and no cell
+        may be lost or dropped as a full drop (group counter 5).
       - 12 s
 +   * - ``+test=tx_lag``
 +     - Group 1 on links 2, 4 and 6, with the framer's transmit requests in
@@ -38,20 +47,29 @@ diff --git a/tb/README.rst b/tb/README.rst
 +       none lost, and the user cells must keep the reference transmit order.
 +     - 12 s
     * - ``+test=reserve``
+      - Group 0 on links 0 to 2 and group 1 on links 3 and 4, with the ATM
+        layer at its full rate. Group 1 is paced to 260 cells per 100,000
 diff --git a/tb/ima_bench_pkg.sv b/tb/ima_bench_pkg.sv
 --- a/tb/ima_bench_pkg.sv
 +++ b/tb/ima_bench_pkg.sv
-@@ -402,2 +402,4 @@
+@@ -405,10 +405,14 @@
+     int early_users;
+     longint last_early;
      bit carried_when_left [longint];
 +    bit counting;
 +    int counted_icps;
  
-@@ -406,2 +408,4 @@
+     function new(int number, icp_history shared);
+       link = number;
        history = shared;
 +      counting = 0;
 +      counted_icps = 0;
        awaiting = 0;
-@@ -478,2 +482,9 @@
+       early_users = 0;
+       last_early = -1;
+@@ -481,6 +485,13 @@
+       end
+     endfunction
  
 +    // from the next icp cell on, idle cells take no position, so the frames are checked across them
 +    function void count_positions();
@@ -61,7 +79,11 @@ diff --git a/tb/ima_bench_pkg.sv b/tb/ima_bench_pkg.sv
 +    endfunction
 +
      function void log_position(int kind, logic [7:0] payload [48]);
-@@ -591,3 +602,7 @@
+       if (!icp_seen || next_position < 0 || kind == KIND_STUFF || kind == KIND_IDLE) begin
+         return;
+@@ -594,7 +605,11 @@
+         end
+       end else if (header == 32'h00000001) begin
          kind = KIND_IDLE;
 -        icp_seen = 0;
 +        if (counting) begin
@@ -70,26 +92,42 @@ diff --git a/tb/ima_bench_pkg.sv b/tb/ima_bench_pkg.sv
 +          icp_seen = 0;
 +        end
        end else if (header[31:28] == 4'h0 && header[27:24] != 4'h0) begin
-@@ -603,3 +618,5 @@
+         kind = KIND_USER;
+         carried[{payload[0], payload[1], payload[2], payload[3], payload[4]}] = 1;
+@@ -606,7 +621,9 @@
+         end
+       end
        if (kind == KIND_IDLE) begin
 -        next_position = -1;
 +        if (!counting) begin
 +          next_position = -1;
 +        end
        end else if (kind != KIND_ICP) begin
-@@ -690,2 +707,4 @@
+         log_position(kind, payload);
+       end
+@@ -693,6 +710,8 @@
+         end
+         if (cells_since_icp != FRAME_LEN) begin
            format_error($sformatf("icp %0d cells after the last one", cells_since_icp));
 +        end else if (counting) begin
 +          counted_icps++;
          end
+       end
+       if (kind == KIND_ICP) begin
 diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
 --- a/tb/ima_chip_tb.sv
 +++ b/tb/ima_chip_tb.sv
-@@ -382,2 +382,3 @@
+@@ -381,6 +381,7 @@
+       "rejoin": return 7_000_000;
+       "restart": return 20_000_000;
        "rate": return 10_000_000;
 +      "tx_lag": return 8_000_000;
        "reserve": return 8_000_000;
-@@ -953,2 +954,130 @@
+       default: return 1_000_000;
+     endcase
+@@ -952,6 +953,134 @@
+                     board.lost[0] - lost_before, value - drops_before));
+   endtask
  
 +  // group 1 on links 2, 4 and 6, the framer's transmit requests in a varying order and at most two cells apart. link 4
 +  // leaves and is added again while it trails the others by two cells, so it takes up the group's next position at once.
@@ -220,37 +258,62 @@ diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
 +  endtask
 +
    // group 0 on three links is read rarely and keeps its share of the receive cell buffer full, while group 1 on two
-@@ -2654,2 +2783,3 @@
+   // links is read as soon as a cell is ready. group 1 must lose no cell.
+   localparam int RESERVE_CELLS = 260;
+@@ -2773,6 +2902,7 @@
+       "rejoin": run_rejoin();
+       "restart": run_restart();
        "rate": run_rate();
 +      "tx_lag": run_tx_lag();
        "reserve": run_reserve();
+       default: check(0, $sformatf("no run named %s", test_name));
+     endcase
 diff --git a/tb/ima_tb_framer.sv b/tb/ima_tb_framer.sv
 --- a/tb/ima_tb_framer.sv
 +++ b/tb/ima_tb_framer.sv
-@@ -33,2 +33,4 @@
+@@ -31,6 +31,8 @@
+   int delay_bytes [8];
+   int skip_period [8];
    int tx_hold [8];
 +  bit tx_varying;
 +  int tx_ahead [8];
    bit alarm [8];
-@@ -65,2 +67,4 @@
+   bit alarm_request [8];
+   bit pause [8];
+@@ -64,6 +66,8 @@
+   int cycle;
+   int request_count [8];
    int held_requests [8];
 +  int tx_served [8];
 +  int unsigned order_state;
    int delivered_cells [8];
-@@ -79,2 +83,3 @@
+   int delivered_icps [8];
+   int request_link [8];
+@@ -78,6 +82,7 @@
+       delay_bytes[l] = 0;
+       skip_period[l] = 0;
        tx_hold[l] = 0;
 +      tx_ahead[l] = 0;
        alarm[l] = 0;
-@@ -104,2 +109,3 @@
+       alarm_request[l] = 0;
+       pause[l] = 0;
+@@ -104,10 +109,13 @@
+       source[l] = l;
+       request_count[l] = 0;
        held_requests[l] = 0;
 +      tx_served[l] = 0;
        delivered_cells[l] = 0;
-@@ -108,2 +114,4 @@
+       delivered_icps[l] = 0;
+       request_valid[l] = 0;
      end
 +    tx_varying = 0;
 +    order_state = 1;
      slot = 0;
-@@ -187,2 +195,26 @@
+     cycle = 0;
+     fr_rx_data = 8'h00;
+@@ -197,6 +205,30 @@
+     return line[link].size() > delay_bytes[link];
+   endfunction
  
 +  // the varying order serves the link of the rotation that trails its own lead furthest, ties broken at random, so a
 +  // link whose lead rises takes every request until it is that far ahead of the others
@@ -277,9 +340,15 @@ diff --git a/tb/ima_tb_framer.sv b/tb/ima_tb_framer.sv
 +  endfunction
 +
    // lines emptied and monitors restarted, while the rotation is empty
-@@ -223,2 +255,5 @@
+   function automatic void clear();
+     for (int l = 0; l < 8; l++) begin
+@@ -233,6 +265,9 @@
+       link = rotation[slot % rotation.size()];
+       rx_link = rotation[(slot + rotation.size() / 2) % rotation.size()];
        slot = slot + 1;
 +      if (tx_varying) begin
 +        link = varying_link();
 +      end
        request = 1;
+       if (tx_hold[link] > 0) begin
+         tx_hold[link]--;

@@ -65,7 +65,9 @@ foreach tap $taps {
   dict set latency $tap [mean_arrival [dict get $sinks $tap]]
 }
 # the target is the latest tap that needs no chain, as in the tree stage, since a chain's weak end
-# can carry a tap past it
+# can carry a tap past it. It is capped at 3.3 ns: the estimate from placement reads the north tap's
+# long gated branches up to 0.6 ns later than the routed layout does, and a chained tap's registers
+# behind the receive contexts' clock gates end about 0.1 ns above its mean, under the 3.5 ns limit
 set free {}
 foreach tap $taps {
   if {[llength [chain_cells $tap]] < 2} {
@@ -73,6 +75,7 @@ foreach tap $taps {
   }
 }
 set target [tcl::mathfunc::max {*}[expr {[llength $free] ? $free : [dict values $latency]}]]
+set target [expr {min($target, 3.3)}]
 
 foreach tap $taps {
   set cells [chain_cells $tap]

@@ -20,6 +20,8 @@ for patch in patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F0", "-i", str(patch)],
                             cwd=target, capture_output=True, text=True)
     if result.returncode != 0:
+        # without its design description the half-patched copy is rebuilt by the next make
+        (target / "design.json").unlink()
         sys.exit(f"eco sources: {patch.name} does not apply\n{result.stdout}{result.stderr}")
     print(f"eco sources: {patch.name} applied")
 

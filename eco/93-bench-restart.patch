@@ -1,8 +1,7 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 9b63dcf..2dbdc62 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -30,7 +30,8 @@ Models
+@@ -30,7 +30,8 @@
         that a hold suppressed. An alarm can also rise on a link at a chosen
         byte of the next ICP cell that another link, or the same one, sends.
         that a hold suppressed. It can record the bytes of a link and later
@@ -12,7 +11,7 @@ index 9b63dcf..2dbdc62 100644
     * - ``line_monitor``
       - Decodes each link's transmit line: HEC delineation, descrambling,
         OAM label, CRC-10, filler bytes, ICP offset, link ID, IMA ID and fixed
-@@ -81,7 +82,9 @@ Models
+@@ -82,7 +83,9 @@
         function of (g, n), so each received cell is compared byte for byte,
         with the HEC computed from its header. Per group the cells must come
         in order and never twice, and the cells lost are counted against the
@@ -23,7 +22,7 @@ index 9b63dcf..2dbdc62 100644
     * - ``ima_tb_spi``
       - SPI master in mode 0 at 12.5 MHz.
     * - ``ima_tb_jtag``
-@@ -352,8 +355,8 @@ Runs
+@@ -353,8 +356,8 @@
       - 7.1 s
  
  Throughput and the sharing of the cell buffers must not depend on the number
@@ -34,7 +33,7 @@ index 9b63dcf..2dbdc62 100644
  
  .. list-table::
     :header-rows: 1
-@@ -362,6 +365,24 @@ workload and the two runs below, which are not in the sign-off's list.
+@@ -363,6 +366,24 @@
     * - Plusargs
       - Checks
       - CPU time
@@ -60,10 +59,9 @@ index 9b63dcf..2dbdc62 100644
       - Group 0 on all eight links at the full framer rate, the ATM layer
         polling every address of the chip. Once every link is active and a
 diff --git a/tb/ima_bench_pkg.sv b/tb/ima_bench_pkg.sv
-index 88f5484..9a09e99 100644
 --- a/tb/ima_bench_pkg.sv
 +++ b/tb/ima_bench_pkg.sv
-@@ -141,6 +141,7 @@ package ima_bench_pkg;
+@@ -141,6 +141,7 @@
      int loss_allowed [8];
      int last_lost [8];
      int lost_numbers [8][$];
@@ -71,7 +69,7 @@ index 88f5484..9a09e99 100644
      int partial_allowed;
      int partial_seen;
      int errors;
-@@ -154,6 +155,7 @@ package ima_bench_pkg;
+@@ -154,6 +155,7 @@
          lost[g] = 0;
          loss_allowed[g] = 0;
          last_lost[g] = -1;
@@ -79,7 +77,7 @@ index 88f5484..9a09e99 100644
        end
        partial_allowed = 0;
        partial_seen = 0;
-@@ -174,14 +176,14 @@ package ima_bench_pkg;
+@@ -174,14 +176,14 @@
        end
      endfunction
  
@@ -96,7 +94,7 @@ index 88f5484..9a09e99 100644
          if (partial_seen < partial_allowed) begin
            partial_seen++;
            return;
-@@ -189,7 +191,7 @@ package ima_bench_pkg;
+@@ -189,7 +191,7 @@
          fail($sformatf("group %0d: unknown cell (owner %0d, sequence %0d, %0d sent)", group, owner, number, sent[group]));
          return;
        end
@@ -105,7 +103,7 @@ index 88f5484..9a09e99 100644
        if (reference != cell_data) begin
          if (partial_seen < partial_allowed) begin
            partial_seen++;
-@@ -219,7 +221,7 @@ package ima_bench_pkg;
+@@ -219,7 +221,7 @@
      endfunction
  
      function int in_flight(int group);
@@ -114,7 +112,7 @@ index 88f5484..9a09e99 100644
      endfunction
  
      function int total_received();
-@@ -234,13 +236,15 @@ package ima_bench_pkg;
+@@ -234,13 +236,15 @@
      // close the books: cells still missing count as lost
      function void settle();
        for (int g = 0; g < groups; g++) begin
@@ -135,7 +133,7 @@ index 88f5484..9a09e99 100644
          end
          if (lost[g] > loss_allowed[g]) begin
            fail($sformatf("group %0d lost %0d cells, at most %0d allowed", g, lost[g], loss_allowed[g]));
-@@ -250,7 +254,8 @@ package ima_bench_pkg;
+@@ -250,7 +254,8 @@
  
      function void report();
        for (int g = 0; g < groups; g++) begin
@@ -146,18 +144,17 @@ index 88f5484..9a09e99 100644
      endfunction
    endclass
 diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
-index c2ec77f..88cb765 100644
 --- a/tb/ima_chip_tb.sv
 +++ b/tb/ima_chip_tb.sv
-@@ -379,6 +379,7 @@ module ima_chip_tb;
+@@ -379,6 +379,7 @@
        "stuff": return 5_000_000;
        "lods": return 4_000_000;
        "rejoin": return 7_000_000;
 +      "restart": return 20_000_000;
        "rate": return 10_000_000;
        "reserve": return 8_000_000;
-       default: return 1_000_000;
-@@ -2256,6 +2257,125 @@ module ima_chip_tb;
+       "tx_clav": return 8_000_000;
+@@ -2691,6 +2692,125 @@
      check(value == 32'(atm.cells_taken[0]), $sformatf("group 0 utopia receive counter %0d, %0d cells taken", value, atm.cells_taken[0]));
    endtask
  
@@ -283,19 +280,18 @@ index c2ec77f..88cb765 100644
    // differential delay and stopped groups
    localparam int DIFF_CELLS = 138;
    localparam int LARGEST_DELAY = 144;
-@@ -2651,6 +2771,7 @@ module ima_chip_tb;
+@@ -3086,6 +3206,7 @@
        "stuff": run_stuff();
        "lods": run_lods();
        "rejoin": run_rejoin();
 +      "restart": run_restart();
        "rate": run_rate();
        "reserve": run_reserve();
-       default: check(0, $sformatf("no run named %s", test_name));
+       "tx_clav": run_tx_clav();
 diff --git a/tb/ima_tb_framer.sv b/tb/ima_tb_framer.sv
-index eb20ca2..9f171dd 100644
 --- a/tb/ima_tb_framer.sv
 +++ b/tb/ima_tb_framer.sv
-@@ -53,6 +53,7 @@ module ima_tb_framer
+@@ -53,6 +53,7 @@
    int icp_alarm_byte [8];
    int icp_alarm_link [8];
    bit record [8];
@@ -303,7 +299,7 @@ index eb20ca2..9f171dd 100644
  
    // state and results
    line_monitor monitor [8];
-@@ -100,6 +101,7 @@ module ima_tb_framer
+@@ -100,6 +101,7 @@
        icp_alarm_byte[l] = 0;
        icp_alarm_link[l] = 0;
        record[l] = 0;
@@ -311,7 +307,7 @@ index eb20ca2..9f171dd 100644
        request_count[l] = 0;
        held_requests[l] = 0;
        delivered_cells[l] = 0;
-@@ -128,6 +130,20 @@ module ima_tb_framer
+@@ -128,6 +130,20 @@
      int position;
      entry_t item;
      position = monitor[link].push(value);
@@ -332,7 +328,7 @@ index eb20ca2..9f171dd 100644
  
      // an alarm can rise on icp_alarm_link at a chosen byte of the next icp cell sent on a link
      if (icp_alarm_byte[link] > 0 && position == icp_alarm_byte[link] && monitor[link].current[6][7]
-@@ -149,13 +165,9 @@ module ima_tb_framer
+@@ -149,13 +165,9 @@
        end
        return;
      end

@@ -28,7 +28,7 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - ``icp_history``
       - The last ICP cell of each group, by IMA ID, over all the group's
         links in the order the cells leave the chip. Octets 12 to 49 (payload
-@@ -392,6 +399,20 @@
+@@ -393,6 +400,20 @@
         cycles, at least 880 must be accepted in 100,000 cycles, and no cell
         may be lost or dropped as a full drop (group counter 5).
       - 12 s
@@ -123,9 +123,9 @@ diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
        "rate": return 10_000_000;
 +      "tx_lag": return 8_000_000;
        "reserve": return 8_000_000;
+       "tx_clav": return 8_000_000;
        default: return 1_000_000;
-     endcase
-@@ -952,6 +953,134 @@
+@@ -953,6 +954,134 @@
                      board.lost[0] - lost_before, value - drops_before));
    endtask
  
@@ -260,14 +260,14 @@ diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
    // group 0 on three links is read rarely and keeps its share of the receive cell buffer full, while group 1 on two
    // links is read as soon as a cell is ready. group 1 must lose no cell.
    localparam int RESERVE_CELLS = 260;
-@@ -2773,6 +2902,7 @@
+@@ -3208,6 +3337,7 @@
        "rejoin": run_rejoin();
        "restart": run_restart();
        "rate": run_rate();
 +      "tx_lag": run_tx_lag();
        "reserve": run_reserve();
+       "tx_clav": run_tx_clav();
        default: check(0, $sformatf("no run named %s", test_name));
-     endcase
 diff --git a/tb/ima_tb_framer.sv b/tb/ima_tb_framer.sv
 --- a/tb/ima_tb_framer.sv
 +++ b/tb/ima_tb_framer.sv

@@ -18,9 +18,10 @@ bench_build || { tail -20 $build/build.log; echo "GROUPS FAIL (build)"; exit 1; 
 # workload: the sign-off's throughput run; rate: all eight links in one group at full rate, then paced;
 # reserve: a group read at once beside one whose receive share stays full; tx_lag: a transmit link
 # of a group held behind another in the framer's request order; restart: a far end that starts
-# again behind the positions delivered after its links were all unusable
+# again behind the positions delivered after its links were all unusable; tx_clav: polls and cells
+# of four groups at any edge with the transmit cell buffer at its limit
 status=0
-for run in workload rate reserve tx_lag restart; do
+for run in workload rate reserve tx_lag restart tx_clav; do
   bench_run $run +test=$run && grep -q "^8 groups built" $build/$run.log
   code=$?
   grep -h -E "groups built|FIGURE rx_cells|CHECK FAILED" $build/$run.log | head -5

@@ -473,8 +473,10 @@ its cause by a patch in ``eco/``, and each has a bench check that fails on
 release 1.1's RTL as released and passes with the patch
 (``runs/rtl_repairs.rst``). Counting the receive latency from the capture on
 the framer bus, with other groups reading, found an eighth (P8), whose check is
-the receive latency check (``runs/receive_latency.rst``). Both levels were laid
-out anew with the repairs.
+the receive latency check (``runs/receive_latency.rst``). Simulation at the
+pins then found three more (P9 to P11), and the layout of P8's repair missed
+the clock insertion limit (P12). Both levels were laid out anew with each
+round of repairs.
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +555,36 @@ out anew with the repairs.
        presented and is granted ahead of the round robin. Release 1.0 keeps
        the miss.
      - ``make latency``, ``make ld-latency``
+   * - P9
+     - With more than two groups built, a cell sent to a group whose poll
+       answered ``utp_tx_clav`` = 1 was refused when another group's cell
+       started at the polling edge or the edge before, or took the last
+       shared slot before it.
+     - high
+     - A high answer records a claim that the group's next start consumes,
+       the free slots cover every reservation and claim, and the answer
+       counts the starts still on their way to the cell buffer.
+     - ``tx_clav`` at eight groups (``make groups``, ``make ld-groups``)
+   * - P10
+     - After every link of a group was unusable, a far end that started again
+       thousands of positions behind was walked to position by position, and
+       its cells were overwritten meanwhile.
+     - high
+     - The cursor keeps its position only for a link no further behind than
+       the far bound of LOCATE.
+     - ``restart`` at eight groups
+   * - P11
+     - A transmit link four positions behind another of its group lost a
+       position, and its later cells went out one position early.
+     - high
+     - A position is assigned only when every link of the group has room for
+       it, and a link that asks meanwhile sends an idle cell.
+     - ``tx_lag`` at eight groups
+   * - P12
+     - Release 1.1's layout with P8's repair reached 3.506 ns of ``clk``
+       insertion behind the south tap, whose delay chain ended on a
+       ``sg13g2_buf_2``.
+     - medium
+     - A stage after the tree ends every chain on its strong cells and evens
+       the taps again at a target of at most 3.3 ns.
+     - ``make clock-insertion``

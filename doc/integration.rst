@@ -450,6 +450,25 @@ the sign-off reports:
   still gets that position.
 - Received group state codes 10 to 14, which IMA 1.1 reserves, count as a far
   end that has started.
+- The bench's run ``tx_clav`` meets the refused cell of a claimed group in
+  6 of its 18 directed rounds on the RTL before the claims, because the mover
+  sometimes frees a slot during a round, and most of its 41 lost cells come
+  from the random part. On the repaired RTL the directed rounds find group 3
+  without room, so the start that takes over a cut cell's slot is reached by
+  the random part alone.
+- The bench's run ``tx_lag`` brings a link about four and a half positions
+  ahead, just past the four positions a link can hold. A change of the
+  framer's request timing can move it under that, where the RTL before the
+  assignment repair passes too. The run's lead check guards the repaired
+  side only.
+- In the bench's run ``restart`` the receiving group never gets far-end
+  states, so it stays in start-up and announces no active set, and the merge
+  reads every usable link. The far end comes back 923 positions behind, past
+  the bounds of both levels but not thousands behind.
+- A poll answered at the edge where a cell takes over another cell's slot, or
+  where slots are freed, can read ``utp_tx_clav`` = 0 for that one edge
+  although a cell would fit, because the answer counts the take-over as a new
+  slot to keep its path short.
 - A group disabled in the last cells before one of its links' ICP cell can
   send that ICP cell with group state 15, which the interface manual keeps
   out of ICP cells. The bench's run ``restart`` met it and now disables its

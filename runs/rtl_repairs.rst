@@ -125,3 +125,121 @@ What the checks leave open
   starts every register at zero; the rest of that check is at the pins.
   The sign-off's ``bist`` run starts ``utp_clk`` late without it, which
   passes with and without the repair.
+
+Three more repairs and the clock insertion
+------------------------------------------
+
+Simulation at the pins of release 1.1 with the urgent read (commit dac4942)
+found three more faults that both levels share, and release 1.1's layout of
+run 9 missed the clock insertion limit. The patches ``eco/68`` to ``eco/70``
+mend the RTL, and the bench runs ``tx_clav``, ``restart`` and ``tx_lag``
+(``eco/92`` to ``eco/94``), built at eight groups by ``make groups`` and
+``make ld-groups``, check them. Each run was seen to fail on the sources
+without the RTL patch and to pass with it, at both levels, in Verilator
+builds at eight groups (commits 51e40a4, 69fc249, 59d389f for the patches,
+ca56461 for the runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - fault and patch
+     - cause
+     - mend
+     - check, before against after
+   * - a cell sent after ``utp_tx_clav`` = 1 refused, with more than two
+       groups built (``eco/68``)
+     - the answer for a group left out a cell that another group started at
+       the polling edge or the edge before, and a high answer kept no room,
+       so another group's cell could take the last shared slot; a start that
+       cut a cell short was judged with that cell still counted
+     - a high answer to a group that has used its reserved slot records a
+       claim, which its next accepted start consumes; the free slots cover
+       every reservation and claim at every edge; the answer counts the
+       starts on their way to the buffer; a start that cuts a cell short
+       takes over its slot
+     - ``tx_clav``: 41 of 1,215 cells sent after a high answer lost (groups
+       0 to 3: 5, 7, 10 and 19), counter 2 of groups 2 and 3 short; none of
+       1,229 lost with the patch
+   * - a far end that starts again thousands of positions behind after every
+       link of its group was unusable (``eco/69``)
+     - in SYNC the cursor kept its position for any link up to 16,384
+       positions behind and stepped to it one position at a time, three
+       cycles a link, while the delay buffers overwrote the link's cells
+     - the position is kept only for a link no further behind than LOCATE's
+       far bound (256 positions, 512 in the derivative, from the width of
+       the slot index); a link further back moves the cursor to it
+     - ``restart``: 60 cells lost as full drops (65 in the derivative), the
+       first cell 940; none with the patch. ``links`` still checks a link
+       that returns about 100 positions behind (no cell out of order)
+   * - a transmit link four positions behind another of its group misses a
+       position (``eco/70``)
+     - a member whose queue of four assigned positions was full got no entry
+       and was dropped from the assignment all the same
+     - a position is assigned only when every link of the group has room;
+       a link that asks meanwhile gets an idle cell, which takes no position
+     - ``tx_lag``: cell 1128 again, frames of 127 cells on links 2 and 6 and
+       274 cells out of transmit order; every frame 128 cells and none lost
+       with the patch
+   * - ``clk`` insertion 3.506 ns at 55 pins (release 1.1, run 9)
+     - each tap's delay chain was built from its tap buffer down, so a
+       ``sg13g2_buf_2`` drove the whole south tap net and its leaf buffers
+       (0.48 ns on that net alone)
+     - the stage ``cts_chain`` after the tree ends each chain on its
+       ``sg13g2_buf_4`` and ``sg13g2_buf_16`` and evens the taps at their
+       heads, at a target of at most 3.3 ns (``flow/cts_chain.tcl``)
+     - ``make clock-insertion``: 2.844 to 3.349 ns on the repaired layout
+
+The clock stage took two layouts. On the RTL of run 9 the strong chain ends
+alone brought the insertion to 2.610 to 3.411 ns. On the repaired RTL the
+tree stage read the north tap's mean latency at 3.693 ns from placement,
+where the routed layout has its registers at 3.08 to 3.15 ns, and evening the
+other taps to it put the receive contexts' registers at up to 3.714 ns. The
+target is therefore capped at 3.3 ns, which gave 2.844 to 3.349 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - release 1.1 layout
+     - ``clk`` insertion
+     - setup (sign-off, slow)
+     - hold (sign-off, fast)
+   * - run 9 (3047cd6)
+     - 2.610 to 3.506 ns
+     - +0.083 ns
+     - +0.022 ns
+   * - RTL of run 9, strong chain ends (551bcaa)
+     - 2.610 to 3.411 ns
+     - +0.136 ns
+     - +0.087 ns
+   * - repaired RTL, target 3.3 ns (3debd86)
+     - 2.844 to 3.349 ns
+     - +0.124 ns
+     - +0.071 ns
+
+The sign-off figures of the last two rows come from ``signoff run --only
+slack,clocks`` on the development build. The derivative's own tree stage
+already ended its chains on the strong cells, and its repaired layout reads
+1.705 to 2.854 ns and +0.156 ns setup, +0.115 ns hold in the same check.
+
+What these checks leave open:
+
+- The directed rounds of ``tx_clav`` met the fault in 6 of 18 rounds on the
+  RTL before the patch, and on the repaired RTL they find group 3 without
+  room, so a start that takes over a cut cell's slot is reached by the
+  random part alone.
+- ``tx_lag`` brings a link about four and a half positions ahead, just past
+  the four that a link can hold, so a change of the request timing can hide
+  the fault.
+- In ``restart`` the receiving group gets no far-end states and announces no
+  active set, and the far end returns 923 positions behind, past the bounds
+  of both levels.
+- The run ``restart`` first disabled its far-end group two cells before an
+  ICP cell, and that ICP cell carried group state 15, which the interface
+  manual keeps out of ICP cells. The run now stays 16 cells clear of the ICP
+  cells. The cause is not traced and no run checks it
+  (``doc/integration.rst``).
+- With ``eco/70`` a link that the framer stops serving holds its group back
+  once its queue is full, until it is served again or its enable is cleared,
+  as the specification now says.

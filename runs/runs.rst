@@ -243,6 +243,24 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - -
      - 0 router markers; kit DRC clean; LVS clean; tri-state load and the antenna check's tool row open
      - 1,458,095 (56.0% utilization, finished)
+   * - release 1.1 with the three repairs after run 9 and ``cts_chain``
+     - f49ad10 (run 10)
+     - GDS, whole sign-off
+     - +0.124 / +0.124 (bscan +0.216, shift +0.937)
+     - 0
+     - +0.071 (func and bscan, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS not judged (extraction past its 60-minute time-out); only the tri-state load open; clock insertion 2.844 to 3.349 ns
+     - 1,471,341 (58.5% utilization, finished)
+   * - derivative with the three repairs after run 9
+     - f49ad10 (run 10)
+     - GDS, whole sign-off stopped by the out-of-memory killer, the rest in partial runs
+     - +0.156 (bscan) / +0.252 (func and bist)
+     - 0
+     - +0.115 (every mode, fast corner)
+     - -
+     - 0 router markers; antenna passes; LVS not run; tri-state load open
+     - -
 
 Bench and mutant runs
 ---------------------
@@ -293,4 +311,4 @@ Records
 - `long_delay_first_pass.rst`: the derivative's first whole sign-off and own checks, its failures by class, its figures and hot spots.
 - `long_delay_checks.rst`: the derivative's own checks and a bad input that each fails on.
 - `long_delay_release.rst`: release 2.0 of the derivative from one clean ``make -j2 signoff`` of all three levels, its verdicts, own checks, framer trials, figures, views and the releases' unchanged hashes.
-- `rtl_repairs.rst`: the seven repairs of release 1.1 and the derivative, their causes, mends and the bench checks that fail without them, and what those checks leave open.
+- `rtl_repairs.rst`: the ten repairs of release 1.1 and the derivative, their causes, mends and the bench checks that fail without them, and what those checks leave open.

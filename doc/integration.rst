@@ -416,15 +416,16 @@ the sign-off reports:
   ``ima_link_ctrl`` stuck at 1, and 109, the scheduler's test of a link
   leaving its group stuck at 1 (28 of 30 and 16 of 20 caught, above the
   goals). No better test was written for 108 and 109. Run 9's draw on the RTL
-  with the urgent read leaves 4, 8, 91, 93, 95 and 109 (28 of 30, 16 of 20).
+  with the urgent read leaves 4, 8, 91, 93, 95 and 109 (28 of 30, 16 of 20),
+  and run 10's on the RTL with the three later repairs leaves the same.
   Survivor 93, the urgent flag stuck at 0, changes only the receive latency,
   and the latency check fails on it (12 cycles beside a second group, 15 with
   eight groups built).
 - The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
   longer reached by any run, since only the stuff fault that ``eco/50``
   removes led there.
-- The bench's twelve runs take 93 s in the sign-off of run 9 (78 s in run
-  8, 48 s in run 6) against the aim of 40 s. The repairs' checks add about a
+- The bench's twelve runs take 94 s in the sign-off of run 10 (93 s in run
+  9, 78 s in run 8, 48 s in run 6) against the aim of 40 s. The repairs' checks add about a
   million cycles, most of them for the re-added link in ``registers``.
 - Two timing exceptions reach more than their written reasons name
   (``runs/exceptions.rst``). In release 1.0's shift mode, the false path

@@ -455,8 +455,10 @@ the sign-off reports:
   6 of its 18 directed rounds on the RTL before the claims, because the mover
   sometimes frees a slot during a round, and most of its 41 lost cells come
   from the random part. On the repaired RTL the directed rounds find group 3
-  without room, so the start that takes over a cut cell's slot is reached by
-  the random part alone.
+  without room. The take-over of a cut cell's slot is checked only where a
+  group cuts its own short cell: 12 rounds in which that start, with the
+  buffer at its limit, must be committed. A start that cuts another group's
+  cell is reached by the random part alone.
 - The bench's run ``tx_lag`` brings a link about four and a half positions
   ahead, just past the four positions a link can hold. A change of the
   framer's request timing can move it under that, where the RTL before the

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 9b63dcf..12fc9b4 100644
+index 9b63dcf..2da22dc 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -67,7 +67,8 @@ Models
@@ -12,7 +12,7 @@ index 9b63dcf..12fc9b4 100644
     * - ``ima_tb_phy``
       - A second PHY device on the same bus at address 20, which takes and
         sends its own cells.
-@@ -380,6 +381,42 @@ workload and the two runs below, which are not in the sign-off's list.
+@@ -380,6 +381,48 @@ workload and the two runs below, which are not in the sign-off's list.
         lose none, with its full-drop counter unchanged.
       - 11 s
  
@@ -42,21 +42,27 @@ index 9b63dcf..12fc9b4 100644
 +       polled once early in the transfer, and group 3 then takes a whole
 +       cell, after group 2's whole cell or after cutting it short by its
 +       selection. The links are held during each round, so that the mover
-+       seldom frees a slot in it. Then come 60,000 edges of random polls and
-+       cells. Every whole cell sent after an answer of 1 must leave on its
-+       group's link and come back. Group counter 2 must equal the user cells
++       seldom frees a slot in it. Then come 12 rounds in which group 2, with
++       the buffer at its limit and the links held, sends a short cell after
++       an answer of 1 and cuts it by the start of its next whole cell, which
++       takes over the short cell's slot and must leave on link 2. Then come
++       60,000 edges of random polls and cells. Every whole cell sent after an
++       answer of 1 must leave on its group's link and come back. Group counter 2 must equal the user cells
 +       on the link, and group counter 8 must lie between the short cells sent
 +       after an answer of 1 and all short cells. A cell sent after an answer
 +       of 0 may be dropped. With two groups built the run says so and passes.
 +       Without ``eco/68-tx-clav-room.patch`` the run lost 41 of the 1,215
-+       whole cells sent after an answer of 1, 6 of them in the rounds.
-+     - 12 s
++       whole cells sent after an answer of 1, 6 of them in the rounds. With
++       the patch but its take-over left out, so that a start that cuts a
++       cell short is judged with that cell still counted, 4 of the 12 cells
++       of the take-over rounds were lost.
++     - 14 s
 +
  Whenever a run removes a link, the link's LINK_STATUS is read right after
  the write, and bits 8 and 9 must read 0. In ``bist_stopped`` and at the end
  of ``workload`` the framer no longer presents the link, so its receive side
 diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
-index c2ec77f..58d5033 100644
+index c2ec77f..ef32c5a 100644
 --- a/tb/ima_chip_tb.sv
 +++ b/tb/ima_chip_tb.sv
 @@ -381,6 +381,7 @@ module ima_chip_tb;
@@ -67,7 +73,7 @@ index c2ec77f..58d5033 100644
        default: return 1_000_000;
      endcase
    endfunction
-@@ -1015,6 +1016,440 @@ module ima_chip_tb;
+@@ -1015,6 +1016,483 @@ module ima_chip_tb;
                      value - drops_before));
    endtask
  
@@ -78,6 +84,7 @@ index c2ec77f..58d5033 100644
 +  localparam int CLAV_FOREIGN = 20;
 +  localparam int CLAV_NULL = 31;
 +  localparam int CLAV_ISSUE_ROUNDS = 24;
++  localparam int CLAV_TAKEOVER_ROUNDS = 12;
 +  localparam int CLAV_FREE_EDGES = 60_000;
 +
 +  int clav_edge;
@@ -99,6 +106,7 @@ index c2ec77f..58d5033 100644
 +  int foreign_cells;
 +  int issue_announced;
 +  longint issue_cells [$];
++  longint takeover_cells [$];
 +
 +  function automatic longint cell_key(int group, int number);
 +    return longint'({8'(group), 32'(number)});
@@ -298,6 +306,31 @@ index c2ec77f..58d5033 100644
 +    poll_script.delete();
 +  endtask
 +
++  // a short cell of group 2 sent after an answer of 1 with the transmit cell buffer at its limit, cut by the start of
++  // the group's next whole cell. that start takes over the short cell's slot and is judged with the short cell
++  // removed, where the answer had room for it, so the whole cell is committed although no answer counted it.
++  task automatic takeover_round(int cut);
++    fill_cell_buffer();
++    for (int attempt = 0; attempt < 50_000 && !announced(2); attempt++) begin
++      tx_edge(CLAV_BASE + 2, 1'b1, 1'b0, 8'h00);
++      tx_edge(CLAV_NULL, 1'b1, 1'b0, 8'h00);
++    end
++    check(announced(2), "group 2 never answered 1 while the transmit cell buffer was full");
++
++    // the links stop taking cells for longer than the round, so that the mover frees no slot in it
++    for (int l = 0; l < CLAV_GROUPS; l++) begin
++      framer.tx_hold[l] = 3 * CELL_BYTES;
++    end
++    poll_script.delete();
++    while (poll_script.size() < 2 * CELL_BYTES) begin
++      poll_script.push_back(CLAV_NULL);
++    end
++    tx_cell(2, 0, cut);
++    takeover_cells.push_back(cell_key(2, board.sent[2]));
++    tx_cell(2, 1, 0);
++    poll_script.delete();
++  endtask
++
 +  // polls and cells at random: mostly to announced groups, now and then to a group that answered 0 or to the other
 +  // phy device. one chip cell in eight is short, cut by the start of the group's next cell or by a selection.
 +  task automatic free_transmit(int edges);
@@ -446,6 +479,12 @@ index c2ec77f..58d5033 100644
 +    $display("%0t tx_clav: %0d rounds of the fault's sequence in %0d cycles, group 3 announced at the start of group 2's cell in %0d",
 +             $time, CLAV_ISSUE_ROUNDS, clk_count - start, issue_announced);
 +    start = clk_count;
++    for (int round = 0; round < CLAV_TAKEOVER_ROUNDS; round++) begin
++      takeover_round($urandom_range(1, CELL_BYTES - 1));
++    end
++    $display("%0t tx_clav: %0d rounds of a short cell of group 2 cut by the group's next cell in %0d cycles", $time,
++             CLAV_TAKEOVER_ROUNDS, clk_count - start);
++    start = clk_count;
 +    free_transmit(CLAV_FREE_EDGES);
 +    tx_edge(CLAV_NULL, 1'b1, 1'b0, 8'h00);
 +    $display("%0t tx_clav: %0d edges of free polling in %0d cycles", $time, CLAV_FREE_EDGES, clk_count - start);
@@ -500,6 +539,16 @@ index c2ec77f..58d5033 100644
 +    end
 +    $display("tx_clav: %0d of %0d whole cells sent after a clav of 1, %0d of group 3's after the fault's sequence, %0d of these lost",
 +             announced_total, sent_total, issue_cells.size(), missing);
++    missing = 0;
++    foreach (takeover_cells[i]) begin
++      if (!framer.monitor[2].carried.exists(takeover_cells[i])) begin
++        missing++;
++        $display("tx_clav: group 2 cell %0d, which cut short the group's own cell, never left on link 2",
++                 int'(takeover_cells[i] & 32'hFFFF_FFFF));
++      end
++    end
++    check(missing == 0, $sformatf("%0d of %0d cells that took over a short cell's slot never left on link 2", missing,
++          takeover_cells.size()));
 +    check(phy.cells_in == foreign_cells, $sformatf("the other phy device took %0d of %0d cells", phy.cells_in, foreign_cells));
 +    check(announced_total >= 500, $sformatf("only %0d cells sent after a clav of 1", announced_total));
 +    atm.bench_tx = 0;
@@ -508,7 +557,7 @@ index c2ec77f..58d5033 100644
    // memory test in traffic
    task automatic run_bist();
      int min_links [MAX_GROUPS] = '{default: 1};
-@@ -2653,6 +3088,7 @@ module ima_chip_tb;
+@@ -2653,6 +3131,7 @@ module ima_chip_tb;
        "rejoin": run_rejoin();
        "rate": run_rate();
        "reserve": run_reserve();

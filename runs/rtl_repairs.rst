@@ -227,8 +227,15 @@ What these checks leave open:
 
 - The directed rounds of ``tx_clav`` met the fault in 6 of 18 rounds on the
   RTL before the patch, and on the repaired RTL they find group 3 without
-  room, so a start that takes over a cut cell's slot is reached by the
-  random part alone.
+  room.
+- The first form of ``tx_clav`` also passed with the patch's take-over left
+  out (``take_over`` tied to 0 in a copy of the sources), so no run checked
+  that part. The run now has 12 more directed rounds: with the buffer at its
+  limit and the links held, group 2 sends a short cell after an answer of 1
+  and cuts it by the start of its next whole cell, which must leave on link
+  2. The rounds pass on the repaired RTL and lose 4 of their 12 cells with
+  the take-over left out (``make groups`` copy of the bench). A start that
+  cuts another group's cell short is still reached by the random part alone.
 - ``tx_lag`` brings a link about four and a half positions ahead, just past
   the four that a link can hold, so a change of the request timing can hide
   the fault.

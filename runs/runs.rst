@@ -261,6 +261,15 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - -
      - 0 router markers; antenna passes; LVS not run; tri-state load open
      - -
+   * - release 1.1, sign-off again on run 10's layout
+     - c0657a1 (run 11)
+     - GDS, whole sign-off
+     - +0.124 / +0.124 (bscan +0.216, shift +0.937)
+     - 0
+     - +0.071 (func and bscan, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open
+     - 1,471,341 (58.5% utilization, finished)
 
 Bench and mutant runs
 ---------------------

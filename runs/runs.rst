@@ -270,6 +270,15 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - -
      - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open
      - 1,471,341 (58.5% utilization, finished)
+   * - derivative, whole sign-off on run 10's layout
+     - 4d86f11 (run 11)
+     - GDS, whole sign-off
+     - +0.156 (bscan) / +0.252 (func and bist)
+     - 0
+     - +0.115 (every mode, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open
+     - 1,448,916 (55.9% utilization, finished)
 
 Bench and mutant runs
 ---------------------

@@ -55,17 +55,17 @@ ima_chip_long_delay,bench_differential_delay_cells,288
 ima_chip_long_delay,bench_rx_cells_per_100k_cycles,914
 ima_chip_long_delay,bench_workload_end_ns,6.90748e+06
 ima_chip_long_delay,bench_workload_start_ns,5.90748e+06
-ima_chip_long_delay,cell_area_um2,1.4581e+06
+ima_chip_long_delay,cell_area_um2,1.44892e+06
 ima_chip_long_delay,core_area_um2,1.02186e+07
 ima_chip_long_delay,die_area_um2,1.63631e+07
-ima_chip_long_delay,excepted_endpoints,24566
+ima_chip_long_delay,excepted_endpoints,45540
 ima_chip_long_delay,exceptions,43
-ima_chip_long_delay,hold_slack_ns,0.114964
+ima_chip_long_delay,hold_slack_ns,0.115369
 ima_chip_long_delay,max_delays_ns,10
 ima_chip_long_delay,multicycles,3
 ima_chip_long_delay,period_ns,10
-ima_chip_long_delay,power_mw,166.433
-ima_chip_long_delay,setup_slack_ns,0.132047
-ima_chip_long_delay,synth_cells,44780
-ima_chip_long_delay,timed_endpoints,164811
-ima_chip_long_delay,wire_length_um,5.81968e+06
+ima_chip_long_delay,power_mw,166.428
+ima_chip_long_delay,setup_slack_ns,0.155538
+ima_chip_long_delay,synth_cells,44972
+ima_chip_long_delay,timed_endpoints,164828
+ima_chip_long_delay,wire_length_um,5.87135e+06

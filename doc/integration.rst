@@ -424,15 +424,18 @@ the sign-off reports:
 - The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
   longer reached by any run, since only the stuff fault that ``eco/50``
   removes led there.
-- The bench's twelve runs take 94 s in the sign-off of run 10 (93 s in run
-  9, 78 s in run 8, 48 s in run 6) against the aim of 40 s. The repairs' checks add about a
+- The bench's twelve runs take 103 s in release 1.1's sign-off of run 11
+  and 114 s in the derivative's (94 s in run 10, 93 s in run 9, 78 s in run
+  8, 48 s in run 6) against the aim of 40 s. The repairs' checks add about a
   million cycles, most of them for the re-added link in ``registers``.
 - Two timing exceptions reach more than their written reasons name
   (``runs/exceptions.rst``). In release 1.0's shift mode, the false path
   from ``tck`` to ``clk`` (``constraints/common.sdc``) reaches 9,186 reset
   pins through the consensus term beside the ``rst_n`` cell's extest
-  multiplexer; synthesis of the repaired RTL leaves no such term, and in
-  release 1.1 and the derivative the same path reaches one endpoint (run 8).
+  multiplexer. Whether synthesis writes that term changes with the netlist:
+  release 1.1's netlist of run 10 has none, and the same path reaches one
+  endpoint there; the derivative's has it, and the path reaches 10,425
+  endpoints in its shift mode (run 11, 45,540 excepted endpoints in all).
   The UTOPIA crossing bounds reach BIST collar, queue and interface
   registers as well as the synchronizers. The constraints are release
   1.0's, unchanged in release 1.1.

@@ -455,7 +455,11 @@ IMA OAM cells
 ICP and filler cells have the header 00 00 00 0B. The ITU idle cell has the
 header 00 00 00 01 and the payload 0x6A. A link that belongs to no enabled
 group sends idle cells, and a link whose next cell is not ready in time sends
-an idle cell in its place, which takes no position.
+an idle cell in its place, which takes no position. When a group is disabled,
+each of its links finishes the cell in transmission and the next cell already
+handed to the transmit engine, which goes as an idle cell if it is an ICP
+cell, and sends idle cells from then on. The positions still assigned to the
+links are dropped, and the user cells among them are discarded.
 
 .. list-table:: ICP cell payload
    :header-rows: 1
@@ -904,8 +908,11 @@ The transmit queue has 36 slots of 7 words. Each group with enabled links
 reserves its number of links with Tx state active plus two slots, and a group
 without enabled links reserves none. A group below its reservation is admitted
 while any slot is free. Above it, a group is admitted only while the free slots
-exceed the other groups' unused reservations and while it holds fewer than 12
-slots beyond its reservation. The sum of the reservations is at most 8 + 2 ×
+exceed the other groups' unused reservations and while fewer than 12 of its
+cells wait for a position. The cells already assigned to positions are not
+counted against that cap, because the links' queues of four positions bound
+them, and with eight links whose cell boundaries lie apart they hold most of a
+group's slots. The sum of the reservations is at most 8 + 2 ×
 the number of groups with enabled links (12 with two groups, 24 with eight),
 which always fits. Each sending link holds the slot of the cell in
 transmission, and the reservation keeps one group from starving another of

@@ -456,10 +456,12 @@ ICP and filler cells have the header 00 00 00 0B. The ITU idle cell has the
 header 00 00 00 01 and the payload 0x6A. A link that belongs to no enabled
 group sends idle cells, and a link whose next cell is not ready in time sends
 an idle cell in its place, which takes no position. When a group is disabled,
-each of its links finishes the cell in transmission and the next cell already
-handed to the transmit engine, which goes as an idle cell if it is an ICP
-cell, and sends idle cells from then on. The positions still assigned to the
-links are dropped, and the user cells among them are discarded.
+each of its enabled links finishes the cell in transmission and the next cell
+already handed to the transmit engine, and sends idle cells from then on. The
+positions still assigned to those links are dropped, and the user cells among
+them are discarded. An ICP cell that starts while the group named in its
+link's LINK_CFG is not configured goes as an idle cell, because that state is
+never sent.
 
 .. list-table:: ICP cell payload
    :header-rows: 1

@@ -111,7 +111,7 @@ index a11d6af..24851bb 100644
          slot_used[move_slot] <= 1'b1;
        end
 diff --git a/rtl/ima_tx_sched.sv b/rtl/ima_tx_sched.sv
-index 300eb11..0c2d97b 100644
+index 300eb11..719e9cf 100644
 --- a/rtl/ima_tx_sched.sv
 +++ b/rtl/ima_tx_sched.sv
 @@ -17,6 +17,8 @@ module ima_tx_sched
@@ -141,11 +141,12 @@ index 300eb11..0c2d97b 100644
      group_pos = '0;
      group_users = '0;
      for (int g = 0; g < NUM_GROUPS; g++) begin
-@@ -108,6 +112,25 @@ module ima_tx_sched
+@@ -108,6 +112,26 @@ module ima_tx_sched
      head_pos = queue_pos[link][queue_head[link]];
    end
  
-+  // positions assigned to a link whose group is out of service, dropped one per cycle
++  // positions assigned to an enabled link whose group is out of service, dropped one per cycle. a
++  // removed link still sends its positions
 +  logic                 flush_valid;
 +  logic [2:0]           flush_link;
 +  logic [2:0]           flush_type;
@@ -155,7 +156,7 @@ index 300eb11..0c2d97b 100644
 +    flush_valid = 1'b0;
 +    flush_link = '0;
 +    for (int l = NUM_LINKS - 1; l >= 0; l--) begin
-+      if (queue_count[l] != 3'd0 && !({1'b0, cfg_link_group[l]} < 4'(NUM_GROUPS) && cfg_group_en[cfg_link_group[l]])) begin
++      if (cfg_link_en[l] && queue_count[l] != 3'd0 && !({1'b0, cfg_link_group[l]} < 4'(NUM_GROUPS) && cfg_group_en[cfg_link_group[l]])) begin
 +        flush_valid = 1'b1;
 +        flush_link = 3'(l);
 +      end
@@ -167,7 +168,7 @@ index 300eb11..0c2d97b 100644
    // one link of the position being assigned per cycle, in LID order
    logic [2:0]           member;
    logic [NUM_LINKS-1:0] members_left;
-@@ -165,8 +188,11 @@ module ima_tx_sched
+@@ -165,8 +189,11 @@ module ima_tx_sched
        nc_rsp_lsi <= '0;
        ev_tx_user <= '0;
        ev_tx_filler <= '0;
@@ -179,12 +180,12 @@ index 300eb11..0c2d97b 100644
        ev_tx_user <= '0;
        ev_tx_filler <= '0;
        if (nc_req) begin
-@@ -202,7 +228,17 @@ module ima_tx_sched
+@@ -202,7 +229,17 @@ module ima_tx_sched
          end
  
          SCHED_DECIDE: begin
 -          if (queue_count[link] != 3'd0) begin
-+          if (!group_enabled) begin
++          if (cfg_link_en[link] && !group_enabled) begin
 +            // a link of a group out of service sends idle cells, and its assigned positions are dropped
 +            nc_rsp_valid <= 1'b1;
 +            nc_rsp_link <= link;
@@ -198,7 +199,7 @@ index 300eb11..0c2d97b 100644
              nc_rsp_valid <= 1'b1;
              nc_rsp_link <= link;
              nc_rsp_type <= head_type;
-@@ -275,6 +311,15 @@ module ima_tx_sched
+@@ -275,6 +312,15 @@ module ima_tx_sched
            state <= SCHED_IDLE;
          end
        endcase

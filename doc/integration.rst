@@ -475,11 +475,6 @@ the sign-off reports:
   where slots are freed, can read ``utp_tx_clav`` = 0 for that one edge
   although a cell would fit, because the answer counts the take-over as a new
   slot to keep its path short.
-- A group disabled in the last cells before one of its links' ICP cell can
-  send that ICP cell with group state 15, which the interface manual keeps
-  out of ICP cells. The bench's run ``restart`` met it and now disables its
-  far-end group at least 16 cells from either link's ICP cell. No run checks
-  the state sent when a group is disabled, and the cause is not traced.
 - After every link of a group was unusable, a far end that starts again
   behind the positions already delivered, but not far behind them in the
   sense of the specification's Merge, cannot be told from a late link. The

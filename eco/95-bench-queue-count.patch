@@ -1,8 +1,7 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index fdd9294..f977f0c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -293,10 +293,14 @@ Runs
+@@ -293,10 +293,19 @@ Runs
     * - ``+test=queue``
       - Group 0 on link 0 and group 1 on link 1. Each link in turn is held on
         transmit for 6,000 cycles, twice, while the other group must pass at
@@ -10,30 +9,30 @@ index fdd9294..f977f0c 100644
 -       inside the chip (the 9 that a group may hold in the transmit cell
 -       buffer, the reservation of one link plus two, and 12 beyond it), the same in every round, so that a queue slot that is
 -       not returned or returned to the wrong group shows. Then WATCHDOG is
-+       least 15 cells. Each hold starts at a cell boundary at least two
-+       cells before the link's next ICP cell. The held group must then have
-+       exactly 23 cells inside the chip (the 9 that a group may hold in the
-+       transmit cell buffer, the 12 that may wait for a position beyond its
-+       reservation, and the 2 that the held link's transmit engine holds,
-+       the cell it has started and the one after it), the same in every
-+       round, so that a queue slot that is not returned or returned to the
-+       wrong group shows. Then WATCHDOG is
++       least 15 cells. A hold starts at a cell boundary of the link two cells
++       or more before its next ICP cell. The held group must then have
++       exactly 23 cells inside the chip, the same in every round: the 9 that
++       a group may hold in the transmit cell buffer, the 12 that may wait for
++       a position beyond its reservation, and two in its link's engine. The
++       framer requests each byte three cycles before it takes it, so when
++       the hold starts the link has begun its next cell, which keeps its
++       queue slot, and the engine has been handed the cell after it. A
++       one-link group assigns no other position. A wrong limit changes the
++       count, and so do queue slots returned to the wrong group at every
++       return. Slots that are never returned change it only once about 20
++       are lost, because the cap on waiting cells, not the free slots, stops
++       the held group, and the other group gives up its slots. Then WATCHDOG is
         set to 64 cycles for 10,000 cycles, which must skip no position (group
         counter 7 stays 0) and lose no cell while both links deliver their
         bytes. Every fifth cell sent meanwhile is cut short, so each group
 diff --git a/tb/ima_chip_tb.sv b/tb/ima_chip_tb.sv
-index 5f4e7fd..f28615b 100644
 --- a/tb/ima_chip_tb.sv
 +++ b/tb/ima_chip_tb.sv
-@@ -3110,9 +3110,12 @@ module ima_chip_tb;
-     check_group_counters(0);
-   endtask
- 
--  // transmit queue filled by a held link; a group holds at most 9 cells of the transmit cell buffer
-+  // transmit queue filled by a held link; a group holds at most 9 cells of the transmit cell buffer, and beyond its
-+  // reservation at most 12 cells wait for a position
+@@ -3113,6 +3113,9 @@ module ima_chip_tb;
+   // transmit queue filled by a held link; a group holds at most 9 cells of the transmit cell buffer
    localparam int SHORT_BURST = 40;
    localparam int TX_GROUP_LIMIT = 9;
++  // cells of a group beyond its reservation that may wait for a position
 +  localparam int TX_WAITING_CAP = 12;
 +  localparam int HELD_ENGINE_CELLS = 2;
  

@@ -261,11 +261,13 @@ bscan-random-netlist: eco-src
 bscan-random-final: eco-src $(CHECK_DIR)/finish/finish.odb
 	BSCAN_BUILD=$(CHECK_DIR)/bscan_random tests/bscan_random/run.sh $(CHECK_DIR)/finish/finish.v
 
-# the bench's runs at eight groups, and its bist run with a power-up value in a port B collar, on
-# release 1.1's sources
-.PHONY: groups power-up
+# the bench's runs at eight groups, spread at two, and its bist run with a power-up value in a port B
+# collar, on release 1.1's sources
+.PHONY: groups groups-two power-up
 groups: $(ECO_SRC)/design.json
 	GROUPS_BUILD=$(ECO)/groups tests/groups/run.sh $(ECO_SRC)
+groups-two: $(ECO_SRC)/design.json
+	GROUPS_BUILD=$(ECO)/groups_two GROUPS_BUILT=2 GROUPS_RUNS=spread tests/groups/run.sh $(ECO_SRC)
 power-up: $(ECO_SRC)/design.json
 	POWER_UP_BUILD=$(ECO)/power_up tests/power_up/run.sh $(ECO_SRC)
 
@@ -343,7 +345,7 @@ signoff-release: $(GDS)
 signoff-eco: $(ECO_GDS)
 	python3 scripts/check_feed.py $(ECO)/finish/finish.def signoff/ima_chip_eco1.toml
 	-signoff run signoff/ima_chip_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
-	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) groups power-up; echo "ima_chip_eco1: own checks exit $$?" >> $(ECO)/signoff.status
+	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) groups groups-two power-up; echo "ima_chip_eco1: own checks exit $$?" >> $(ECO)/signoff.status
 	-python3 scripts/check_floorplan.py --finished $(ECO)/finish/finish.def flow; echo "ima_chip_eco1: floorplan check exit $$?" >> $(ECO)/signoff.status
 	@cat $(ECO)/signoff.status
 	@grep -q "signoff exit 0" $(ECO)/signoff.status && grep -q "own checks exit 0" $(ECO)/signoff.status && \

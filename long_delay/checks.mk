@@ -162,12 +162,16 @@ ld-spare-access:
 	  grep -h "^spare access" $(LD_CHECKS)/spare_access/spare_access.log | cut -c1-400; \
 	  [ $$code -eq 0 ] || { tail -3 $(LD_CHECKS)/spare_access/spare_access.log | cut -c1-400; exit 1; }
 
-# the bench's runs at eight groups, and its bist run with a power-up value in a port B collar, on the
-# derivative's sources
-.PHONY: ld-groups ld-power-up
+# the bench's runs at eight groups, spread at two, and its bist run with a power-up value in a port B
+# collar, on the derivative's sources
+.PHONY: ld-groups ld-groups-two ld-power-up
 ld-groups:
 	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)
 	@GROUPS_BUILD=$(LD_CHECKS)/groups DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) tests/groups/run.sh $(LD_CHECK_SOURCES)
+ld-groups-two:
+	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)
+	@GROUPS_BUILD=$(LD_CHECKS)/groups_two DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) GROUPS_BUILT=2 GROUPS_RUNS=spread \
+	  tests/groups/run.sh $(LD_CHECK_SOURCES)
 ld-power-up:
 	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)
 	@POWER_UP_BUILD=$(LD_CHECKS)/power_up DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) tests/power_up/run.sh $(LD_CHECK_SOURCES)
@@ -175,7 +179,7 @@ ld-power-up:
 # every check above, each to its end, with a status line each
 LD_OWN_CHECKS := ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load ld-check-feed \
-  ld-bist-probes ld-spare-access ld-groups ld-power-up ld-antenna
+  ld-bist-probes ld-spare-access ld-groups ld-groups-two ld-power-up ld-antenna
 ld-own-checks:
 	@mkdir -p $(LD_CHECKS)
 	@: > $(LD_CHECKS)/own_checks.status

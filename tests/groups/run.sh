@@ -8,7 +8,7 @@ sources=${1:-build/eco/src}
 build=${GROUPS_BUILD:-build/groups}
 delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
 groups=${GROUPS_BUILT:-8}
-runs=${GROUPS_RUNS:-workload rate reserve tx_lag restart tx_clav spread}
+runs=${GROUPS_RUNS:-workload rate reserve tx_lag restart tx_clav spread fill}
 . tests/bench_build.sh
 mkdir -p $build
 [ -r $sources/design.json ] || { echo "no $sources/design.json"; echo "GROUPS FAIL"; exit 1; }
@@ -30,7 +30,8 @@ bench_build || { tail -20 $build/build.log; echo "GROUPS FAIL (build)"; exit 1; 
 # of a group held behind another in the framer's request order; restart: a far end that starts
 # again behind the positions delivered after its links were all unusable; tx_clav: polls and cells
 # of four groups at any edge with the transmit cell buffer at its limit; spread: the throughput of
-# eight links whose cell boundaries lie up to a cell apart, once for each seed
+# eight links whose cell boundaries lie up to a cell apart, once for each seed; fill: the transmit queue filled
+# to all its slots by two held groups, an exact count of the cells inside the chip in every round
 status=0
 for run in $runs; do
   seeds=1
@@ -40,7 +41,7 @@ for run in $runs; do
     [ $run = spread ] && name=spread_$seed
     bench_run $name +test=$run +seed=$seed && grep -q "^$groups groups built" $build/$name.log
     code=$?
-    grep -h -E "groups built|FIGURE rx_cells|CHECK FAILED" $build/$name.log | head -5
+    grep -h -E "groups built|FIGURE rx_cells|fill round|CHECK FAILED" $build/$name.log | head -8
     if [ $code -eq 0 ]; then
       echo "groups $name: pass"
     else

@@ -267,7 +267,7 @@ bscan-random-final: eco-src $(CHECK_DIR)/finish/finish.odb
 groups: $(ECO_SRC)/design.json
 	GROUPS_BUILD=$(ECO)/groups tests/groups/run.sh $(ECO_SRC)
 groups-two: $(ECO_SRC)/design.json
-	GROUPS_BUILD=$(ECO)/groups_two GROUPS_BUILT=2 GROUPS_RUNS="spread fill" tests/groups/run.sh $(ECO_SRC)
+	GROUPS_BUILD=$(ECO)/groups_two GROUPS_BUILT=2 GROUPS_RUNS="spread fill disable" tests/groups/run.sh $(ECO_SRC)
 power-up: $(ECO_SRC)/design.json
 	POWER_UP_BUILD=$(ECO)/power_up tests/power_up/run.sh $(ECO_SRC)
 

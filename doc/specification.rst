@@ -456,8 +456,9 @@ ICP and filler cells have the header 00 00 00 0B. The ITU idle cell has the
 header 00 00 00 01 and the payload 0x6A. A link that belongs to no enabled
 group sends idle cells, and a link whose next cell is not ready in time sends
 an idle cell in its place, which takes no position. When a group is disabled,
-each of its enabled links finishes the cell in transmission and the next cell
-already handed to the transmit engine, and sends idle cells from then on. The
+each of its enabled links finishes the cell in transmission, with its stuff
+cell if it is the ICP cell of a stuff event, and the next cell already handed
+to the transmit engine, and sends idle cells from then on. The
 positions still assigned to those links are dropped, and the user cells among
 them are discarded. An ICP cell that starts while the group named in its
 link's LINK_CFG is not configured goes as an idle cell, because that state is

@@ -170,7 +170,7 @@ ld-groups:
 	@GROUPS_BUILD=$(LD_CHECKS)/groups DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) tests/groups/run.sh $(LD_CHECK_SOURCES)
 ld-groups-two:
 	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)
-	@GROUPS_BUILD=$(LD_CHECKS)/groups_two DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) GROUPS_BUILT=2 GROUPS_RUNS="spread fill" \
+	@GROUPS_BUILD=$(LD_CHECKS)/groups_two DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) GROUPS_BUILT=2 GROUPS_RUNS="spread fill disable" \
 	  tests/groups/run.sh $(LD_CHECK_SOURCES)
 ld-power-up:
 	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)

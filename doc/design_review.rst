@@ -588,3 +588,21 @@ round of repairs.
      - A stage after the tree ends every chain on its strong cells and evens
        the taps again at a target of at most 3.3 ns.
      - ``make clock-insertion``
+   * - P13
+     - After a group was disabled, its links still sent the positions
+       assigned to them, and an ICP cell among them carried group state 15
+       (not configured), which is never sent.
+     - high
+     - Enabled links of a group out of service send idle cells at once,
+       their assigned positions are dropped and the user cells among them
+       return their slots. An ICP cell that starts while its link's group is
+       not configured goes as an idle cell.
+     - ``disable`` at two and eight groups
+   * - P14
+     - With eight links whose cell boundaries lay apart, the cells already
+       assigned to the links filled a group's cap in the transmit queue, and
+       the receive rate fell to 845.6 cells per 100,000 cycles.
+     - high
+     - Beyond its reservation a group is capped by its cells still waiting
+       for a position.
+     - ``spread`` at two and eight groups

@@ -386,7 +386,7 @@ the ``rst_n`` cell is preloaded with 1.
 Open items
 ==========
 
-Release 1.1 is not signed off. Its whole sign-off of run 9
+Release 1.1 is not signed off. Its whole sign-off of run 12
 (``runs/full_signoff.rst``) passes every check but electrical, whose one row
 stands in ``signoff/pending`` with its figure, as it does for release 1.0:
 
@@ -394,8 +394,8 @@ stands in ``signoff/pending`` with its figure, as it does for release 1.0:
   ``utp_rx_clav``, ``utp_tx_clav`` and ``tdo``) see 10.25 pF, the 10 pF board
   load and their own pin, while the kit characterizes its tri-state pads up
   to 10 pF. Their clock-to-out into 10 pF at the slow corner on release 1.1's
-  layout is 7.47 to 8.87 ns after ``utp_clk`` (limit 12 ns) and 8.97 to 9.20 ns after
-  ``tck`` falls (run 9, ``runs/tristate_pads.rst``).
+  layout is 7.29 to 8.97 ns after ``utp_clk`` (limit 12 ns) and 8.96 to 9.15 ns after
+  ``tck`` falls (run 12, ``make tristate-load``).
 
 Release 1.1 fixes the weaknesses that release 1.0 listed here: boundary
 scan from a random start state (a fault of the bench, no pad is driven in
@@ -420,22 +420,35 @@ the sign-off reports:
   and run 10's on the RTL with the three later repairs leaves the same.
   Survivor 93, the urgent flag stuck at 0, changes only the receive latency,
   and the latency check fails on it (12 cycles beside a second group, 15 with
-  eight groups built).
+  eight groups built). Run 12's draw on the RTL with ``eco/71`` and
+  ``eco/72`` leaves 0, 4, 8, 91, 93, 95, 103 and 108 (27 of 30, 15 of 20).
+  Survivors 0 and 103 are the transmit queue's slot compares in
+  ``free_valid`` and ``free_owned`` stuck at 0, one slot never marked free
+  or never taken off its group's count. Under the cap on waiting cells no
+  sign-off run uses the highest slots, and the ``queue`` run sees a lost
+  slot only once about 20 are lost. The bench's run ``fill`` (``make
+  groups`` and ``make groups-two``, outside the sign-off's twelve) fills
+  all 36 slots and reads 53 cells or fewer with either survivor applied to
+  slot 35 or 30 in a copy of the sources. The sign-off's draw does not run
+  it, so both still count as survivors there.
 - The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
   longer reached by any run, since only the stuff fault that ``eco/50``
   removes led there.
-- The bench's twelve runs take 103 s in release 1.1's sign-off of run 11
-  and 114 s in the derivative's (94 s in run 10, 93 s in run 9, 78 s in run
-  8, 48 s in run 6) against the aim of 40 s. The repairs' checks add about a
+- The bench's twelve runs take 105 s in release 1.1's sign-off of run 12
+  and 81 s in the derivative's (103 s and 114 s in run 11, 94 s in
+  run 10, 93 s in run 9, 78 s in run 8, 48 s in run 6) against the aim of
+  40 s. The repairs' checks add about a
   million cycles, most of them for the re-added link in ``registers``.
 - Two timing exceptions reach more than their written reasons name
   (``runs/exceptions.rst``). In release 1.0's shift mode, the false path
   from ``tck`` to ``clk`` (``constraints/common.sdc``) reaches 9,186 reset
   pins through the consensus term beside the ``rst_n`` cell's extest
   multiplexer. Whether synthesis writes that term changes with the netlist:
-  release 1.1's netlist of run 10 has none, and the same path reaches one
-  endpoint there; the derivative's has it, and the path reaches 10,425
-  endpoints in its shift mode (run 11, 45,540 excepted endpoints in all).
+  release 1.1's netlists of runs 10 and 12 have none, and the same path
+  reaches one endpoint there (run 12, 24,564 excepted endpoints in all); the
+  derivative's of runs 11 and 12 has it, and the path reaches 10,425 and
+  10,432 endpoints in its shift mode (45,540 and 45,552 excepted endpoints
+  in all).
   The UTOPIA crossing bounds reach BIST collar, queue and interface
   registers as well as the synchronizers. The constraints are release
   1.0's, unchanged in release 1.1.
@@ -496,15 +509,18 @@ the sign-off reports:
   second group and 15 with four groups at eight built, against 11
   (``signoff/pending``).
 
-The derivative ``ima_chip_long_delay`` leaves these open after run 9 of its
-RTL with the urgent read (``runs/full_signoff.rst``; release 2.0 in
-``runs/long_delay_release.rst``):
+The derivative ``ima_chip_long_delay`` leaves these open after run 12
+(``runs/full_signoff.rst``; release 2.0 in ``runs/long_delay_release.rst``):
 
 - The tri-state pads' load, as in both releases (``signoff/pending``).
-- The sign-off's antenna check on net36055 at the receive cell buffer's
-  ``A_ADDR[3]``, which judges its Metal2 wire against a gate that the macro's
-  LEF gives at Metal3 alone, a ``tool:`` row of ``signoff/pending``. ``make
-  ld-antenna`` stands in for it.
+- The clock insertion delay of ``clk`` reaches 3.516 ns at 62 pins of the
+  delay buffers' collar and write registers (buffers 2, 6 and 7) on run 12's
+  layout, over the 3.5 ns limit by up to 16 ps, with 2.120 ns at the
+  earliest pin (1.705 to 2.854 ns on run 11's layout). The tree was not built
+  again, and ``signoff/pending`` lists the miss.
+- The kit's extra DRC rules were not run on run 12's GDS of either level.
+  Five tries on release 1.1's GDS beside the whole sign-offs were stopped by
+  the memory watchdog, and none was made on the derivative's.
 - A link that lies 289 whole cells behind from the start of its group's life
   stays out of the set with LODS as specified, but its lag reads 288 in 14 of
   24 reads, where the specification gives 289 or 290. With 43 bytes or more
@@ -512,16 +528,17 @@ RTL with the urgent read (``runs/full_signoff.rst``; release 2.0 in
   judges the lag within one cell below and two above, as every delay that the
   bench reads, and ``make ld-late-start-exact`` holds it to the
   specification and fails.
-- The bench's twelve runs take 136 s of CPU in run 9 (126 s in run 8, about
-  58 s in release 2.0's run) against the aim of 40 s, on a machine shared
-  with a CI run.
+- The bench's twelve runs take 81 s of CPU in run 12 (114 s in run 11, 136 s
+  in run 9, about 58 s in release 2.0's run) against the aim of 40 s, on a
+  shared machine.
   The sign-off already runs them side by side, and the figure is their sum,
   so only shorter runs would lower it. The ``delay`` and ``rejoin`` runs must
   hold 272 to 289 cells of delay, and every cell waits about 92,000 or 61,000
   cycles for the late link (``tb/README.rst``).
-- Run 9's draw leaves the same six as release 1.1's (4, 8, 91, 93, 95 and
-  109). Survivor 93, the urgent flag stuck at 0, fails the latency check.
-  No better test was written for the others.
+- Run 12's draw leaves the same eight as release 1.1's (0, 4, 8, 91, 93,
+  95, 103 and 108). Survivor 93, the urgent flag stuck at 0, fails the
+  latency check, and the bench's ``fill`` run catches 0 and 103. No better
+  test was written for the others.
 - The write-through check at the macro pins covers the eight 2048x64 delay
   buffers only. The transmit queue, the two cell buffers and the counter bank
   keep the kit's models, and the check is not judged in the ``bscan`` run,

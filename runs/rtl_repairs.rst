@@ -250,3 +250,77 @@ What these checks leave open:
 - With ``eco/70`` a link that the framer stops serving holds its group back
   once its queue is full, until it is served again or its enable is cleared,
   as the specification now says.
+
+A disabled group and the transmit cap
+-------------------------------------
+
+Simulation at the pins of release 1.1 at commit 3c70116 found two more
+faults that both levels share. ``eco/71`` and ``eco/72`` mend them, and
+both levels were laid out anew (``runs/full_signoff.rst``, run 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - fault and patch
+     - cause
+     - mend
+     - check, before against after
+   * - an ICP cell with group state 15 after its group is disabled
+       (``eco/71``)
+     - the scheduler answered a link from its queue of assigned positions
+       before it tested whether the link's group was in service, so up to
+       four positions went out after the disable, and an ICP cell among them
+       took the state not configured at its first byte
+     - an enabled link of a group out of service gets idle cells at once,
+       its assigned positions are dropped one per cycle and each user cell
+       among them returns its slot through a second free port of the
+       transmit queue; an ICP cell that starts while its link's group is not
+       configured goes as an idle cell, which also covers a removed link
+       whose LINK_CFG names a disabled group
+     - ``disable`` (``eco/98``), sixteen disables of either group one to
+       eight cells before an ICP cell of one of its links: before the patch
+       it fails at two and eight groups on release 1.1's sources (``CHECK FAILED
+       round 3, group 0 disabled: link 1 sent the icp cell of ifsn 13,
+       offset 16, scci 24 and ima id 40, with group state 15``, and up to
+       five user or filler cells on a link after the disable); with the
+       patch it passes at two groups, and at eight in its form before the
+       allowance for a stuff cell, which only narrows what fails
+   * - receive rate below 850 cells per 100,000 cycles with the links' cell
+       boundaries apart (``eco/72``)
+     - beyond its reservation a group was admitted only while it held fewer
+       than 12 slots beyond it, counting the cells already assigned to
+       links' positions and in transmission, which held about 20 of its 22
+       slots with eight links apart, so the mover waited and the last links
+       got filler cells
+     - the cap counts only the group's cells waiting for a position; the
+       reservation and the guard on the other groups' unused reservations
+       are unchanged
+     - ``spread`` (``eco/96``): four seeds at two groups give 770.4 to
+       822.8 cells per 100,000 cycles, and at eight groups four of six give
+       645.6 to 750.4, with up to 279 filler cells on the last links and up
+       to 59.7% of the polls answered 0; every seed gives 925.2 or 925.6 with
+       the patch, with no filler cell in the window, at both levels
+
+The first form of ``eco/71`` dropped the positions of every link whose
+group field named a group out of service. Removing a link writes LINK_CFG
+with group 0, so in the bench's ``tx_lag`` run at eight groups, where group 0
+is not enabled, the removed link 4 lost cells 59 and 61 of group 1 that the
+specification still sends (``2 cells lost that link 4 did not carry while it
+was out``). Only enabled links of a group out of service drop their positions
+now, and ``tx_lag`` passes at both levels.
+
+With ``eco/72`` the held group of the ``queue`` run keeps 23 cells inside the
+chip where it kept 24: 9 in the transmit cell buffer, 12 waiting for a
+position and the two that the held link's engine holds. The run's count
+follows the new rule (``eco/95``), and fails with the old one (24 cells).
+Under the new rule it no longer sees a single queue slot that is never
+returned, since the cap on waiting cells stops the held group before the
+free slots run out; about 20 lost slots change its count. The sign-off's
+mutants 0 and 103, the queue's slot compares in ``free_valid`` and
+``free_owned`` stuck at 0, survive its twelve runs for that reason. The run
+``fill`` (``eco/97``) holds every link of two four-link groups within a cell
+and counts exactly 54 cells inside the chip at two groups and 48 at eight,
+the queue's 36 slots and the cell buffer's share, in each of four rounds;
+with either mutant applied to slot 35 or 30 in a copy of the sources it
+counts 53 or fewer in the first round.

@@ -279,6 +279,24 @@ uncertainty and ideal clocks. A dash means the stage was not reached.
      - -
      - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open
      - 1,448,916 (55.9% utilization, finished)
+   * - release 1.1 with the disabled group's idle cells and the waiting-cell cap
+     - b31fbc8, layout of c43c0d3 (run 12)
+     - GDS, whole sign-off
+     - +0.021 / +0.021 (bscan +0.062, shift +0.742)
+     - 0
+     - +0.018 (shift, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open; clock insertion 2.532 to 3.338 ns
+     - 1,471,996 (58.5% utilization, finished)
+   * - derivative with the disabled group's idle cells and the waiting-cell cap
+     - 52312b0, layout of c43c0d3 (run 12)
+     - GDS, whole sign-off
+     - +0.389 (bscan) / +0.334 (func and bist)
+     - 0
+     - +0.162 (every mode, fast corner)
+     - -
+     - 0 router markers; kit DRC clean; LVS clean; only the tri-state load open; clock insertion 3.516 ns at 62 pins, over the 3.5 ns limit
+     - 1,468,210 (56.1% utilization, finished)
 
 Bench and mutant runs
 ---------------------
@@ -310,6 +328,9 @@ Bench and mutant runs
    * - mutants of the repaired release 1.1 and derivative
      - d1efe3c (run 8)
      - 28 of 30 and 16 of 20 caught at both levels; 5, 8, 91, 94, 108 and 109 survive
+   * - mutants of release 1.1 with ``eco/71`` and ``eco/72``
+     - b31fbc8 (run 12)
+     - 27 of 30 and 15 of 20 caught; 0, 4, 8, 91, 93, 95, 103 and 108 survive
 
 Records
 -------
@@ -329,4 +350,4 @@ Records
 - `long_delay_first_pass.rst`: the derivative's first whole sign-off and own checks, its failures by class, its figures and hot spots.
 - `long_delay_checks.rst`: the derivative's own checks and a bad input that each fails on.
 - `long_delay_release.rst`: release 2.0 of the derivative from one clean ``make -j2 signoff`` of all three levels, its verdicts, own checks, framer trials, figures, views and the releases' unchanged hashes.
-- `rtl_repairs.rst`: the ten repairs of release 1.1 and the derivative, their causes, mends and the bench checks that fail without them, and what those checks leave open.
+- `rtl_repairs.rst`: the twelve repairs of release 1.1 and the derivative, their causes, mends and the bench checks that fail without them, and what those checks leave open.

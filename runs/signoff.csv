@@ -20,23 +20,23 @@ ima_chip,timed_endpoints,150557
 ima_chip,wire_length_um,5.39133e+06
 ima_chip_eco1,bench_bist_end_ns,904451
 ima_chip_eco1,bench_bist_start_ns,776851
-ima_chip_eco1,bench_rx_cells_per_100k_cycles,914
+ima_chip_eco1,bench_rx_cells_per_100k_cycles,915
 ima_chip_eco1,bench_workload_end_ns,6.90748e+06
 ima_chip_eco1,bench_workload_start_ns,5.90748e+06
-ima_chip_eco1,cell_area_um2,1.47134e+06
+ima_chip_eco1,cell_area_um2,1.472e+06
 ima_chip_eco1,core_area_um2,6.69633e+06
 ima_chip_eco1,die_area_um2,1.16801e+07
-ima_chip_eco1,excepted_endpoints,24438
+ima_chip_eco1,excepted_endpoints,24564
 ima_chip_eco1,exceptions,43
-ima_chip_eco1,hold_slack_ns,0.07117
+ima_chip_eco1,hold_slack_ns,0.017806
 ima_chip_eco1,max_delays_ns,10
 ima_chip_eco1,multicycles,3
 ima_chip_eco1,period_ns,10
-ima_chip_eco1,power_mw,104.548
-ima_chip_eco1,setup_slack_ns,0.123579
-ima_chip_eco1,synth_cells,45760
-ima_chip_eco1,timed_endpoints,163244
-ima_chip_eco1,wire_length_um,5.9251e+06
+ima_chip_eco1,power_mw,106.354
+ima_chip_eco1,setup_slack_ns,0.021192
+ima_chip_eco1,synth_cells,47298
+ima_chip_eco1,timed_endpoints,163427
+ima_chip_eco1,wire_length_um,5.87612e+06
 ima_chip_long_delay,bench_bist_end_ns,1.00705e+06
 ima_chip_long_delay,bench_bist_start_ns,776851
 ima_chip_long_delay,bench_bist_stretch1_end_ns,778895
@@ -52,20 +52,20 @@ ima_chip_long_delay,bench_bist_stretch5_start_ns,955535
 ima_chip_long_delay,bench_bist_window_end_ns,778895
 ima_chip_long_delay,bench_bist_window_start_ns,776335
 ima_chip_long_delay,bench_differential_delay_cells,288
-ima_chip_long_delay,bench_rx_cells_per_100k_cycles,914
+ima_chip_long_delay,bench_rx_cells_per_100k_cycles,915
 ima_chip_long_delay,bench_workload_end_ns,6.90748e+06
 ima_chip_long_delay,bench_workload_start_ns,5.90748e+06
-ima_chip_long_delay,cell_area_um2,1.44892e+06
+ima_chip_long_delay,cell_area_um2,1.46821e+06
 ima_chip_long_delay,core_area_um2,1.02186e+07
 ima_chip_long_delay,die_area_um2,1.63631e+07
-ima_chip_long_delay,excepted_endpoints,45540
+ima_chip_long_delay,excepted_endpoints,45552
 ima_chip_long_delay,exceptions,43
-ima_chip_long_delay,hold_slack_ns,0.115369
+ima_chip_long_delay,hold_slack_ns,0.161922
 ima_chip_long_delay,max_delays_ns,10
 ima_chip_long_delay,multicycles,3
 ima_chip_long_delay,period_ns,10
-ima_chip_long_delay,power_mw,166.428
-ima_chip_long_delay,setup_slack_ns,0.155538
-ima_chip_long_delay,synth_cells,44972
-ima_chip_long_delay,timed_endpoints,164828
-ima_chip_long_delay,wire_length_um,5.87135e+06
+ima_chip_long_delay,power_mw,165.745
+ima_chip_long_delay,setup_slack_ns,0.333833
+ima_chip_long_delay,synth_cells,45736
+ima_chip_long_delay,timed_endpoints,164931
+ima_chip_long_delay,wire_length_um,5.89263e+06

@@ -488,6 +488,13 @@ the sign-off reports:
   where slots are freed, can read ``utp_tx_clav`` = 0 for that one edge
   although a cell would fit, because the answer counts the take-over as a new
   slot to keep its path short.
+- The bench's run ``disable`` reaches a queued ICP cell only through its
+  lagging link 1, and a one-link group meets the ICP cell already handed to
+  its engine only at a distance of two cells. A link moved into a disabled
+  group and a disable together with a link removal are not run. The run
+  bounds the discarded cells per group, not per link, and its rule for the
+  carried cells lost is derived from the positions, not given by the
+  specification. It takes 80 to 150 s of CPU.
 - After every link of a group was unusable, a far end that starts again
   behind the positions already delivered, but not far behind them in the
   sense of the specification's Merge, cannot be told from a late link. The

@@ -387,14 +387,13 @@ $(eval $(call layout_stage,eco_slew,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_h
 $(eval $(call layout_stage,eco_rehold,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_slew))
 $(eval $(call layout_stage,finish,$(ECO),$(ECO_NETLIST),$(ECO_CORE_SIZE),eco_rehold))
 
-$(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py eco/fill_rules.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
+$(eval $(call stamp,$(ECO)/gds/inputs.sum,flow/gds.py flow/fill.py $(ECO)/finish/finish.def,,$(ECO)/finish/finish.odb))
 $(ECO_GDS): $(ECO)/gds/inputs.sum
 	@echo "eco: gds"
 	@DEF=$(ECO)/finish/finish.def GDS=$@ \
 	  klayout -b -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	@GDS=$@ klayout -b -r flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
-	@GDS=$@ klayout -b -r eco/fill_rules.py >> $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
-	@grep -h "^fill" $(@D)/fill.log
+	@grep -h "^fill:" $(@D)/fill.log
 .PHONY: eco eco-synth
 eco-synth: $(ECO_NETLIST)
 

@@ -132,6 +132,31 @@ fill.shapes(layout.layer(8, fill_datatype)).insert(placed)
 print(f"fill: Metal1 in cell rows {placed.count()} pieces, {placed.area() * layout.dbu ** 2 / 1e6:.3f} mm2"
       f" ({time.time() - start:.0f} s)")
 
+# the kit's fill rules hold on every metal from Metal1 to Metal5: each piece at least 1.0 um wide and
+# 0.42 um from the next, its notches included. A piece clipped against the slanted corners of the
+# sized wires can come out notched or with a neck, so every piece that such a check marks is dropped,
+# on the merged layer as the kit's deck reads it, until none is marked
+least_space = 0.42
+for name, layer in pieces.items():
+    shapes = fill.shapes(layout.layer(layer, fill_datatype))
+    before = shapes.size()
+    for _ in range(5):
+        merged = db.Region(shapes)
+        faults = merged.width_check(um(least_width)).polygons(1)
+        # pieces that touch at a corner stay apart for the space check, as in the kit's deck
+        merged.min_coherence = True
+        faults += merged.space_check(um(least_space)).polygons(1)
+        if faults.is_empty():
+            break
+        each = db.Region(shapes)
+        each.merged_semantics = False
+        kept = each.not_interacting(faults)
+        shapes.clear()
+        shapes.insert(kept)
+    else:
+        raise SystemExit(f"fill: {name} still breaks the fill width or space rule after five rounds")
+    print(f"fill: {name} {before - shapes.size()} of {before} pieces dropped by the fill width and space rules")
+
 top.insert(db.CellInstArray(fill.cell_index(), db.Trans()))
 options = db.SaveLayoutOptions()
 options.write_context_info = False

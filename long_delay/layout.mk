@@ -41,13 +41,12 @@ $(foreach stage,$(LD_STAGES),$(eval $(call ld_stage,$(stage))))
 
 # gds with the kit's cell, io and sram layouts, seal ring and fill
 LD_GDS := $(LD)/gds/ima_chip.gds
-$(eval $(call stamp,$(LD)/gds/inputs.sum,$(LD_SCRIPTS).sum eco/fill_rules.py $(LD)/finish/finish.def,,$(LD)/finish/finish.odb))
+$(eval $(call stamp,$(LD)/gds/inputs.sum,$(LD_SCRIPTS).sum $(LD)/finish/finish.def,,$(LD)/finish/finish.odb))
 $(LD_GDS): $(LD)/gds/inputs.sum
 	@echo "long delay: gds"
 	@DEF=$(LD)/finish/finish.def GDS=$@ klayout -b -r $(LD_SCRIPTS)/flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	@GDS=$@ klayout -b -r $(LD_SCRIPTS)/flow/fill.py > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
-	@GDS=$@ klayout -b -r eco/fill_rules.py >> $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; rm -f $@; exit 1; }
-	@grep -h "^fill" $(@D)/fill.log
+	@grep -h "^fill:" $(@D)/fill.log
 .PHONY: ld-gds
 ld-gds: $(LD_GDS)
 

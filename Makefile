@@ -136,6 +136,26 @@ clock-insertion: $(CHECK_DIR)/finish/finish.odb
 	  grep -h "^clock insertion" $(CHECK_DIR)/finish/clock_insertion_$$corner.log; \
 	done; exit $$status
 
+# the kit's main and extra rules on the GDS's metal fill alone, over the whole die; the fault run adds
+# one fill piece below the least width, which must fail
+kit-fill-rules: $(CHECK_DIR)/gds/ima_chip.gds
+	@python3 scripts/kit_fill_rules.py $< $(CHECK_DIR)/kit_fill_rules > $(CHECK_DIR)/kit_fill_rules.log 2>&1; \
+	  status=$$?; grep -h "^kit fill rules" $(CHECK_DIR)/kit_fill_rules.log || tail -5 $(CHECK_DIR)/kit_fill_rules.log; exit $$status
+fault-kit-fill-rules: $(CHECK_DIR)/gds/ima_chip.gds
+	@KIT_FILL_FAULT=narrow python3 scripts/kit_fill_rules.py $< $(CHECK_DIR)/kit_fill_rules_fault \
+	  > $(CHECK_DIR)/kit_fill_rules_fault.log 2>&1; status=$$?; grep -h "^kit fill rules" $(CHECK_DIR)/kit_fill_rules_fault.log; \
+	  line=$$(grep -h "M2Fil.a1 [1-9]" $(CHECK_DIR)/kit_fill_rules_fault.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "kit fill rules: failed on its faulty input, as required"; \
+	  else echo "kit fill rules: did not fail on its faulty input with M2Fil.a1"; exit 1; fi
+
+# the kit's main and extra rules in windows of a GDS, at the places that AT names (x,y in um, blank
+# apart), KIT_WINDOW um square
+KIT_WINDOW_GDS ?= $(CHECK_DIR)/gds/ima_chip.gds
+KIT_WINDOW ?= 40
+kit-drc-window:
+	@[ -n "$(AT)" ] || { echo "kit-drc-window: AT names no place"; exit 1; }
+	python3 scripts/kit_drc_window.py $(KIT_WINDOW_GDS) $(CHECK_DIR)/kit_drc_window $(AT) --size $(KIT_WINDOW) --jobs 6
+
 # endpoints reached by each timing exception of every mode, and their total in each mode
 exception-endpoints: $(CHECK_DIR)/finish/finish.odb
 	@STAGE_IN=$< FLOW_CORNER=slow $(LAYOUT) scripts/exception_endpoints.tcl > $(CHECK_DIR)/finish/exception_endpoints.log 2>&1; \
@@ -160,7 +180,7 @@ VIEWS ?= build/views
 VIEW_FILES := $(VIEWS)/ima_chip.gds $(VIEWS)/ima_chip.lef $(VIEWS)/ima_chip.v \
   $(foreach corner,$(CORNERS),$(VIEWS)/ima_chip_$(corner).spef $(foreach mode,$(MODES),$(VIEWS)/ima_chip_$(mode)_$(corner).lib)) \
   $(foreach mode,$(MODES),$(VIEWS)/ima_chip_$(mode).sdc)
-.PHONY: views
+.PHONY: views kit-fill-rules fault-kit-fill-rules kit-drc-window
 views: $(CHECK_DIR)/gds/ima_chip.gds $(CHECK_DIR)/finish/finish.odb
 	@rm -rf $(VIEWS); mkdir -p $(VIEWS)
 	@for corner in $(CORNERS); do \
@@ -325,7 +345,7 @@ pin-list: $(CHECK_DIR)/finish/finish.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 OWN_CHECKS := clock-insertion exception-endpoints scan-shift bist-escape-netlist fourstate fourstate-final bscan-random bscan-random-final \
-  latency pin-list views tristate-load
+  latency pin-list views tristate-load kit-fill-rules fault-kit-fill-rules
 .PHONY: signoff-release signoff-eco signoff-long-delay signoff-releases
 signoff-releases:
 	-$(MAKE) --no-print-directory signoff-release

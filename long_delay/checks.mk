@@ -23,7 +23,7 @@ ld_tests = DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) SIMULATE="$(SIMULATE)"
 
 .PHONY: ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load \
-  ld-check-feed ld-spare-access ld-antenna ld-own-checks bsdl-ld bsdl-check-ld
+  ld-check-feed ld-spare-access ld-antenna ld-kit-fill-rules ld-own-checks bsdl-ld bsdl-check-ld
 
 # insertion delay of clk at every clock pin in every mode at the slow corner, clock slew at both
 ld-clock-insertion:
@@ -84,6 +84,15 @@ ld-antenna:
 	@STAGE_IN=$(abspath $(LD_FINISH).odb) REPORT=$(abspath $(LD_CHECKS))/antenna/antenna.rpt $(LAYOUT) scripts/antenna_check.tcl \
 	  > $(LD_CHECKS)/antenna/antenna.log 2>&1; status=$$?; \
 	  grep -h "^antenna" $(LD_CHECKS)/antenna/antenna.log || tail -5 $(LD_CHECKS)/antenna/antenna.log; exit $$status
+
+# the kit's main and extra rules on the GDS's metal fill alone, over the whole die (KIT_FILL_FAULT=narrow
+# adds one fill piece below the least width)
+ld-kit-fill-rules:
+	$(call ld_need,$(LD_CHECK_DIR)/gds/ima_chip.gds)
+	@mkdir -p $(LD_CHECKS)
+	@KIT_FILL_FAULT=$(KIT_FILL_FAULT) python3 scripts/kit_fill_rules.py $(LD_CHECK_DIR)/gds/ima_chip.gds $(LD_CHECKS)/kit_fill_rules \
+	  > $(LD_CHECKS)/kit_fill_rules.log 2>&1; status=$$?; \
+	  grep -h "^kit fill rules" $(LD_CHECKS)/kit_fill_rules.log || tail -5 $(LD_CHECKS)/kit_fill_rules.log; exit $$status
 
 # receive latency on the rtl, against the specification's 11 cycles unless LD_LATENCY_LIMIT gives another;
 # the bench first reads the derivative's own CHIP_ID
@@ -179,7 +188,7 @@ ld-power-up:
 # every check above, each to its end, with a status line each
 LD_OWN_CHECKS := ld-clock-insertion ld-exception-endpoints ld-scan-shift ld-bist-escape ld-bist-escape-netlist ld-fourstate \
   ld-fourstate-final ld-bscan-random ld-bscan-random-final ld-latency ld-pin-list ld-views ld-tristate-load ld-check-feed \
-  ld-bist-probes ld-spare-access ld-groups ld-groups-two ld-power-up ld-antenna
+  ld-bist-probes ld-spare-access ld-groups ld-groups-two ld-power-up ld-antenna ld-kit-fill-rules
 ld-own-checks:
 	@mkdir -p $(LD_CHECKS)
 	@: > $(LD_CHECKS)/own_checks.status
@@ -214,7 +223,7 @@ ld_must_fail = rm -rf $(LD_FAULTS)/$(1); mkdir -p $(LD_FAULTS); $(MAKE) --no-pri
 
 LD_FAULT_CHECKS := $(addprefix ld-fault-,clock-insertion exception-endpoints scan-shift bist-escape bist-escape-netlist \
   fourstate fourstate-final bscan-random bscan-random-final latency pin-list views tristate-load check-feed bsdl \
-  spare-access antenna)
+  spare-access antenna kit-fill-rules)
 .PHONY: $(LD_FAULT_CHECKS) ld-faults
 
 # the first trunk stage on the kit's smallest inverter
@@ -278,6 +287,10 @@ ld-fault-bscan-random-final: $(LD_FAULT_BSDL)
 # the finished layout with its antenna diodes taken out
 ld-fault-antenna:
 	@$(call ld_must_fail,ld-antenna,ANTENNA_FAULT=diodes,antenna check: [1-9][0-9]* net)
+
+# one Metal2 fill piece 0.5 um wide
+ld-fault-kit-fill-rules:
+	@$(call ld_must_fail,ld-kit-fill-rules,KIT_FILL_FAULT=narrow,M2Fil.a1 [1-9])
 
 # the receive latency against a budget one cycle below the measured one
 ld-fault-latency: ld-latency

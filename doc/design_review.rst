@@ -438,7 +438,8 @@ names (``runs/long_delay_release.rst``).
      - medium
      - The full deck with its extra rules on the final GDS.
      - ``signoff run --only drc`` with ``extra_rules = true`` on the
-       release GDS: PASS, 0 markers
+       release GDS: PASS, 0 markers; every sign-off now runs the extra
+       rules, PASS on the GDS of 213a9a4 (``runs/fill_rules.rst``)
    * - L7
      - Six spare scan flops stand under a via stack of the grid, where a
        metal-only change might not reach their pins.
@@ -606,3 +607,16 @@ round of repairs.
      - Beyond its reservation a group is capped by its cells still waiting
        for a position.
      - ``spread`` at two and eight groups
+   * - P15
+     - Release 1.0's GDS broke the kit's fill rules of Metal2 to Metal5
+       (least width 1.0 um, least space 0.42 um): fill pieces clipped
+       against the slanted corners of the sized wires came out notched,
+       2,233 markers, and the sign-off, without the kit's extra rules,
+       did not show them.
+     - high
+     - The fill script drops every piece that a width or space marker
+       touches, at every level, and every level's sign-off runs the extra
+       rules.
+     - ``make kit-fill-rules``, ``make ld-kit-fill-rules``; the sign-off's
+       drc with the extra rules, PASS at all three levels
+       (``runs/fill_rules.rst``)

@@ -35,6 +35,18 @@ which is not committed. ``NUM_GROUPS`` is passed to make and is 2 unless set.
    * - GDS of release 1.0 with seal ring and fill
      - ``make gds``
      - ``build/flow/gds/ima_chip.gds``
+   * - the kit's main and extra rules on the metal fill of the whole die
+     - ``make kit-fill-rules``, ``make ld-kit-fill-rules``
+     - ``build/eco/kit_fill_rules.log`` of release 1.1 (``CHECK_DIR=build/flow``
+       for release 1.0) and ``build/ld-checks/kit_fill_rules.log`` of the
+       derivative: the markers of each rule, none on a good GDS. The fill
+       script drops every piece that breaks the fill width or space rule
+       at every level
+   * - the kit's main and extra rules in windows of a GDS
+     - ``make kit-drc-window AT="x,y ..."``
+     - ``build/eco/kit_drc_window/``: the markers within each window,
+       ``KIT_WINDOW`` um square (40 by default), with shapes cut open on a
+       30 um margin around it that judge nothing
    * - patched sources of release 1.1
      - ``make eco-src``
      - ``build/eco/src/``: the RTL, bench and documents with the patches of
@@ -452,10 +464,6 @@ the sign-off reports:
   The UTOPIA crossing bounds reach BIST collar, queue and interface
   registers as well as the synchronizers. The constraints are release
   1.0's, unchanged in release 1.1.
-- Release 1.0's GDS keeps notched metal fill pieces that break the kit's
-  fill rules, which its sign-off, without the extra rules, did not run.
-  Release 1.1's GDS, filled by the same script, drops such pieces
-  (``eco/fill_rules.py``).
 - A stuff cell repeats its own link's ICP cell, SCCI included. When another
   link of the group takes an ICP cell with new contents between the two, the
   stuff cell carries the older SCCI. The bench checks each stuff cell against

@@ -59,7 +59,8 @@ The stage
      - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/fill.py``,
        ``eco/fill_rules.py``
      - the release's scripts, then the metal fill pieces that break the
-       kit's fill rules dropped
+       kit's fill rules dropped (a step of its own at fbea760, now part of
+       ``flow/fill.py`` at every level)
 
 The whole ECO, synthesis to GDS, takes about 3.7 minutes at 8 threads, and
 repeats exactly at a fixed thread count.

@@ -351,3 +351,4 @@ Records
 - `long_delay_checks.rst`: the derivative's own checks and a bad input that each fails on.
 - `long_delay_release.rst`: release 2.0 of the derivative from one clean ``make -j2 signoff`` of all three levels, its verdicts, own checks, framer trials, figures, views and the releases' unchanged hashes.
 - `rtl_repairs.rst`: the twelve repairs of release 1.1 and the derivative, their causes, mends and the bench checks that fail without them, and what those checks leave open.
+- `fill_rules.rst`: the metal fill kept to the kit's fill rules at every level, the fill pieces dropped, the kit's rules on the whole fill and in windows at the faults' places, and the sign-off's DRC with the extra rules at each level.

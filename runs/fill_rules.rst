@@ -149,8 +149,10 @@ The sign-off's LVS on the new fill
 ``signoff run signoff/ima_chip.toml --only lvs -j 4`` on release 1.0's GDS of
 213a9a4: PASS, 28 of 28 items, 0 opens, 0 shorts, 0 port faults, 283,564
 instances, 69,421 nets and 72 ports compared (70 minutes, beside the
-derivative's DRC). Release 1.1's and the derivative's LVS did not run on
-the new fill.
+derivative's DRC). The same run on release 1.1's GDS
+(``signoff/ima_chip_eco1.toml``): PASS, 28 of 28 items, 0 opens, 0 shorts,
+286,355 instances, 77,647 nets and 72 ports, the counts of run 12 (63
+minutes). The derivative's LVS did not run on the new fill.
 
 What was not run
 ----------------

@@ -533,9 +533,6 @@ The derivative ``ima_chip_long_delay`` leaves these open after run 12
   layout, over the 3.5 ns limit by up to 16 ps, with 2.120 ns at the
   earliest pin (1.705 to 2.854 ns on run 11's layout). The tree was not built
   again, and ``signoff/pending`` lists the miss.
-- The kit's extra DRC rules were not run on run 12's GDS of either level.
-  Five tries on release 1.1's GDS beside the whole sign-offs were stopped by
-  the memory watchdog, and none was made on the derivative's.
 - A link that lies 289 whole cells behind from the start of its group's life
   stays out of the set with LODS as specified, but its lag reads 288 in 14 of
   24 reads, where the specification gives 289 or 290. With 43 bytes or more

@@ -458,11 +458,13 @@ group sends idle cells, and a link whose next cell is not ready in time sends
 an idle cell in its place, which takes no position. When a group is disabled,
 each of its enabled links finishes the cell in transmission, with its stuff
 cell if it is the ICP cell of a stuff event, and the next cell already handed
-to the transmit engine, and sends idle cells from then on. The
-positions still assigned to those links are dropped, and the user cells among
-them are discarded. An ICP cell that starts while the group named in its
-link's LINK_CFG is not configured goes as an idle cell, because that state is
-never sent.
+to the transmit engine, and sends idle cells from then on. Every assigned
+position keeps the group it was assigned in. The positions of the disabled
+group still assigned to any link are dropped, and the user cells among them are
+discarded. An ICP cell carries the IMA ID, SCCI, group state and link
+information of the group whose position it is, whatever group the link's
+LINK_CFG names when the cell starts, and it goes as an idle cell if that group
+is not configured by then, because that state is never sent.
 
 .. list-table:: ICP cell payload
    :header-rows: 1
@@ -1117,7 +1119,9 @@ active once the group has enough candidates. The scheduler then announces it in
 the next frame's ICP cells, and user cells go to it from the frame after.
 
 Clearing a link's enable removes it at once. Positions already assigned to it
-are still sent, followed by idle cells. The ICP cells on the other links report
+are still sent as positions of its old group, followed by idle cells. A link
+moved to another group sends them the same way before its first position in the
+new group. The ICP cells on the other links report
 the link as not in group from then on, and the far end drops it from its active
 set after one frame.
 

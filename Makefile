@@ -281,13 +281,13 @@ bscan-random-netlist: eco-src
 bscan-random-final: eco-src $(CHECK_DIR)/finish/finish.odb
 	BSCAN_BUILD=$(CHECK_DIR)/bscan_random tests/bscan_random/run.sh $(CHECK_DIR)/finish/finish.v
 
-# the bench's runs at eight groups, spread and fill at two, and its bist run with a power-up value in a port B
+# the bench's runs at eight groups, spread, fill, disable and removal at two, and its bist run with a power-up value in a port B
 # collar, on release 1.1's sources
 .PHONY: groups groups-two power-up
 groups: $(ECO_SRC)/design.json
 	GROUPS_BUILD=$(ECO)/groups tests/groups/run.sh $(ECO_SRC)
 groups-two: $(ECO_SRC)/design.json
-	GROUPS_BUILD=$(ECO)/groups_two GROUPS_BUILT=2 GROUPS_RUNS="spread fill disable" tests/groups/run.sh $(ECO_SRC)
+	GROUPS_BUILD=$(ECO)/groups_two GROUPS_BUILT=2 GROUPS_RUNS="spread fill disable removal" tests/groups/run.sh $(ECO_SRC)
 power-up: $(ECO_SRC)/design.json
 	POWER_UP_BUILD=$(ECO)/power_up tests/power_up/run.sh $(ECO_SRC)
 

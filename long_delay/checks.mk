@@ -171,7 +171,7 @@ ld-spare-access:
 	  grep -h "^spare access" $(LD_CHECKS)/spare_access/spare_access.log | cut -c1-400; \
 	  [ $$code -eq 0 ] || { tail -3 $(LD_CHECKS)/spare_access/spare_access.log | cut -c1-400; exit 1; }
 
-# the bench's runs at eight groups, spread and fill at two, and its bist run with a power-up value in a port B
+# the bench's runs at eight groups, spread, fill, disable and removal at two, and its bist run with a power-up value in a port B
 # collar, on the derivative's sources
 .PHONY: ld-groups ld-groups-two ld-power-up
 ld-groups:
@@ -179,7 +179,7 @@ ld-groups:
 	@GROUPS_BUILD=$(LD_CHECKS)/groups DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) tests/groups/run.sh $(LD_CHECK_SOURCES)
 ld-groups-two:
 	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)
-	@GROUPS_BUILD=$(LD_CHECKS)/groups_two DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) GROUPS_BUILT=2 GROUPS_RUNS="spread fill disable" \
+	@GROUPS_BUILD=$(LD_CHECKS)/groups_two DELAY_BUFFER_MACRO=$(LD_DELAY_BUFFER) GROUPS_BUILT=2 GROUPS_RUNS="spread fill disable removal" \
 	  tests/groups/run.sh $(LD_CHECK_SOURCES)
 ld-power-up:
 	$(call ld_need,$(LD_CHECK_SOURCES)/design.json)

@@ -8,7 +8,7 @@ sources=${1:-build/eco/src}
 build=${GROUPS_BUILD:-build/groups}
 delay_buffer=${DELAY_BUFFER_MACRO:-RM_IHPSG13_1P_1024x64_c2_bm_bist}
 groups=${GROUPS_BUILT:-8}
-runs=${GROUPS_RUNS:-workload rate reserve tx_lag restart tx_clav spread fill disable}
+runs=${GROUPS_RUNS:-workload rate reserve tx_lag restart tx_clav spread fill disable removal}
 . tests/bench_build.sh
 mkdir -p $build
 [ -r $sources/design.json ] || { echo "no $sources/design.json"; echo "GROUPS FAIL"; exit 1; }
@@ -33,7 +33,8 @@ bench_build || { tail -20 $build/build.log; echo "GROUPS FAIL (build)"; exit 1; 
 # eight links whose cell boundaries lie up to a cell apart, once for each seed; fill: the transmit queue filled
 # to all its slots by two held groups, an exact count of the cells inside the chip in every round;
 # disable: a group disabled a few cells before an icp cell of one of its links, sixteen times, beside
-# another group in traffic
+# another group in traffic; removal: a link removed a few cells before its icp cell by a write that names
+# the other group, seventeen times, each icp and stuff cell checked against the group of its position
 status=0
 for run in $runs; do
   seeds=1

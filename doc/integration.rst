@@ -398,16 +398,17 @@ the ``rst_n`` cell is preloaded with 1.
 Open items
 ==========
 
-Release 1.1 is not signed off. Its whole sign-off of run 12
-(``runs/full_signoff.rst``) passes every check but electrical, whose one row
+Release 1.1 is not signed off. Its whole sign-off of run 13
+(``runs/full_signoff.rst``) passes every check but crossings, which pass with
+the list of 274c13e (``--only crossings``), and electrical, whose one row
 stands in ``signoff/pending`` with its figure, as it does for release 1.0:
 
 - the twelve tri-state pads (``utp_rx_data``, ``utp_rx_soc``,
   ``utp_rx_clav``, ``utp_tx_clav`` and ``tdo``) see 10.25 pF, the 10 pF board
   load and their own pin, while the kit characterizes its tri-state pads up
   to 10 pF. Their clock-to-out into 10 pF at the slow corner on release 1.1's
-  layout is 7.29 to 8.97 ns after ``utp_clk`` (limit 12 ns) and 8.96 to 9.15 ns after
-  ``tck`` falls (run 12, ``make tristate-load``).
+  layout is 7.64 to 9.30 ns after ``utp_clk`` (limit 12 ns) and 8.69 to 9.03 ns after
+  ``tck`` falls (run 13, ``make tristate-load``).
 
 Release 1.1 fixes the weaknesses that release 1.0 listed here: boundary
 scan from a random start state (a fault of the bench, no pad is driven in
@@ -503,6 +504,15 @@ the sign-off reports:
   bounds the discarded cells per group, not per link, and its rule for the
   carried cells lost is derived from the positions, not given by the
   specification. It takes 80 to 150 s of CPU.
+- The bench's run ``removal`` meets a removed link's ICP cell only where its
+  position is already assigned at the LINK_CFG write, at a distance of two
+  cells on links with empty queues and further on its slow link, and a stuff
+  cell after a removal only in its first round. A link moved into another
+  group with its enable set, a removal that names a group not configured and
+  a removal together with a group disable are not run. It judges each
+  group's ICP contents as one consistent sequence, not against predicted
+  values, and leaves out the cells in flight at the write that enables the
+  link again.
 - After every link of a group was unusable, a far end that starts again
   behind the positions already delivered, but not far behind them in the
   sense of the specification's Merge, cannot be told from a late link. The
@@ -524,15 +534,12 @@ the sign-off reports:
   second group and 15 with four groups at eight built, against 11
   (``signoff/pending``).
 
-The derivative ``ima_chip_long_delay`` leaves these open after run 12
+The derivative ``ima_chip_long_delay`` leaves these open after run 13, whose
+layout had no whole sign-off (slack, clocks and crossings pass with
+``--only``, and its own checks are listed in ``runs/full_signoff.rst``)
 (``runs/full_signoff.rst``; release 2.0 in ``runs/long_delay_release.rst``):
 
 - The tri-state pads' load, as in both releases (``signoff/pending``).
-- The clock insertion delay of ``clk`` reaches 3.516 ns at 62 pins of the
-  delay buffers' collar and write registers (buffers 2, 6 and 7) on run 12's
-  layout, over the 3.5 ns limit by up to 16 ps, with 2.120 ns at the
-  earliest pin (1.705 to 2.854 ns on run 11's layout). The tree was not built
-  again, and ``signoff/pending`` lists the miss.
 - A link that lies 289 whole cells behind from the start of its group's life
   stays out of the set with LODS as specified, but its lag reads 288 in 14 of
   24 reads, where the specification gives 289 or 290. With 43 bytes or more

@@ -324,3 +324,70 @@ and counts exactly 54 cells inside the chip at two groups and 48 at eight,
 the queue's 36 slots and the cell buffer's share, in each of four rounds;
 with either mutant applied to slot 35 or 30 in a copy of the sources it
 counts 53 or fewer in the first round.
+
+A removed link's ICP cell and the derivative's tree
+---------------------------------------------------
+
+Simulation at the pins of release 1.1 at commit 4c6ac42 found that a link
+removed by a LINK_CFG write naming another group sent its old group's ICP
+cell with the IMA ID, SCCI, group state and link information of the named
+group. Run 12's layout of the derivative also missed the clock insertion
+limit. Both levels take the repair and were laid out anew
+(``runs/full_signoff.rst``, run 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - fault and patch
+     - cause
+     - mend
+     - check, before against after
+   * - a removed link's ICP cell with another group's contents
+       (``eco/73``)
+     - the transmit engine took the ICP cell's group from the group field
+       of the link's LINK_CFG when the cell started, and the flush of
+       ``eco/71`` read the same field; an assigned position did not carry
+       the group it belonged to
+     - each scheduler queue entry holds the group it was assigned in and
+       the response to the engine carries it; the ICP cell, its SCCI update
+       and the not-configured test use it, and the flush drops the
+       positions of a group out of service on any link, so a link moved to
+       a disabled group still sends the positions of its old group
+     - ``removal`` (``eco/99``), seventeen removals one to eight cells
+       before an ICP cell: without the patch it fails at two and eight
+       groups on both levels' sources, seeds 1 to 5 and 1 to 4, with 4 to 7
+       cells of a foreign IMA ID (``link 5 sent the icp cell of ifsn 5 and
+       offset 80 ... carries ima id 50, scci 9 and group state 9, and its
+       group has ima id 25``); with it every seed tried passes, in 33 s of
+       CPU at two groups and 42 s at eight
+   * - ``clk`` insertion 3.516 ns at 62 pins (derivative, run 12)
+     - the lower channel tap needs no chain, and its tree, balanced in
+       shift against the branch behind the utopia clock mux, read 3.381 ns
+       at placement; every chain was evened to it, and the upper channel's
+       delay buffer collars ended 0.16 ns above their tap's mean once routed
+     - the chained taps aim at 3.2 ns at most, and the macro feeders 1 ns
+       ahead of that (``long_delay/flow/cts.patch``)
+     - ``make ld-clock-insertion``: run 12's sources with the cap give 2.128
+       (2.113 in shift) to 3.399 ns against 2.120 to 3.516 ns; on the
+       sources with ``eco/73`` the lower channel tap reads 2.817 ns, the cap
+       does not bind, and the layout gives 1.712 to 2.926 ns
+
+The ``tx_lag``, ``disable`` and ``restart`` runs pass at eight groups on the
+sources with ``eco/73``. The ``removal`` run also fails on two mutants of the
+RTL built for it alone, one that keeps removed links as members of their
+group (no four idle cells within 24 cells of the removal) and one that counts
+a removed link in the group its LINK_CFG names (a filler cell sent six
+positions after the removal).
+
+What ``removal`` leaves open: the fault shows only where the ICP position is
+already assigned at the write, at distance 2 on links with empty queues and
+further on the slow link 7, so the other distances check the idle cells
+alone. A stuff cell after a removal is reached only in the first round, on a
+link of group 0. Moving a link straight into another group with its enable
+set, a removal that names a group not configured, the removal of a link not
+yet active and a removal together with a group disable are not run. The
+contents are judged as one consistent sequence per group rather than against
+predicted values, so a fault can be reported on the group's next cell, and
+cells in flight at the last ``spi_sck`` edge of the write that enables the
+link again are not judged.

@@ -23,20 +23,20 @@ ima_chip_eco1,bench_bist_start_ns,776851
 ima_chip_eco1,bench_rx_cells_per_100k_cycles,915
 ima_chip_eco1,bench_workload_end_ns,6.90748e+06
 ima_chip_eco1,bench_workload_start_ns,5.90748e+06
-ima_chip_eco1,cell_area_um2,1.472e+06
+ima_chip_eco1,cell_area_um2,1.47586e+06
 ima_chip_eco1,core_area_um2,6.69633e+06
 ima_chip_eco1,die_area_um2,1.16801e+07
-ima_chip_eco1,excepted_endpoints,24564
+ima_chip_eco1,excepted_endpoints,45172
 ima_chip_eco1,exceptions,43
-ima_chip_eco1,hold_slack_ns,0.017806
+ima_chip_eco1,hold_slack_ns,0.07431
 ima_chip_eco1,max_delays_ns,10
 ima_chip_eco1,multicycles,3
 ima_chip_eco1,period_ns,10
-ima_chip_eco1,power_mw,106.354
-ima_chip_eco1,setup_slack_ns,0.021192
-ima_chip_eco1,synth_cells,47298
-ima_chip_eco1,timed_endpoints,163427
-ima_chip_eco1,wire_length_um,5.87612e+06
+ima_chip_eco1,power_mw,105.089
+ima_chip_eco1,setup_slack_ns,0.234239
+ima_chip_eco1,synth_cells,47765
+ima_chip_eco1,timed_endpoints,164553
+ima_chip_eco1,wire_length_um,5.75173e+06
 ima_chip_long_delay,bench_bist_end_ns,1.00705e+06
 ima_chip_long_delay,bench_bist_start_ns,776851
 ima_chip_long_delay,bench_bist_stretch1_end_ns,778895

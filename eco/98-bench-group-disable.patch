@@ -96,25 +96,6 @@ index 38a3af0..fddf67c 100644
  Whenever a run removes a link, the link's LINK_STATUS is read right after
  the write, and bits 8 and 9 must read 0. In ``bist_stopped`` and at the end
  of ``workload`` the framer no longer presents the link, so its receive side
-diff --git b/tb/README.rst.rej b/tb/README.rst.rej
-new file mode 100644
-index 0000000..70b88cf
---- /dev/null
-+++ b/tb/README.rst.rej
-@@ -0,0 +1,13 @@
-+--- tb/README.rst
-++++ tb/README.rst
-+@@ -35,7 +35,9 @@
-+        also take a varying order, in which each cycle serves the link that
-+        trails its own set lead in requests furthest, ties broken at random, so
-+        a link whose lead is raised takes every request until it is that far
-+-       ahead of the others.
-++       ahead of the others. It can require that every cell of a link whose
-++       first byte answers a request from a chosen cycle on, and before a
-++       second one once that is set, be an idle cell.
-+    * - ``line_monitor``
-+      - Decodes each link's transmit line: HEC delineation, descrambling,
-+        OAM label, CRC-10, filler bytes, ICP offset, link ID, IMA ID and fixed
 diff --git a/tb/ima_bench_pkg.sv b/tb/ima_bench_pkg.sv
 index caaa16b..482aac5 100644
 --- a/tb/ima_bench_pkg.sv
@@ -616,30 +597,6 @@ index ddae470..af65a25 100644
        default: check(0, $sformatf("no run named %s", test_name));
      endcase
      finish_run();
-diff --git b/tb/ima_chip_tb.sv.rej b/tb/ima_chip_tb.sv.rej
-new file mode 100644
-index 0000000..39676a2
---- /dev/null
-+++ b/tb/ima_chip_tb.sv.rej
-@@ -0,0 +1,18 @@
-+--- tb/ima_chip_tb.sv
-++++ tb/ima_chip_tb.sv
-+@@ -384,6 +384,7 @@
-+       "tx_lag": return 8_000_000;
-+       "reserve": return 8_000_000;
-+       "tx_clav": return 8_000_000;
-++      "disable": return 80_000_000;
-+       default: return 1_000_000;
-+     endcase
-+   endfunction
-+@@ -3745,6 +4108,7 @@
-+       "tx_lag": run_tx_lag();
-+       "reserve": run_reserve();
-+       "tx_clav": run_tx_clav();
-++      "disable": run_disable();
-+       default: check(0, $sformatf("no run named %s", test_name));
-+     endcase
-+     finish_run();
 diff --git a/tb/ima_tb_framer.sv b/tb/ima_tb_framer.sv
 index 20084d5..e5718d4 100644
 --- a/tb/ima_tb_framer.sv

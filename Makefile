@@ -362,7 +362,9 @@ signoff-release: $(GDS)
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DIR=$(BUILD) CHECK_RTL=design.json VIEWS=$(BUILD)/views \
 	  SIGNOFF_OUT=build/signoff/ima_chip; echo "ima_chip: own checks exit $$?" >> $(BUILD)/signoff.status
 	-python3 scripts/check_floorplan.py --finished $(BUILD)/finish/finish.def flow
-signoff-eco: $(ECO_GDS)
+# release 1.1's sign-off holds its pins, pin order and outline to release 1.0's finished DEF
+# (signoff/ima_chip_eco1.toml, [frozen]), so release 1.0's layout is built to its finish first
+signoff-eco: $(ECO_GDS) $(BUILD)/finish/finish.odb
 	python3 scripts/check_feed.py $(ECO)/finish/finish.def signoff/ima_chip_eco1.toml
 	-signoff run signoff/ima_chip_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); echo "ima_chip_eco1: signoff exit $$?" > $(ECO)/signoff.status
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) groups groups-two power-up; echo "ima_chip_eco1: own checks exit $$?" >> $(ECO)/signoff.status

@@ -398,9 +398,8 @@ the ``rst_n`` cell is preloaded with 1.
 Open items
 ==========
 
-Release 1.1 is not signed off. Its whole sign-off of run 13
-(``runs/full_signoff.rst``) passes every check but crossings, which pass with
-the list of 274c13e (``--only crossings``), and electrical, whose one row
+Release 1.1 is not signed off. Its whole sign-off of run 16 (d0aa0c3,
+``runs/full_signoff.rst``) passes every check but electrical, whose one row
 stands in ``signoff/pending`` with its figure, as it does for release 1.0:
 
 - the twelve tri-state pads (``utp_rx_data``, ``utp_rx_soc``,
@@ -408,7 +407,7 @@ stands in ``signoff/pending`` with its figure, as it does for release 1.0:
   load and their own pin, while the kit characterizes its tri-state pads up
   to 10 pF. Their clock-to-out into 10 pF at the slow corner on release 1.1's
   layout is 7.64 to 9.30 ns after ``utp_clk`` (limit 12 ns) and 8.69 to 9.03 ns after
-  ``tck`` falls (run 13, ``make tristate-load``).
+  ``tck`` falls (run 16, ``make tristate-load``).
 
 Release 1.1 fixes the weaknesses that release 1.0 listed here: boundary
 scan from a random start state (a fault of the bench, no pad is driven in
@@ -433,9 +432,9 @@ the sign-off reports:
   and run 10's on the RTL with the three later repairs leaves the same.
   Survivor 93, the urgent flag stuck at 0, changes only the receive latency,
   and the latency check fails on it (12 cycles beside a second group, 15 with
-  eight groups built). Run 12's draw on the RTL with ``eco/71`` and
-  ``eco/72`` leaves 0, 4, 8, 91, 93, 95, 103 and 108 (27 of 30, 15 of 20).
-  Survivors 0 and 103 are the transmit queue's slot compares in
+  eight groups built). Run 16's draw on the RTL with ``eco/71`` to
+  ``eco/73`` leaves 0, 5, 9, 91, 93, 95, 104 and 109 (27 of 30, 15 of 20).
+  Survivors 0 and 104 are the transmit queue's slot compares in
   ``free_valid`` and ``free_owned`` stuck at 0, one slot never marked free
   or never taken off its group's count. Under the cap on waiting cells no
   sign-off run uses the highest slots, and the ``queue`` run sees a lost
@@ -447,21 +446,19 @@ the sign-off reports:
 - The LIF exit after two disagreeing ICP cells in ``ima_rx_assembly`` is no
   longer reached by any run, since only the stuff fault that ``eco/50``
   removes led there.
-- The bench's twelve runs take 105 s in release 1.1's sign-off of run 12
-  and 81 s in the derivative's (103 s and 114 s in run 11, 94 s in
-  run 10, 93 s in run 9, 78 s in run 8, 48 s in run 6) against the aim of
-  40 s. The repairs' checks add about a
+- The bench's twelve runs take 127 s in all in release 1.1's sign-off of
+  run 16 and 188 s in the derivative's, beside the own checks, against the
+  aim of 40 s. The repairs' checks add about a
   million cycles, most of them for the re-added link in ``registers``.
 - Two timing exceptions reach more than their written reasons name
   (``runs/exceptions.rst``). In release 1.0's shift mode, the false path
   from ``tck`` to ``clk`` (``constraints/common.sdc``) reaches 9,186 reset
   pins through the consensus term beside the ``rst_n`` cell's extest
   multiplexer. Whether synthesis writes that term changes with the netlist:
-  release 1.1's netlists of runs 10 and 12 have none, and the same path
-  reaches one endpoint there (run 12, 24,564 excepted endpoints in all); the
-  derivative's of runs 11 and 12 has it, and the path reaches 10,425 and
-  10,432 endpoints in its shift mode (45,540 and 45,552 excepted endpoints
-  in all).
+  release 1.1's and the derivative's netlists of run 16 have it, and the
+  path reaches 10,367 and 10,471 endpoints in their shift modes (45,172 and
+  45,800 excepted endpoints in all, ``make exception-endpoints`` and ``make
+  ld-exception-endpoints``).
   The UTOPIA crossing bounds reach BIST collar, queue and interface
   registers as well as the synchronizers. The constraints are release
   1.0's, unchanged in release 1.1.
@@ -534,9 +531,8 @@ the sign-off reports:
   second group and 15 with four groups at eight built, against 11
   (``signoff/pending``).
 
-The derivative ``ima_chip_long_delay`` leaves these open after run 13, whose
-layout had no whole sign-off (slack, clocks and crossings pass with
-``--only``, and its own checks are listed in ``runs/full_signoff.rst``)
+The derivative ``ima_chip_long_delay`` leaves these open after its whole
+sign-off of run 16 (d0aa0c3), which passes every check but electrical
 (``runs/full_signoff.rst``; release 2.0 in ``runs/long_delay_release.rst``):
 
 - The tri-state pads' load, as in both releases (``signoff/pending``).
@@ -547,17 +543,16 @@ layout had no whole sign-off (slack, clocks and crossings pass with
   judges the lag within one cell below and two above, as every delay that the
   bench reads, and ``make ld-late-start-exact`` holds it to the
   specification and fails.
-- The bench's twelve runs take 81 s of CPU in run 12 (114 s in run 11, 136 s
-  in run 9, about 58 s in release 2.0's run) against the aim of 40 s, on a
-  shared machine.
+- The bench's twelve runs take 188 s in all in run 16, beside the own
+  checks on a shared machine, against the aim of 40 s.
   The sign-off already runs them side by side, and the figure is their sum,
   so only shorter runs would lower it. The ``delay`` and ``rejoin`` runs must
   hold 272 to 289 cells of delay, and every cell waits about 92,000 or 61,000
   cycles for the late link (``tb/README.rst``).
-- Run 12's draw leaves the same eight as release 1.1's (0, 4, 8, 91, 93,
-  95, 103 and 108). Survivor 93, the urgent flag stuck at 0, fails the
-  latency check, and the bench's ``fill`` run catches 0 and 103. No better
-  test was written for the others.
+- Run 16's draw leaves eight (0, 5, 9, 91, 93, 95, 104 and 109). Survivor
+  93, the urgent flag stuck at 0, fails the latency check, and the bench's
+  ``fill`` run catches 0 and 104, the transmit queue's slot compares in
+  ``free_valid`` and ``free_owned`` stuck at 0. No better test was written for the others.
 - The write-through check at the macro pins covers the eight 2048x64 delay
   buffers only. The transmit queue, the two cell buffers and the counter bank
   keep the kit's models, and the check is not judged in the ``bscan`` run,

@@ -55,17 +55,17 @@ ima_chip_long_delay,bench_differential_delay_cells,288
 ima_chip_long_delay,bench_rx_cells_per_100k_cycles,915
 ima_chip_long_delay,bench_workload_end_ns,6.90748e+06
 ima_chip_long_delay,bench_workload_start_ns,5.90748e+06
-ima_chip_long_delay,cell_area_um2,1.46821e+06
+ima_chip_long_delay,cell_area_um2,1.46931e+06
 ima_chip_long_delay,core_area_um2,1.02186e+07
 ima_chip_long_delay,die_area_um2,1.63631e+07
-ima_chip_long_delay,excepted_endpoints,45552
+ima_chip_long_delay,excepted_endpoints,45800
 ima_chip_long_delay,exceptions,43
-ima_chip_long_delay,hold_slack_ns,0.161922
+ima_chip_long_delay,hold_slack_ns,0.083651
 ima_chip_long_delay,max_delays_ns,10
 ima_chip_long_delay,multicycles,3
 ima_chip_long_delay,period_ns,10
-ima_chip_long_delay,power_mw,165.745
-ima_chip_long_delay,setup_slack_ns,0.333833
-ima_chip_long_delay,synth_cells,45736
-ima_chip_long_delay,timed_endpoints,164931
-ima_chip_long_delay,wire_length_um,5.89263e+06
+ima_chip_long_delay,power_mw,167.581
+ima_chip_long_delay,setup_slack_ns,0.440142
+ima_chip_long_delay,synth_cells,46072
+ima_chip_long_delay,timed_endpoints,166270
+ima_chip_long_delay,wire_length_um,5.90303e+06
